@@ -1,0 +1,636 @@
+Fowey-VXU interface
+===================
+
+Fowey-VXU is the 1,024-bit vector integer unit of one server core. The
+scheduler issues one decoded operation per core cycle on two 1,024-bit
+operands, and the unit returns a 1,024-bit result with byte parity and, one
+cycle later, a check flag from its mod-15 residue checkers. A 32-bit
+AXI4-Lite slave holds check enables, error injection, error status, a
+first-error log and counters.
+
+This document states what is seen at the ports and registers of ``vxu_top``.
+The tile partition ``vxu_tile`` is specified at its own ports in the last
+section. Cycle numbers count core cycles. An input "in cycle n" is sampled at
+the rising edge of ``clk`` that ends cycle n, and an output "in cycle n" is
+driven from a register loaded at the edge that starts cycle n.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.47 GHz (680 ps)
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, synchronous to ``clk``, active low
+   * - ``iss_valid``
+     - in
+     - 1
+     - an operation is issued in this cycle
+   * - ``iss_op``
+     - in
+     - 5
+     - opcode (see Operations)
+   * - ``iss_width``
+     - in
+     - 3
+     - element width code: 0 = 8, 1 = 16, 2 = 32, 3 = 64, 4 = 128 bits
+   * - ``iss_src_a``
+     - in
+     - 1024
+     - operand A
+   * - ``iss_src_b``
+     - in
+     - 1024
+     - operand B
+   * - ``res_valid``
+     - out
+     - 1
+     - ``res_data`` and ``res_par`` hold a result in this cycle
+   * - ``res_data``
+     - out
+     - 1024
+     - result
+   * - ``res_par``
+     - out
+     - 128
+     - even byte parity: ``res_par[i]`` is the XOR of ``res_data[8i+7:8i]``
+   * - ``res_chk_valid``
+     - out
+     - 1
+     - high exactly one cycle after each cycle with ``res_valid`` high
+   * - ``res_chk_err``
+     - out
+     - 1
+     - an enabled check failed on the result of the previous cycle
+   * - ``err_irq``
+     - out
+     - 1
+     - level interrupt: any status bit set while ``CTRL.IRQ_EN`` is 1
+   * - ``s_axi_aclk``
+     - in
+     - 1
+     - register clock, ``clk`` divided by two (735 MHz)
+   * - ``s_axi_aresetn``
+     - in
+     - 1
+     - register reset, synchronous to ``s_axi_aclk``, active low
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[7:0]``
+     - in, out, in
+     - 1, 1, 8
+     - write address channel
+   * - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``
+     - in, out, in, in
+     - 1, 1, 32, 4
+     - write data channel
+   * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``
+     - out, in, out
+     - 1, 1, 2
+     - write response channel
+   * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[7:0]``
+     - in, out, in
+     - 1, 1, 8
+     - read address channel
+   * - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``
+     - out, in, out, out
+     - 1, 1, 32, 2
+     - read data channel
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable; held at 0 in functional operation
+   * - ``scan_in``
+     - in
+     - ``SCAN_CHAINS``
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - ``SCAN_CHAINS``
+     - scan chain outputs
+
+The parameter ``TILES`` (default 8, accepted 4 to 8) sets the number of
+tiles. ``SCAN_CHAINS`` is ``4 * TILES + 6``: chain ``4t + k`` is chain ``k`` of
+tile ``t``, chains ``4 * TILES`` to ``4 * TILES + 4`` are the top's core-domain
+chains and chain ``4 * TILES + 5`` is its register-domain chain.
+
+Operand and result bit ``128s + k`` belong to slice ``s`` (0 to 7). Element
+``e`` of width ``w`` occupies bits ``w*e`` to ``w*e + w - 1`` of the vector, so
+an element never crosses a slice except at width 128, where each slice is
+one element.
+
+Clocks
+------
+
+``s_axi_aclk`` is made from ``clk`` by the core's clock controller. Each of its
+rising edges coincides with every other rising edge of ``clk``. At the block
+pins the two rising edges must lie within 20 ps of each other at every
+corner, in both directions. The block's constraints add this figure to the
+setup and hold uncertainty of every path between the two clocks, and chip
+integration must check it. Transfers between the two domains are timed
+paths, with no synchronizers.
+
+Because the register clock runs at half the core rate, a register-domain
+output holds for two core cycles and the register domain samples a
+core-domain value on alternate core edges only.
+
+Operations
+----------
+
+``iss_op`` takes the values below. Bit 0 selects signed arithmetic where an
+operation has a signed form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 18 60
+
+   * - code
+     - name
+     - widths
+     - result element
+   * - 0x00
+     - ``ADD``
+     - 8 to 128
+     - ``(A + B) mod 2^w``
+   * - 0x01
+     - ``SUB``
+     - 8 to 128
+     - ``(A - B) mod 2^w``
+   * - 0x02
+     - ``CMPEQ``
+     - 8 to 128
+     - all ones if ``A == B``, else 0
+   * - 0x04, 0x05
+     - ``CMPGTU``, ``CMPGTS``
+     - 8 to 128
+     - all ones if ``A > B`` (unsigned, signed), else 0
+   * - 0x06, 0x07
+     - ``MINU``, ``MINS``
+     - 8 to 128
+     - the smaller of A and B
+   * - 0x08, 0x09
+     - ``MAXU``, ``MAXS``
+     - 8 to 128
+     - the larger of A and B
+   * - 0x0C, 0x0D
+     - ``MULEU``, ``MULES``
+     - 8, 16, 32
+     - product of the even elements, ``2w`` bits wide
+   * - 0x0E, 0x0F
+     - ``MULOU``, ``MULOS``
+     - 8, 16, 32
+     - product of the odd elements, ``2w`` bits wide
+   * - 0x10, 0x11
+     - ``SUMWU``, ``SUMWS``
+     - 8, 16
+     - sum of the bytes or halfwords of A in each 32-bit word
+   * - 0x12, 0x13
+     - ``SUMDU``, ``SUMDS``
+     - 32
+     - sum of the two words of A in each 64-bit doubleword
+   * - 0x14, 0x15
+     - ``SUMQU``, ``SUMQS``
+     - 32
+     - sum of the four words of A in each 128-bit slice
+
+Multiply writes result element ``i`` of width ``2w`` from operand elements
+``2i`` (even) or ``2i + 1`` (odd) of width ``w``, as ``A[j] * B[j]`` with both
+operands zero-extended (unsigned) or sign-extended (signed). Sum-across
+extends each source element of A in the same way and adds the extended
+values, so the result never overflows. Sum-across ignores operand B.
+Add-class operations are ``ADD`` to ``MAXS``. Multiply and sum-across are the
+long operations.
+
+Every other combination of opcode and width is illegal: the codes 0x03, 0x0A,
+0x0B and 0x16 to 0x1F at any width, width codes 5 to 7 with any opcode,
+multiply at 64 or 128 bits, ``SUMW`` at 32 bits or more, and ``SUMD`` or ``SUMQ``
+at any width other than 32. An illegal issue is not accepted. It produces no
+result, and it is logged as an ``ILLEGAL`` error.
+
+Latency and throughput
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - operations
+     - ``TILES = 8``
+     - ``TILES`` 4 to 7
+   * - add-class, issue in cycle n
+     - result in cycle n + 4
+     - result in cycle n + 5
+   * - multiply and sum-across, issue in cycle n
+     - result in cycle n + 6
+     - result in cycle n + 7
+   * - check flag
+     - one cycle after its result
+     - one cycle after its result
+   * - issue rate
+     - one per cycle
+     - one every other cycle
+
+With fewer than eight tiles, the first ``8 - TILES`` tiles each take two
+neighbouring slices (tile ``t`` takes slices ``2t`` and ``2t + 1``) in
+consecutive cycles, the other tiles take one slice each, and every operation
+takes two passes. All slices of one result appear in the same cycle.
+
+An accepted operation's result appears exactly once, with ``res_valid`` high,
+and its check flag follows in the next cycle with ``res_chk_valid`` high.
+``res_valid`` is low in every other cycle, and ``res_data`` and ``res_par``
+are then undefined.
+
+Scheduling rules
+----------------
+
+The scheduler must keep to the rules below. The unit detects each breach,
+drops the younger issue and logs it, so a breach never corrupts a result.
+
+- Collision. An add-class operation issued 2 cycles after an accepted long
+  operation, or, with fewer than eight tiles, 2 or 3 cycles after one, would
+  share the result stage with it. The older operation is delivered normally.
+  The add-class issue is not accepted and every pass of it is dropped, with no
+  ``res_valid``. It is logged as a ``COLLISION`` error.
+- Dropped issue. With fewer than eight tiles, an issue in the cycle after an
+  accepted issue is not accepted and is logged as a ``DROPPED`` error. The
+  rule counts from accepted issues only, so after a dropped issue the next
+  cycle's issue is judged against the last accepted one.
+- Where more than one rule applies to one issue, the first of ``ILLEGAL``,
+  ``DROPPED`` and ``COLLISION`` is logged.
+
+No other combination of operations conflicts. Long operations follow each
+other at any distance, and an add-class operation never collides with a long
+operation issued after it.
+
+Checks
+------
+
+Each tile checks every result of its slices.
+
+- Residue. The mod-15 residue of each result element is compared with a
+  residue predicted from the operand residues. 0 and 15 both stand for zero.
+  Add predicts ``rA + rB - cout`` and subtract ``rA - rB + 1 - cout``, where
+  ``cout`` is the element's own carry out. Multiply predicts ``rA * rB`` and
+  sum-across the sum of the source residues, with signed operands and results
+  corrected by their sign bits.
+- Compare, min and max. The tile keeps a shadow of the adder's raw difference
+  ``A + ~B + 1`` and its carry out, and checks it by the subtract rule. It also
+  recomputes the decision from the shadow and checks the result against it: a
+  compare element must equal the mask implied by the shadow, and a min or max
+  element's residue must equal the residue of the operand that the shadow
+  selects.
+- Parity. The top recomputes the byte parity of the result at its result
+  stage and compares it with ``res_par``.
+
+``res_chk_err`` is high when an enabled check failed on any element of any
+slice. ``CTRL`` holds one enable for the adder (add-class operations), the
+multiplier, sum-across and parity. A disabled check sets no flag and logs
+nothing. The setting that applies is the one the core domain holds in the
+cycle in which the flag is formed, one cycle before it is driven.
+
+Not checked: the sign bits used in the signed compare decision, and the
+operand registers ahead of the residue generators.
+
+Error injection
+---------------
+
+``INJECT`` names a slice, a unit and a bit. Arming it makes the fault happen
+once, on the next accepted operation of the unit's class in that slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 30 48
+
+   * - unit
+     - name
+     - next operation
+     - fault
+   * - 0
+     - ``ADD``
+     - add-class
+     - result bit ``BIT`` of the slice is inverted
+   * - 1
+     - ``DIFF``
+     - compare, min or max
+     - bit ``BIT`` of the raw-difference shadow is inverted
+   * - 2
+     - ``MUL``
+     - multiply
+     - result bit ``BIT`` of the slice is inverted
+   * - 3
+     - ``SUM``
+     - sum-across
+     - result bit ``BIT`` of the slice is inverted
+   * - 4
+     - ``CHECK``
+     - any
+     - the predicted residue of the element holding bit ``BIT`` is off by one
+   * - 5
+     - ``PARITY``
+     - any
+     - parity bit ``BIT / 8`` of the slice is inverted after the parity generator
+
+An inverted result bit is seen at ``res_data`` and gives a wrong residue
+(``res_par`` is generated after the fault, so parity still matches). A
+``PARITY`` fault is seen at ``res_par`` only. Every fault sets
+``res_chk_err`` on that result, if its check is enabled, and is logged as a
+``RESIDUE`` or ``PARITY`` error. Units 6 and 7 arm nothing.
+
+An injection is taken by an operation issued in or after the fourth core
+cycle after the cycle in which the arming write's ``BVALID`` first goes high.
+Until an operation takes it, ``INJECT.ARM`` reads 1 (pending). A write that
+arms while one is pending is ignored whole, fields included.
+
+Errors
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - name
+     - event
+     - counted
+   * - 0
+     - ``RESIDUE``
+     - residue, shadow or decision check failed
+     - once for each slice that failed, up to 8 for one result
+   * - 1
+     - ``PARITY``
+     - parity check failed
+     - once for each result
+   * - 2
+     - ``COLLISION``
+     - issue dropped by the collision rule
+     - once
+   * - 3
+     - ``DROPPED``
+     - issue dropped by the dropped-issue rule
+     - once
+   * - 4
+     - ``ILLEGAL``
+     - illegal opcode and width
+     - once
+
+Errors are collected in the core domain. Issue-time errors (kinds 2 to 4)
+reach it at the end of the cycle after the issue. Check errors (kinds 0 and
+1) reach it at the end of the cycle before ``res_chk_err`` is driven. Each
+event sets its ``STATUS`` bit, counts, and is written to the first-error log
+if the log is empty. Several events that reach collection in the same cycle
+are all counted, and the log takes the one with the lowest kind; among
+residue errors, the lowest slice, then the lowest element.
+
+A software clear that reaches the core in the same cycle as an event clears
+first, so the event is kept: its status bit stays set, its counter reads the
+event's increment, and the log takes it.
+
+Registers
+---------
+
+All registers are 32 bits at word addresses. Reserved bits read 0. An
+unmapped address reads 0 and ignores writes, and every response is OKAY
+(``bresp`` and ``rresp`` are 0). Byte strobes apply to every write: a
+byte whose strobe is low is neither written nor acted on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 12 9 20 50
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x5658_01T0
+     - [31:16] 0x5658, [15:8] version 1, [7:4] ``TILES``
+   * - 0x04
+     - ``CTRL``
+     - RW
+     - 0x0000_000F
+     - [0] ``CHK_ADD``, [1] ``CHK_MUL``, [2] ``CHK_SUM``, [3] ``CHK_PAR``, [4] ``IRQ_EN``
+   * - 0x08
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - [4:0] sticky error bits by kind; [8] ``INJ_PENDING`` (RO)
+   * - 0x0C
+     - ``INJECT``
+     - RW
+     - 0
+     - [2:0] ``SLICE``, [6:4] ``UNIT``, [14:8] ``BIT``, [31] ``ARM``
+   * - 0x10
+     - ``LOG``
+     - RO, W1C
+     - 0
+     - [31] ``VALID``, [2:0] kind, [6:4] slice, [11:8] element, [20:16] opcode, [26:24] width code
+   * - 0x14
+     - ``OPS_LO``
+     - RO
+     - 0
+     - results delivered, bits [31:0]; a read copies bits [47:32] to ``OPS_HI``
+   * - 0x18
+     - ``OPS_HI``
+     - RO
+     - 0
+     - [15:0] the copy taken by the last read of ``OPS_LO``
+   * - 0x1C
+     - ``ERR_RESIDUE``
+     - RO
+     - 0
+     - count of kind 0, saturating at 0xFFFF_FFFF
+   * - 0x20
+     - ``ERR_PARITY``
+     - RO
+     - 0
+     - count of kind 1, saturating
+   * - 0x24
+     - ``ERR_COLLISION``
+     - RO
+     - 0
+     - count of kind 2, saturating
+   * - 0x28
+     - ``ERR_DROPPED``
+     - RO
+     - 0
+     - count of kind 3, saturating
+   * - 0x2C
+     - ``ERR_ILLEGAL``
+     - RO
+     - 0
+     - count of kind 4, saturating
+   * - 0x30
+     - ``COUNT_CLEAR``
+     - WO
+     - --
+     - [0] writing 1 clears ``OPS`` and every error counter
+
+Field notes:
+
+- ``ID`` [7:4] holds ``TILES`` (8 reads 0x5658_0180).
+- ``STATUS`` [4:0] bits are set by events and cleared by writing 1.
+- ``LOG`` is cleared by writing 1 to bit 31. Its element field is the index of
+  the failing element within its slice (0 to 15). For issue-time errors, slice
+  and element are 0, and opcode and width are those of the dropped issue.
+- ``INJECT`` reads back its fields; ``ARM`` reads 1 while an injection is
+  pending, and equals ``STATUS.INJ_PENDING``.
+- ``OPS`` is 48 bits and wraps.
+- ``COUNT_CLEAR`` reads 0.
+
+The core domain holds ``STATUS``, ``LOG``, the counters and the pending
+injection. A read returns their value at the edge that accepts the read
+address. ``CTRL`` and the ``INJECT`` fields live in the register domain, and the
+core uses a copy of ``CTRL`` that follows it from the fourth core cycle after
+the cycle in which the write's ``BVALID`` first goes high. Operations in
+flight when ``CTRL`` changes have their check flags formed under whichever
+setting the core holds at that time.
+
+AXI4-Lite behaviour
+-------------------
+
+- The write address and write data are accepted independently, in either
+  order or in one cycle. ``s_axi_awready`` is high while no address is held
+  and no response is waiting, and ``s_axi_wready`` likewise for data. The
+  write takes effect at the edge at which both are held, and ``s_axi_bvalid``
+  rises in the next cycle and stays high until ``s_axi_bready``.
+- A read address is accepted while no read data is waiting. ``s_axi_rvalid``
+  rises in the next cycle and holds the data until ``s_axi_rready``.
+- A read accepted at the edge at which a write to the same register takes
+  effect returns the value from before the write. A read never waits for a
+  write, and a write never waits for a read.
+- The core domain sees every write. The slave completes at most one write
+  in two register cycles, so a clear, arm or counter clear written back to
+  back is seen as two requests, and each ``CTRL`` value lasts at least four
+  core cycles.
+
+Resets
+------
+
+Both resets are synchronous and active low. ``rst_n`` must be held low for at
+least 8 core cycles, and ``s_axi_aresetn`` for at least 4 register cycles.
+These lengths cover the reset registers of the top and the tiles, the
+pipeline and the core-side ends of the crossings, and two register-domain
+edges.
+
+While ``rst_n`` is low, issues are ignored, and ``s_axi_awready``,
+``s_axi_wready`` and ``s_axi_arready`` are low. While ``s_axi_aresetn`` is
+low, every AXI output is low. After either reset, the AXI ready outputs rise
+within 2 register cycles once both resets are high.
+
+- Core reset alone clears the pipeline, the check flags, ``STATUS``, ``LOG``,
+  the counters and any pending injection. Results and check flags that are due
+  in the first two cycles of the reset may appear; none due later does, and
+  none of them is counted. ``CTRL`` and the ``INJECT`` fields keep their
+  values, and the core takes ``CTRL`` up again after the reset.
+- Register reset alone sets ``CTRL`` and ``INJECT`` to their reset values and
+  cancels a pending injection and any clear in flight. The core keeps running
+  and uses the default ``CTRL`` from the fourth core cycle after the reset's
+  first cycle. ``STATUS``, ``LOG`` and the counters are kept.
+- A reset of either domain never causes an event in the other: an injection,
+  a clear or a counter clear happens only when written.
+- An issue in the first cycle after ``rst_n`` rises is accepted and completes
+  with the latency above. An AXI request presented in the first cycle after
+  either reset ends completes normally once its ready is high.
+
+Tile partition
+--------------
+
+``vxu_tile`` computes one 128-bit slice. It takes one operation per cycle at
+its north edge and returns the result at its south edge. The top guarantees
+that no two operations reach the tile's result stage together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 10 54
+
+   * - port
+     - dir
+     - width
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - west
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - core reset, one register from the top's port
+   * - ``in_valid``
+     - in
+     - 1
+     - north
+     - an accepted operation enters the tile
+   * - ``in_op``
+     - in
+     - 5
+     - north
+     - opcode
+   * - ``in_width``
+     - in
+     - 3
+     - north
+     - width code
+   * - ``in_a``, ``in_b``
+     - in
+     - 128
+     - north
+     - operands
+   * - ``inj_valid``
+     - in
+     - 1
+     - west
+     - the operation entering now carries an injection
+   * - ``inj_unit``
+     - in
+     - 3
+     - west
+     - unit code, as in ``INJECT``
+   * - ``inj_bit``
+     - in
+     - 7
+     - west
+     - bit within the slice
+   * - ``out_data``
+     - out
+     - 128
+     - south
+     - result, from the result stage
+   * - ``out_par``
+     - out
+     - 16
+     - south
+     - even byte parity of ``out_data``
+   * - ``out_err``
+     - out
+     - 16
+     - south
+     - residue check failed on the element whose lowest byte is at this lane
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - west
+     - scan chains
+
+An operation that enters in cycle n (``in_valid`` high) shows its result on
+``out_data`` and ``out_par`` in cycle n + 2 (add-class) or n + 4 (long), and
+its ``out_err`` in the cycle after that. ``out_err`` bits are zero in cycles
+that carry no check. The top forms ``res_chk_err`` from ``out_err`` with the
+check enables, and keeps the operation's class for that purpose.
