@@ -1,0 +1,89 @@
+{
+  "top": "vxu_tile",
+  "files": [
+    "rtl/vxu_pkg.sv",
+    "rtl/vxu_residue_pkg.sv",
+    "rtl/vxu_clock_gate.sv",
+    "rtl/vxu_adder.sv",
+    "rtl/vxu_adder_byte.sv",
+    "rtl/vxu_adder_carry.sv",
+    "rtl/vxu_mul_booth_row.sv",
+    "rtl/vxu_mul_csa32.sv",
+    "rtl/vxu_mul_csa42.sv",
+    "rtl/vxu_mul_final_add.sv",
+    "rtl/vxu_mul_operand.sv",
+    "rtl/vxu_mul_piece.sv",
+    "rtl/vxu_mul_regroup.sv",
+    "rtl/vxu_multiplier.sv",
+    "rtl/vxu_residue_check.sv",
+    "rtl/vxu_residue_compare.sv",
+    "rtl/vxu_residue_long_operands.sv",
+    "rtl/vxu_residue_operand.sv",
+    "rtl/vxu_residue_predict.sv",
+    "rtl/vxu_residue_select.sv",
+    "rtl/vxu_sum_across.sv",
+    "rtl/vxu_tile.sv",
+    "rtl/vxu_tile_control.sv",
+    "rtl/vxu_tile_inject.sv",
+    "rtl/vxu_tile_result.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.68,
+      "target_ns": 0.68
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "vxu_tb",
+    "files": [
+      "rtl/vxu_top_errors.sv",
+      "rtl/vxu_top_inject_cross.sv",
+      "rtl/vxu_top_issue.sv",
+      "rtl/vxu_top_level_cross.sv",
+      "rtl/vxu_top_regs.sv",
+      "rtl/vxu_top_reset.sv",
+      "rtl/vxu_top_result.sv",
+      "rtl/vxu_top_toggle_cross.sv",
+      "rtl/vxu_top.sv",
+      "model/vxu_model_pkg.sv",
+      "tb/vxu_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "seconds": 40,
+    "instance": "dut.g_tile[0].u_tile",
+    "plusargs": [
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=schedule +seed=3",
+      "+test=workload +seed=4",
+      "+test=inject +seed=5",
+      "+test=errors +seed=6",
+      "+test=registers +seed=7",
+      "+test=resets +seed=8"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/vxu_model_pkg.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/vxu_tile/config.mk",
+    "sdc": [
+      "constraints/vxu_tile_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,40 @@
+include = "signoff/vxu_tile.limits.toml"
+design = "designs/vxu_tile.json"
+
+[files]
+synth = "build/vxu_tile/synth/vxu_tile.v"
+def = "build/vxu_tile/vxu_tile_placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vxu_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vxu_tile_shift.sdc"]
+
+# PORT BUDGETS
+# The tile's own share of the top's cycles: see the plan, section Timing budgets.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
