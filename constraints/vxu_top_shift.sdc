@@ -1,0 +1,71 @@
+# CORE CLOCK
+create_clock -name core_clk -period 10000 [get_ports clk]
+
+# REGISTER CLOCK
+# The tester shifts both domains at the same rate, with rising edges together as in functional operation.
+create_clock -name axi_clk -period 10000 [get_ports s_axi_aclk]
+
+# UNCERTAINTY
+set_clock_uncertainty -setup 20 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# The two clock pins may lie 20 ps apart in either direction, so every path between the clocks carries that as well.
+set_clock_uncertainty -setup 40 -from [get_clocks core_clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -setup 40 -from [get_clocks axi_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -hold 28 -from [get_clocks core_clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -hold 28 -from [get_clocks axi_clk] -to [get_clocks core_clk]
+
+# Clocks stay ideal until the tree is built.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# PORT BUDGETS
+# scan_en is an ordinary input here, so the shift paths and the clock gates' test pins are timed.
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set axi_outside [at_mean_arrival axi_clk]
+
+# Core domain
+set core_inputs [get_ports {rst_n iss_valid iss_op[*] iss_width[*] iss_src_a[*] iss_src_b[*] scan_en}]
+set core_outputs [get_ports {res_valid res_data[*] res_par[*] res_chk_valid res_chk_err err_irq}]
+set_input_delay {*}$core_outside -max 2000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 2000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# Register domain
+set axi_inputs [get_ports {s_axi_aresetn s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
+set_input_delay {*}$axi_outside -max 2000 $axi_inputs
+set_input_delay {*}$axi_outside -min 0 $axi_inputs
+set_output_delay {*}$axi_outside -max 2000 $axi_outputs
+set_output_delay {*}$axi_outside -min 0 $axi_outputs
+
+# Scan chains
+# The last chain holds the register domain's flops, and every other chain is in the core domain.
+set register_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < $register_chain} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_outside -max 2000 [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_outside -max 2000 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$axi_outside -max 2000 [get_ports "scan_in\[$register_chain\]"]
+set_input_delay {*}$axi_outside -min 0 [get_ports "scan_in\[$register_chain\]"]
+set_output_delay {*}$axi_outside -max 2000 [get_ports "scan_out\[$register_chain\]"]
+set_output_delay {*}$axi_outside -min 0 [get_ports "scan_out\[$register_chain\]"]

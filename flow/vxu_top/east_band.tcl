@@ -1,0 +1,25 @@
+source $::env(TOP_FLOW_DIR)/outline.tcl
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+# EAST BAND
+# The register domain and every core register that it reads sit beside the AXI4-Lite pins, so the wide read paths
+# stay short and only narrow error flags come from the tiles. S and R need no region, because their ports and the
+# tiles' pins hold them in the north and south bands, and a region there pushed the port buffers into the channels.
+set axi_registers [all_registers -clock axi_clk -data_pins]
+set read_sources [get_fanin -to $axi_registers -startpoints_only -flat]
+set irq_sources [get_fanin -to [get_ports err_irq] -startpoints_only -flat]
+
+set region [odb::dbRegion_create $block east_band]
+odb::dbBox_create $region [expr {$tiles_x1 + $channel_x / 2}] [$core yMin] [$core xMax] [$core yMax]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region east_band]
+
+foreach cell [get_cells -quiet -of_objects [concat $axi_registers $read_sources $irq_sources]] {
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst ne "NULL" && [[$inst getMaster] isSequential] && [$inst getGroup] eq "NULL"} {
+    $group addInst $inst
+  }
+}
+puts "east_band holds [llength [$group getInsts]] registers"

@@ -1,0 +1,2 @@
+# SCAN FLOPS
+source flow/common/scan_swap.tcl
