@@ -28,9 +28,14 @@ set_input_delay {*}$outside -max 300 $control_ports
 set_input_delay {*}$outside -min 0 $control_ports
 
 # Results to the top's result stage
-set result_ports [get_ports {out_data[*] out_par[*] out_err[*]}]
+set result_ports [get_ports {out_data[*] out_par[*]}]
 set_output_delay {*}$outside -max 300 $result_ports
 set_output_delay {*}$outside -min 0 $result_ports
+
+# Check flags, which the top gathers from all eight tiles before its check stage
+set check_ports [get_ports {out_err[*]}]
+set_output_delay {*}$outside -max 340 $check_ports
+set_output_delay {*}$outside -min 0 $check_ports
 
 # Scan
 # scan_en stays free here, so that the shift paths get hold repair and the enable gets a buffer tree.

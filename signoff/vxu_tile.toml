@@ -16,6 +16,11 @@ sdc = ["constraints/vxu_tile_shift.sdc"]
 # PORT BUDGETS
 # The tile's own share of the top's cycles: see the plan, section Timing budgets.
 [[timing.port]]
+name = ["out_err*"]
+modes = ["func"]
+output_ns = [0.0, 0.340]
+
+[[timing.port]]
 name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 0.300]
