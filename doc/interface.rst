@@ -264,7 +264,8 @@ drops the younger issue and logs it, so a breach never corrupts a result.
   rule counts from accepted issues only, so after a dropped issue the next
   cycle's issue is judged against the last accepted one.
 - Where more than one rule applies to one issue, the first of ``ILLEGAL``,
-  ``DROPPED`` and ``COLLISION`` is logged.
+  ``DROPPED`` and ``COLLISION`` is logged and counted, and the others are
+  not.
 
 No other combination of operations conflicts. Long operations follow each
 other at any distance, and an add-class operation never collides with a long
@@ -347,7 +348,10 @@ An inverted result bit is seen at ``res_data`` and gives a wrong residue
 An injection is taken by an operation issued in or after the fourth core
 cycle after the cycle in which the arming write's ``BVALID`` first goes high.
 Until an operation takes it, ``INJECT.ARM`` reads 1 (pending). A write that
-arms while one is pending is ignored whole, fields included.
+arms while one is pending is ignored whole, fields included. A write with
+``ARM`` at 0 while one is pending changes the fields that read back, and the
+pending injection keeps the fields it was armed with. A write that arms unit
+6 or 7 stores the fields and arms nothing.
 
 Errors
 ------
@@ -390,13 +394,23 @@ residue errors, the lowest slice, then the lowest element.
 
 A software clear that reaches the core in the same cycle as an event clears
 first, so the event is kept: its status bit stays set, its counter reads the
-event's increment, and the log takes it.
+event's increment, and the log takes it. A clear (``STATUS``, ``LOG`` or
+``COUNT_CLEAR``) reaches the core in the fourth core cycle after the cycle in
+which the write's ``BVALID`` first goes high.
+
+A register read accepted at least four core cycles after an event reached
+collection sees it in ``STATUS``, ``LOG`` and the counters.
+
+For a parity error the log names the lowest failing byte: its slice, and as
+element the byte's lane within the slice divided by the element's size in
+bytes.
 
 Registers
 ---------
 
 All registers are 32 bits at word addresses. Reserved bits read 0. An
-unmapped address reads 0 and ignores writes, and every response is OKAY
+unmapped address, which includes every address whose two low bits are not
+0, reads 0 and ignores writes, and every response is OKAY
 (``bresp`` and ``rresp`` are 0). Byte strobes apply to every write: a
 byte whose strobe is low is neither written nor acted on.
 
@@ -501,7 +515,8 @@ AXI4-Lite behaviour
 - The write address and write data are accepted independently, in either
   order or in one cycle. ``s_axi_awready`` is high while no address is held
   and no response is waiting, and ``s_axi_wready`` likewise for data. The
-  write takes effect at the edge at which both are held, and ``s_axi_bvalid``
+  write takes effect at the edge at which the later of the two is accepted,
+  and ``s_axi_bvalid``
   rises in the next cycle and stays high until ``s_axi_bready``.
 - A read address is accepted while no read data is waiting. ``s_axi_rvalid``
   rises in the next cycle and holds the data until ``s_axi_rready``.
