@@ -537,10 +537,14 @@ These lengths cover the reset registers of the top and the tiles, the
 pipeline and the core-side ends of the crossings, and two register-domain
 edges.
 
-While ``rst_n`` is low, issues are ignored, and ``s_axi_awready``,
-``s_axi_wready`` and ``s_axi_arready`` are low. While ``s_axi_aresetn`` is
-low, every AXI output is low. After either reset, the AXI ready outputs rise
-within 2 register cycles once both resets are high.
+While ``rst_n`` is low, issues are ignored. The register domain learns of a
+core reset from a core register, so ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` fall at the first register edge after the first cycle of
+the reset and stay low while ``rst_n`` is low. A transfer accepted at a
+register edge within the first cycle of the reset completes: a ``CTRL`` write
+takes effect, and a clear or arm in it is cancelled by the reset. While
+``s_axi_aresetn`` is low, every AXI output is low. After either reset, the
+AXI ready outputs rise within 2 register cycles once both resets are high.
 
 - Core reset alone clears the pipeline, the check flags, ``STATUS``, ``LOG``,
   the counters and any pending injection. Results and check flags that are due
