@@ -1,0 +1,386 @@
+Fowey-VXU implementation plan
+=============================
+
+Fowey-VXU is the 1,024-bit vector integer unit of the server core, built on
+ASAP7 for a 680 ps core clock. The datapath is cut into eight identical
+128-bit tiles. Each tile is a hardened partition (``vxu_tile``), placed eight
+times in R0 in two rows of four. The top (``vxu_top``) stages the operands in
+from the scheduler and the results out to the bypass network, collects the
+checkers' errors and holds the AXI4-Lite registers. There are no memories and
+no macros other than the tiles. The ports, operations and registers are
+specified in the Fowey-VXU interface document, and this plan does not repeat
+them.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - top level (RTL module and sign-off configuration)
+     - ``vxu_top``
+   * - hardened tile (RTL module and sign-off configuration)
+     - ``vxu_tile``, instances ``g_tile[t].u_tile``
+   * - tile count parameter
+     - ``TILES``, default 8, accepted 4 to 8
+   * - modes
+     - ``func``, ``shift``
+   * - core clock
+     - ``core_clk`` on port ``clk``, 680 ps (``shift``: 10 ns)
+   * - register clock
+     - ``axi_clk`` on port ``s_axi_aclk``, 1,360 ps (``shift``: 10 ns)
+   * - resets
+     - ``rst_n`` (core), ``s_axi_aresetn`` (registers), both synchronous and
+       active low
+   * - scan
+     - ``scan_en``, ``scan_in[]``, ``scan_out[]``
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - level
+     - contents
+   * - S
+     - top, north band
+     - issue register with the legality, collision and dropped-issue rules,
+       injection tagging, one control copy per column
+   * - T0
+     - tile, north edge
+     - operands, opcode, width, valid and injection fields
+   * - T1, T2
+     - tile, middle
+     - multiplier and sum-across pipeline, operand residues and predictions
+   * - TR
+     - tile, under the adder
+     - result: the adder writes it from T0 in one cycle, the long units from
+       T2; a shadow of the adder's raw output and its byte carries
+   * - TC
+     - tile
+     - carry-save residue of the checked value and the prediction, per
+       element
+   * - R
+     - top, south band
+     - result staging and the parity check; drives ``res_*``
+   * - RC
+     - top, south band
+     - check staging; drives ``res_chk_*``
+
+Port-to-port latency with eight tiles is 4 cycles for add-class operations
+(S, T0, TR, R) and 6 for long operations (S, T0, T1, T2, TR, R), which are
+the ceilings of the requirements, so no stage can be added anywhere in that
+path. The check flag follows one cycle later (TC, RC). With fewer tiles,
+each result passes a hold register in the top, which adds one cycle.
+
+Collisions are resolved at S. An add-class issue that would reach TR in the
+same cycle as an accepted long operation is dropped there, so no tile ever
+sees two operations for its result stage.
+
+Tile
+----
+
+The tile holds these units. The cell counts are from the first synthesis
+(see Sizes below).
+
+- Operand register and control: T0, the valid pipeline, stage resets,
+  injection fields and clock enables.
+- Adder: add, subtract, compare (equal, greater signed and unsigned), min and
+  max, with carries killed at element boundaries for widths 8 to 128. It is a
+  parallel-prefix adder built explicitly in the RTL, with a zero detect per
+  element for the compares.
+- Multiplier: even or odd elements of 8, 16 and 32 bits, signed and
+  unsigned, to double width. Eight 16x16 pieces on 17-bit extended operands
+  give eight 8x8, four 16x16 or two 32x32 products. Partial products are
+  Booth radix-4 rows compressed to carry-save at T0 to T1, regrouped and
+  compressed at T1 to T2, and added from T2 into TR.
+- Sum-across: bytes or halfwords into words, words into doublewords or into
+  the quadword, signed or unsigned, over the same three stages.
+- Residue checker: mod-15 residues of each operand byte, merged to element
+  width, predicted per operation and compared with the result's residue. The
+  check is split over two cycles: a carry-save tree from TR to TC, then the
+  end-around-carry add, the compare and the width select from TC to the
+  tile's ``out_err`` pins.
+- Result stage, injection and parity: TR, the injection XOR after TR, byte
+  parity and the separate parity injection.
+
+The 128-bit carry chain with operand select and element kill is the one path
+that cannot be pipelined. T0 to TR must close in one cycle with the operand
+inversion, the element kill, the prefix tree, the min and max select and the
+result mux in it, so everything else is kept off it:
+
+- The adder is a full-width strip directly under T0, in bit order, with TR
+  directly under it. The run from TR to the south pins belongs to the TR to
+  R cycle, which has slack.
+- The long results are merged before TR (each unit drives zeros when idle,
+  and the two are ORed), so the adder enters TR through one 2-input gate.
+- The injection XOR sits on TR's output, decoded from a registered bit index,
+  and feeds both the pins and the residue tree.
+- The min and max select path may use SLVT cells.
+
+Residue rules
+-------------
+
+The checker and the reference model share these rules.
+
+- 2^w is 1 mod 15 for every element width, so an element's residue is the
+  mod-15 sum of its byte residues, and a byte's is the sum of its nibbles.
+- 0 and 15 both stand for zero and compare equal. The negation of a 4-bit
+  residue is its bitwise complement, so each check is one carry-save sum
+  that must come to 0 mod 15.
+- Add predicts ``rA + rB - cout``, and subtract ``rA - rB + 1 - cout``, where
+  ``cout`` is the element's own carry out.
+- Compare, min and max: the shadow of the raw difference ``A + ~B + 1`` is
+  checked by the subtract rule, and the result is checked against the
+  decision recomputed from the shadow's carry out, zero detect and the
+  operand sign bits. A compare element must equal the recomputed mask, and a
+  min or max element must have the residue of the operand that the shadow
+  selects. A mask is 0 mod 15 whether it is set or not, so the mask check is
+  a comparison of bits.
+- A signed element's unsigned residue differs from its value's residue by
+  its sign bit, so signed multiply corrects both operand residues and the
+  product's (whose sign is the result's top bit).
+- Sum-across results never overflow, so they predict the plain sum of the
+  source residues, with signed sources and the signed result corrected by
+  their sign bits.
+
+Two parts stay outside the residue check: the sign bits that enter the
+signed compare decision, and the operand registers ahead of the residue
+generators.
+
+Top
+---
+
+- Operand staging (S) with one control copy per column. With fewer than
+  eight tiles the top holds the operands for two cycles and selects the pass.
+- Result staging (R, RC) with the byte parity check of R. With fewer than
+  eight tiles a hold register keeps the first pass.
+- Error collection in the core domain: sticky status, first-error log,
+  counters and ``err_irq``.
+- The AXI4-Lite slave in the register domain, holding ``CTRL`` and the
+  ``INJECT`` fields.
+- Reset registers: the top samples ``rst_n`` into one register per column,
+  which drives that column's tile reset pins.
+
+Clock domains and crossings
+---------------------------
+
+``s_axi_aclk`` is ``clk`` divided by two in the core's clock controller, with
+each rising edge aligned to every other rising edge of ``clk``. Both clocks
+are timed together in one SDC, with no clock groups, and are listed as
+related clocks, so transfers between them are ordinary timed paths with no
+synchronizers. The interface allows 20 ps between the two clock pins, and the
+constraints add it to the uncertainty of every path between the clocks.
+
+A core-domain signal is seen by the register domain only on alternate core
+edges, and a register-domain output lasts two core cycles, so events at the
+core rate never cross. Counters, status, the log and the pending injection
+are kept in the core domain, and the register domain reads them as stable
+values over the timed path. Only ``CTRL`` (a level), software clears, counter
+clears and the injection arm (toggles that the core detects by change)
+cross from the register domain. Both ends of every toggle pair are cleared
+when either domain is reset, and ``CTRL`` itself stays in the register domain
+across a core reset.
+
+Resets
+------
+
+A stage at distance d from the issue port is cleared while the port was low
+at any of its last d samples: S uses the port, T0 the tile's reset pin, T1
+and TR a copy delayed by one more cycle, T2 and TC by two. An issue in the
+first cycle after ``rst_n`` rises therefore meets each stage just as that
+stage leaves reset, and work in flight is cleared within two cycles of the
+reset's start. The minimum lengths of the interface (8 core cycles and 4
+register cycles) cover these registers, the crossings and two register
+edges.
+
+Sizes
+-----
+
+The requirements estimated 34,000 cells for a tile and 25,000 for the top.
+The first synthesis replaced both figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - multiplier
+     - 10,873
+   * - residue checker
+     - 6,791
+   * - sum-across
+     - 1,691
+   * - adder
+     - 1,306
+   * - result stage, injection and parity
+     - 1,442
+   * - operand register and control
+     - 97
+   * - tile glue (T0 and shadow registers, clock gates)
+     - 915
+   * - tile, synthesized
+     - 23,115 (2,714 registers, 3,100.5 um2)
+   * - tile, placed with scan and repair
+     - 24,966 (3,489 um2)
+   * - top, synthesized, tiles excluded
+     - 10,201 (3,826 registers)
+
+Eight tiles and the top come to about 210,000 cells, below the 300,000 of
+the requirements. ``TILES`` is therefore set to 8, the largest count
+accepted, and the planned sizes are corrected to these counts. No level is
+padded or cut to meet an estimate.
+
+Tile outline. Placement added 12.5% to the synthesized area, and the clock
+tree and hold buffers are expected to add about 5.5% more, so the routed
+tile is about 3,680 um2 of cells. At 68% utilization that needs 5,414 um2
+of placeable area, and with the 144 um2 keep-out a core of 5,558 um2. A 2:1
+core of 194 rows of 0.27 um gives 105.84 x 52.38 um (5,544 um2), and the die
+is 106.92 x 53.46 um with a 0.54 um inset. The keep-out lies at (36.768,
+23.403) to (48.768, 35.403) um, centred at 40% of the width and 55% of the
+height.
+
+Top outline. Four columns of tiles with 8.424 um channels, the east band for
+the registers, and north and south bands for S and R give a die of 484.272 x
+138.24 um. The channel between the rows is 9.18 um. Tile origins sit on a
+0.432 um grid in x and 2.16 um in y, so the tiles' pins land on the top's
+tracks.
+
+Timing budgets
+--------------
+
+Every path is timed at SS with 20 ps of setup and 8 ps of hold uncertainty
+and 5% derates on cells and nets, so a 680 ps cycle leaves 660 ps less setup
+time and derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - issue ports to S (top)
+     - input delay 300 ps, so S lies in the north band next to the pins
+   * - S to T0 (top, then tile)
+     - 300 ps in the top (S, north band wires and the M7 run over the north
+       tile for the south row), 360 ps in the tile (pin to T0)
+   * - T0 to TR (tile)
+     - one full cycle: the carry chain
+   * - TR to R (tile, then top)
+     - 360 ps in the tile (TR, injection XOR, parity), 300 ps in the top (the
+       M7 run over the south tile for the north row, R)
+   * - TC to RC (tile, then top)
+     - 320 ps in the tile (end-around add, compare, width select), 320 ps in
+       the top (gathering the flags of eight tiles, OR, RC)
+   * - R and RC to result ports
+     - output delay 340 ps
+   * - AXI ports
+     - 600 ps each way on ``axi_clk`` (1,360 ps)
+   * - core to register domain and back
+     - one core cycle, with 20 ps of clock-pin skew added to the uncertainty
+       in both directions
+   * - scan, shift mode
+     - 2.0 ns each way at 10 ns
+
+The tile's port budgets in its own sign-off configuration follow this
+table: inputs 300 ps after the clock, ``out_data`` and ``out_par`` 300 ps
+before it, ``out_err`` 340 ps before it.
+
+Floorplan
+---------
+
+- Tile: a 2:1 rectangle at 68% utilization. Operand pins (``in_*``) are on
+  the north edge and result pins (``out_*``) on the south edge, both in bit
+  order. Clock, reset, injection and scan pins are on the west edge, which
+  faces a vertical channel of the top.
+- Keep-out in every tile: 12 x 12 um centred at 40% of the width and 55% of
+  the height, for the thermal and process monitor. It is a placement
+  blockage and a routing blockage on M1 to M4. The multiplier pieces are
+  placed around it.
+- Tile signal routing uses M1 to M6. The supply pins are the M6 straps.
+- Top: two rows of four tiles in R0, column ``c`` holding tiles ``2c``
+  (north) and ``2c + 1`` (south), so the north-edge pins above a column carry
+  that column's two slices. The two slices' pins are interleaved bit by bit,
+  each slice in bit order, so every pin sits over the same bit of both tiles.
+  This gave 252 mm of wire and -9.8 ps at placement, against 336 mm and
+  -78.9 ps with the slices side by side.
+- The north band holds S, the south band R and RC, and an east band, the only
+  placement region, holds the register domain, the core registers that it
+  reads and the ``err_irq`` source. The ports and tile pins keep S and R in
+  their bands without regions. Regions for them pushed about 2,000 port
+  buffers into the channels and overflowed 14% of the die.
+- Operands for the south row and results from the north row cross the other
+  row's tile on M7. Horizontal top nets use the bands and the channel
+  between the rows, because a tile leaves the top nothing below M7.
+- Top signal routing goes up to M7. M8 and M9 carry only the supply.
+
+Clocks
+------
+
+- Top: a balanced tree from ``clk`` at the middle of the north edge, down the
+  four vertical channels to the tile clock pins. Every core-domain register
+  of the top (S, R, RC, configuration and error collection) shares one
+  latency target, equal to the tile pin latency plus the tiles' own insertion
+  delay, so that S to T0 and TR to R see the same skew at every tile and the
+  top's port registers stay within the skew window of their mean.
+  ``axi_clk`` has its own tree in the east band, balanced to the same target.
+- Tile: a balanced tree from the west pin. The multiplier's pipeline
+  registers are gated per stage, and their clock buffers are kept spread
+  around the keep-out.
+- Clock gates are ASAP7 ICG cells behind one wrapper (``vxu_clock_gate``),
+  with the test enable on ``scan_en``.
+- The tile's timing views are written one corner a session, from an SDC
+  without driving cells.
+
+Power grid and IR drop
+----------------------
+
+The requirements allow 3% per rail at 1.25 times the power-virus power,
+that is 2.4% at the virus power that sign-off simulates. It is split 0.6% in
+the tile and 1.8% in the top, judged at SS (0.63 V), so 3.8 mV in a tile and
+11.3 mV in the top.
+
+- Tile: M1 and M2 rails, M5 and M6 straps, with the M6 straps as the block
+  pins. Around the keep-out the low-metal rails end, so M5 straps flank it on
+  both sides, and a denser M5 and M6 mesh covers the multiplier area around
+  it.
+- Top: bumps of 16 um on a 50 um grid, alternating VDD and VSS across the
+  whole outline. Interleaved VDD and VSS straps on M9 and M8 pass under every
+  bump, and each bump is a sign-off source where its own net's M8 and M9
+  straps cross inside its footprint. M7 straps join M8 to the tiles' M6 pins
+  and to the top's own grid.
+- Hot spots are cleared by the grid and by placing clock buffers, never by
+  lowering the clock, the activity or the utilization.
+
+Test
+----
+
+- Full scan with ASAP7 scan flops (``SDFH``), swapped after the floorplan and
+  stitched by location after the first global placement. Chains never leave
+  a tile or a clock domain, and each holds at most 1,000 flops: four chains
+  of about 680 flops in each tile, five core chains of 738 and one register
+  chain of 118 in the top. Every chain of every tile comes out to top-level
+  ports.
+- ``func`` holds ``scan_en`` at 0 by case analysis. ``shift`` runs both
+  clocks at 10 ns and constrains ``scan_en`` as an input, with no case
+  analysis. The flow's own constraints leave ``scan_en`` free as well, so
+  that shift paths and the ``scan_en`` tree are timed and repaired.
+- The checkers are tested by error injection in the bench, and by sampled
+  stuck-at fault injection on the tile netlist with a three-sigma bound on
+  the fraction of result-corrupting faults that the checker flags
+  (Fault simulation and fault sampling, section Fault Sampling).
+
+Verification
+------------
+
+The interface document and the reference model come first, and the
+testbench is written from them. The bench drives ``vxu_top`` at its default
+eight tiles and tests every tile where it stands. Its runs include a
+sustained power-virus workload (byte multiply alternating with sum-across on
+random operands, all tiles, every cycle, checks on), which prints ``FIGURE
+cycles`` and ``FIGURE ops_per_kcycle``. The two-pass configurations are run
+by a separate script at ``TILES = 4`` and 6, because the sign-off bench does
+not override parameters.
