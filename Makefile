@@ -21,11 +21,17 @@ TILE_KEEP     := vxu_tile_control vxu_tile_inject vxu_adder vxu_multiplier vxu_s
 TILE_EFFORT   := high
 
 .PHONY: tile-synth tile-floorplan tile-place tile-views tile-check tile-early tile-ci
+.PHONY: tile-cts tile-grt tile-route tile-final tile-gds tile-eco tile-signoff
 
 tile-synth: $(TILE)/synth/vxu_tile.v
 tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 tile-place: $(TILE)/vxu_tile_placed.def
 tile-views: $(TILE)/views/vxu_tile.lef
+tile-cts: $(TILE)/vxu_tile_cts.def
+tile-grt: $(TILE)/vxu_tile_grt.def
+tile-route: $(TILE_RESULTS)/5_route.odb
+tile-final: $(TILE)/vxu_tile_final.def
+tile-gds: $(TILE)/vxu_tile.gds
 
 # Synthesis
 TILE_SYNTH_INPUTS = $(TILE_DESIGN) $(TILE_RTL) tools/synth.tcl constraints/vxu_tile_flow.sdc $(TILE_CONFIG)
@@ -62,8 +68,74 @@ $(TILE_RESULTS)/3_place.odb: $(TILE)/stamps/place
 $(TILE)/vxu_tile_placed.def: $(TILE_RESULTS)/3_place.odb
 	DATABASE=$< DEF=$@ $(call pnr_script,flow/common/write_def.tcl,$(TILE)/write_def.log)
 
-# Views for the top, one corner a session, from constraints without the driving cells
-TILE_VIEW_INPUTS = $(TILE_RESULTS)/3_place.odb constraints/vxu_tile_flow.sdc flow/common/write_views.tcl
+# Clock tree, then timing repair at both corners against port budgets that follow the tree
+TILE_BACKEND := flow/vxu_tile/backend.mk
+TILE_CTS_INPUTS = $(TILE_RESULTS)/3_place.odb $(TILE_CONFIG) $(TILE_BACKEND) flow/vxu_tile/cts.tcl \
+	constraints/vxu_tile_flow.sdc
+
+$(TILE)/stamps/cts: $(TILE_CTS_INPUTS) FORCE
+	@$(call content_stamp,$@,$(TILE_CTS_INPUTS))
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE)/stamps/cts
+	$(call orfs,$(TILE_BACKEND),$(TILE)) do-cts
+
+$(TILE)/vxu_tile_cts.def: $(TILE_RESULTS)/4_cts.odb
+	DATABASE=$< DEF=$@ $(call pnr_script,flow/common/write_def.tcl,$(TILE)/write_cts_def.log)
+
+# Global route and repair on its parasitics
+TILE_GRT_INPUTS = $(TILE_RESULTS)/4_cts.odb $(TILE_CONFIG) $(TILE_BACKEND)
+
+$(TILE)/stamps/grt: $(TILE_GRT_INPUTS) FORCE
+	@$(call content_stamp,$@,$(TILE_GRT_INPUTS))
+
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE)/stamps/grt
+	$(call orfs,$(TILE_BACKEND),$(TILE)) do-grt
+
+$(TILE)/vxu_tile_grt.def: $(TILE_RESULTS)/5_1_grt.odb
+	DATABASE=$< DEF=$@ $(call pnr_script,flow/common/write_def.tcl,$(TILE)/write_grt_def.log)
+
+# Detailed route, antennas and filler cells
+TILE_ROUTE_INPUTS = $(TILE_RESULTS)/5_1_grt.odb $(TILE_CONFIG) $(TILE_BACKEND)
+
+$(TILE)/stamps/route: $(TILE_ROUTE_INPUTS) FORCE
+	@$(call content_stamp,$@,$(TILE_ROUTE_INPUTS))
+
+$(TILE_RESULTS)/5_route.odb: $(TILE)/stamps/route
+	$(call orfs,$(TILE_BACKEND),$(TILE)) do-route
+
+# Final database, netlist, DEF and parasitics
+$(TILE_RESULTS)/6_final.def: $(TILE_RESULTS)/5_route.odb
+	$(call orfs,$(TILE_BACKEND),$(TILE)) do-finish
+
+$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_RESULTS)/6_final.v: $(TILE_RESULTS)/6_final.def ;
+
+# The flow's own final DEF leaves out routing blockages, the keep-out's too, so the hand-off DEF is written again.
+$(TILE)/vxu_tile_final.def: $(TILE_RESULTS)/6_final.odb
+	DATABASE=$< DEF=$@ $(call pnr_script,flow/common/write_def.tcl,$(TILE)/write_final_def.log)
+	cp $(TILE_RESULTS)/6_final.v $(TILE)/vxu_tile_final.v
+
+# GDS, merged with the cell layouts by KLayout from the final DEF
+$(TILE)/vxu_tile.gds: $(TILE_RESULTS)/6_final.def
+	$(call orfs,$(TILE_BACKEND),$(TILE)) do-gds
+	cp $(TILE_RESULTS)/6_final.gds $@
+
+# ECO round on the routed tile, as the flow's variant eco, from the patch script named in TILE_ECO_EDITS.
+# TILE_ECO_SPEF may name the parasitics folder of a whole sign-off run, but only of one made on this database.
+TILE_ECO_EDITS ?=
+TILE_ECO_SPEF  ?=
+
+tile-eco: $(TILE_RESULTS)/6_final.odb
+	$(call orfs,$(TILE_BACKEND),$(TILE)) FLOW_VARIANT=eco RUN_SCRIPT=eco/vxu_tile_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_FROM=$(abspath $(TILE_RESULTS)) ECO_EDITS=$(TILE_ECO_EDITS) ECO_SPEF_DIR=$(TILE_ECO_SPEF) run
+	$(call orfs,$(TILE_BACKEND),$(TILE)) FLOW_VARIANT=eco do-6_report do-gds
+
+# Whole sign-off run, one at a time on this machine
+tile-signoff: $(TILE)/vxu_tile_final.def $(TILE)/vxu_tile.gds
+	nice signoff run $(TILE_SIGNOFF) --out $(BUILD)/signoff/vxu_tile
+
+# Views for the top from the routed tile, one corner a session, from constraints without the driving cells
+TILE_VIEW_INPUTS = $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef constraints/vxu_tile_flow.sdc \
+	flow/common/write_views.tcl
 
 $(TILE)/stamps/views: $(TILE_VIEW_INPUTS) FORCE
 	@$(call content_stamp,$@,$(TILE_VIEW_INPUTS))
@@ -74,11 +146,11 @@ $(TILE)/views/vxu_tile.lef: $(TILE)/stamps/views
 	for corner in SS:WC FF:BC TT:TC; do \
 	  name=$${corner%%:*}; \
 	  libs="$$($(call orfs_value,$(TILE_CONFIG),$(TILE),LIB_FILES,CORNER=$${corner##*:}))"; \
-	  DATABASE=$(TILE_RESULTS)/3_place.odb SDC=$(TILE)/views/vxu_tile_views.sdc LIBS="$$libs" \
-	  LIBERTY=$(TILE)/views/vxu_tile_$$name.lib LIBRARY=vxu_tile_$$name RC_SETTINGS=$(ASAP7_DIR)/setRC.tcl \
+	  DATABASE=$(TILE_RESULTS)/6_final.odb SPEF=$(TILE_RESULTS)/6_final.spef SDC=$(TILE)/views/vxu_tile_views.sdc \
+	  LIBS="$$libs" LIBERTY=$(TILE)/views/vxu_tile_$$name.lib LIBRARY=vxu_tile_$$name \
 	  $(call pnr_script,flow/common/write_views.tcl,$(TILE)/views/$$name.log); \
 	done
-	DATABASE=$(TILE_RESULTS)/3_place.odb LEF=$@ $(call pnr_script,flow/common/write_views.tcl,$(TILE)/views/lef.log)
+	DATABASE=$(TILE_RESULTS)/6_final.odb LEF=$@ $(call pnr_script,flow/common/write_views.tcl,$(TILE)/views/lef.log)
 
 # Checks on the placed tile
 ASAP7_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -95,6 +167,14 @@ tile-ci: tile-check tile-early
 # TOP
 -include flow/vxu_top/rules.mk
 
+# CHECKS
+include tools/flow_checks.mk
+include tools/equiv.mk
+
+.PHONY: equiv
+equiv: tile-equiv top-equiv
+
 # CI
-CI_TARGETS += tile-ci
-ci: $(CI_TARGETS)
+# Each landing check runs as its own step with its own log, so that one failure stops none of the others.
+ci:
+	scripts/ci.sh

@@ -1,0 +1,102 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+MAKE="${MAKE:-make}"
+export FLOW_THREADS="${FLOW_THREADS:-6}"
+CI_MUTANTS="${CI_MUTANTS:-0}"
+LOGS=build/ci
+rm -rf "$LOGS"
+mkdir -p "$LOGS"
+
+passed=0
+failed=0
+failed_steps=()
+start=$SECONDS
+
+report() {
+  local verdict=$1 name=$2 seconds=$3 detail=$4
+  printf '%-4s  %-16s %5d s  %s\n' "$verdict" "$name" "$seconds" "$detail"
+  if [ "$verdict" = PASS ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failed_steps+=("$name")
+  fi
+}
+
+# $1 is the step's name, the rest its command. A step passes on exit 0 alone.
+step() {
+  local name=$1
+  shift
+  local begin=$SECONDS
+  "$@" > "$LOGS/$name.log" 2>&1
+  local status=$?
+  if [ "$status" -eq 0 ]; then
+    report PASS "$name" $((SECONDS - begin)) "$(tail -n 1 "$LOGS/$name.log" | cut -c1-100)"
+  else
+    report FAIL "$name" $((SECONDS - begin)) "exit $status, see $LOGS/$name.log"
+  fi
+}
+
+# A sign-off run passes on exit 0 with a verdict of PASS, OPEN or PARTIAL as its last line.
+signoff_step() {
+  local name=$1
+  shift
+  local begin=$SECONDS
+  "$@" > "$LOGS/$name.log" 2>&1
+  local status=$?
+  local verdict
+  verdict="$(grep -E '^(SIGNOFF|LOCK) [A-Z]+' "$LOGS/$name.log" | tail -n 1)"
+  if [ "$status" -eq 0 ] && [[ "$verdict" =~ ^(SIGNOFF\ (PASS|OPEN|PARTIAL)|LOCK\ PASS) ]]; then
+    report PASS "$name" $((SECONDS - begin)) "$verdict"
+  else
+    report FAIL "$name" $((SECONDS - begin)) "exit $status, ${verdict:-no verdict}, see $LOGS/$name.log"
+  fi
+}
+
+# A check of a level whose flow failed is not run, and fails.
+after() {
+  local flow=$1
+  shift
+  if printf '%s\n' "${failed_steps[@]}" | grep -qx "$flow"; then
+    report FAIL "$1" 0 "not run, because $flow failed"
+  else
+    step "$@"
+  fi
+}
+
+# FUNCTION
+signoff_step lock signoff lock
+signoff_step function signoff run signoff/vxu_top.toml --only lock,design,bench -j "$FLOW_THREADS" \
+  --out build/signoff/ci_top_function
+if [ "$CI_MUTANTS" = 1 ]; then
+  signoff_step mutants signoff run signoff/vxu_top.toml --only mutants -j "$FLOW_THREADS" \
+    --out build/signoff/ci_top_mutants
+fi
+
+# FLOWS
+# The top reads the tile's placed views, so the tile goes first.
+step tile_flow "$MAKE" --no-print-directory tile-ci
+step top_flow "$MAKE" --no-print-directory top-ci
+
+# FLOW CHECKS
+after tile_flow tile_flow_check "$MAKE" --no-print-directory tile-flow-check
+after top_flow top_flow_check "$MAKE" --no-print-directory top-flow-check
+
+# EQUIVALENCE
+after tile_flow tile_equiv "$MAKE" --no-print-directory tile-equiv
+after top_flow top_equiv "$MAKE" --no-print-directory top-equiv
+
+# SIMULATION
+if [ -d tools/sim ]; then
+  for script in $(find tools/sim -maxdepth 1 -type f -perm -u+x | sort); do
+    step "sim_$(basename "${script%.*}")" "$script"
+  done
+else
+  echo "note: tools/sim holds no simulation scripts yet, so none ran"
+fi
+
+echo "total $((SECONDS - start)) s"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
