@@ -5,10 +5,14 @@ if { [info exists ::env(LEF)] } {
   write_abstract_lef -bloat_occupied_layers $::env(LEF)
 } else {
   # TIMING MODEL, ONE CORNER
+  # The routed tile is timed on its own clock tree and extracted wires, so that the view carries the insertion
+  # delay. The parasitics are read before the SDC, whose port budgets follow the mean clock arrival, and again
+  # after it, because a load set after them is not timed until they are read again.
   foreach library $::env(LIBS) { read_liberty $library }
   read_db $::env(DATABASE)
+  read_spef $::env(SPEF)
+  set ::clock_tree_built 1
   read_sdc $::env(SDC)
-  source $::env(RC_SETTINGS)
-  estimate_parasitics -placement
+  read_spef $::env(SPEF)
   write_timing_model -library_name $::env(LIBRARY) -cell_name [[ord::get_db_block] getName] $::env(LIBERTY)
 }

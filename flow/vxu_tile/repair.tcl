@@ -5,43 +5,10 @@ estimate_parasitics -placement
 repair_timing -setup -verbose
 
 # THRESHOLD RECOVERY
-# Setup repair turns a third of the cells into SLVT. Cells with more than 20 ps of slack go back to their LVT
-# twin, 50 at a time with the slacks read again in between, until SLVT is down to 29% of the cells. That leaves
+# Setup repair turns a third of the cells into SLVT. Recovery takes it down to 29% of the cells, which leaves
 # three points for the clock tree and hold buffers under the 32% limit.
-set db [ord::get_db]
-set block [ord::get_db_block]
-set cells 0
-set slvt 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if { [regexp {^(TAPCELL|FILLER|DECAP)} $master] } { continue }
-  incr cells
-  if { [string match *_SL $master] } { incr slvt }
-}
-set target [expr { int(0.29 * $cells) }]
-
-while { $slvt > $target } {
-  set candidates {}
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if { ![string match *_ASAP7_75t_SL $master] } { continue }
-    set twin [$db findMaster [string range $master 0 end-2]L]
-    if { $twin eq "NULL" } { continue }
-    set worst 1e9
-    foreach iterm [$inst getITerms] {
-      if { ![$iterm isOutputSignal] } { continue }
-      set worst [expr { min($worst, [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]) }]
-    }
-    if { $worst > 20 } { lappend candidates [list $inst $twin $worst] }
-  }
-  if { ![llength $candidates] } { break }
-  set chosen [lrange [lsort -real -decreasing -index 2 $candidates] 0 [expr { min(50, $slvt - $target) - 1 }]]
-  foreach candidate $chosen {
-    [lindex $candidate 0] swapMaster [lindex $candidate 1]
-  }
-  incr slvt -[llength $chosen]
-}
-utl::info FLW 940 "SLVT on $slvt of $cells cells after threshold recovery."
+set slvt_target 0.29
+source flow/common/threshold_recovery.tcl
 
 # What the recovery cost is won back by sizing and buffering alone.
 repair_timing -setup -skip_vt_swap -verbose
