@@ -3,7 +3,8 @@ design = "designs/vxu_tile.json"
 
 [files]
 synth = "build/vxu_tile/synth/vxu_tile.v"
-def = "build/vxu_tile/vxu_tile_placed.def"
+def = "build/vxu_tile/vxu_tile_final.def"
+gds = "build/vxu_tile/vxu_tile.gds"
 
 [[mode]]
 name = "func"
