@@ -21,7 +21,7 @@ TILE_KEEP     := vxu_tile_control vxu_tile_inject vxu_adder vxu_multiplier vxu_s
 TILE_EFFORT   := high
 
 .PHONY: tile-synth tile-floorplan tile-place tile-views tile-check tile-early tile-ci
-.PHONY: tile-cts tile-grt tile-route tile-final tile-gds tile-eco tile-signoff
+.PHONY: tile-cts tile-grt tile-route tile-final tile-gds tile-image tile-eco tile-signoff
 
 tile-synth: $(TILE)/synth/vxu_tile.v
 tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
@@ -32,6 +32,7 @@ tile-grt: $(TILE)/vxu_tile_grt.def
 tile-route: $(TILE_RESULTS)/5_route.odb
 tile-final: $(TILE)/vxu_tile_final.def
 tile-gds: $(TILE)/vxu_tile.gds
+tile-image: $(TILE)/vxu_tile_clock.png
 
 # Synthesis
 TILE_SYNTH_INPUTS = $(TILE_DESIGN) $(TILE_RTL) tools/synth.tcl constraints/vxu_tile_flow.sdc $(TILE_CONFIG)
@@ -128,6 +129,12 @@ tile-eco: $(TILE_RESULTS)/6_final.odb
 	$(call orfs,$(TILE_BACKEND),$(TILE)) FLOW_VARIANT=eco RUN_SCRIPT=eco/vxu_tile_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_FROM=$(abspath $(TILE_RESULTS)) ECO_EDITS=$(TILE_ECO_EDITS) ECO_SPEF_DIR=$(TILE_ECO_SPEF) run
 	$(call orfs,$(TILE_BACKEND),$(TILE)) FLOW_VARIANT=eco do-6_report do-gds
+
+# Picture of the routed tile's clock tree, with OpenROAD, cut to 64 colours
+$(TILE)/vxu_tile_clock.png: $(TILE)/vxu_tile_final.def flow/common/layout_image.tcl
+	LEFS="$(ASAP7_LEFS)" DEF=$< PNG=$(abspath $@).full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -no_init -threads 1 flow/common/layout_image.tcl > $(TILE)/image.log 2>&1
+	convert $@.full.png -colors 64 PNG8:$@
 
 # Whole sign-off run, one at a time on this machine
 tile-signoff: $(TILE)/vxu_tile_final.def $(TILE)/vxu_tile.gds
