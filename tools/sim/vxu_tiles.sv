@@ -1,0 +1,5 @@
+module vxu_tiles;
+
+  defparam vxu_tb.dut.TILES = `VXU_TILES;
+
+endmodule
