@@ -538,11 +538,12 @@ pipeline and the core-side ends of the crossings, and two register-domain
 edges.
 
 While ``rst_n`` is low, issues are ignored. The register domain learns of a
-core reset from a core register, so ``s_axi_awready``, ``s_axi_wready`` and
-``s_axi_arready`` fall at the first register edge after the first cycle of
-the reset and stay low while ``rst_n`` is low. A transfer accepted at a
-register edge within the first cycle of the reset completes: a ``CTRL`` write
-takes effect, and a clear or arm in it is cancelled by the reset. While
+core reset from a core register, which it samples on its own edges, so
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low from the
+second register edge after the first cycle of the reset for as long as
+``rst_n`` stays low. A transfer accepted before that edge completes: a
+``CTRL`` write takes effect, and a clear or arm in it is cancelled by the
+reset. While
 ``s_axi_aresetn`` is low, every AXI output is low. After either reset, the
 AXI ready outputs rise within 2 register cycles once both resets are high.
 

@@ -20,14 +20,15 @@ proc first_names { names } {
 }
 
 # PENDING
-# Rows LEVEL:flow:ITEM excuse a negative slack of the flow. A row that excuses nothing fails, as signoff's own do.
+# Rows LEVEL.flow.ITEM excuse a negative slack of the flow. Sign-off reads every key with a colon as its own, so these
+# keys have none. A row that excuses nothing fails, as sign-off's own do.
 set pending {}
 if { [file exists $::env(PENDING)] } {
   set file [open $::env(PENDING)]
   foreach line [split [read $file] "\n"] {
     if { ![regexp {^\s*([^#\s]\S*)\s*(.*)$} $line -> key reason] } { continue }
-    lassign [split $key :] name part item
-    if { $part ne "flow" || ![string match $name $level] } { continue }
+    if { ![regexp {^([^.:]+)\.flow\.([^:]*)$} $key -> name item] } { continue }
+    if { ![string match $name $level] } { continue }
     if { $item eq "" || [string trim $reason] eq "" } {
       check pending_row 0 "$key needs an item, a figure and a reason"
       continue
