@@ -1,7 +1,7 @@
 # FLOW CHECKS
 # Each level is checked at the stage that its flow reaches in CI: placed, cts, grt or final. Raise the stage here
 # when the level's CI target reaches further.
-TILE_STAGE ?= placed
+TILE_STAGE ?= final
 TOP_STAGE  ?= placed
 
 stage_database.placed = 3_place.odb
