@@ -169,7 +169,7 @@ tile-check: $(TILE)/vxu_tile_placed.def
 tile-early: $(TILE)/vxu_tile_placed.def
 	signoff run $(TILE_SIGNOFF) --early $< --out $(TILE)/early
 
-tile-ci: tile-check tile-early
+tile-ci: tile-check tile-early tile-final
 
 # TOP
 -include flow/vxu_top/rules.mk
@@ -180,6 +180,28 @@ include tools/equiv.mk
 
 .PHONY: equiv
 equiv: tile-equiv top-equiv
+
+# Scan shift through every chain, sampled stuck-at faults against the checkers, and IR maps of the virus
+.PHONY: tile-scan top-scan tile-faults tile-ir top-ir
+FAULT_THREADS ?= 4
+
+tile-scan: $(TILE)/vxu_tile_final.def
+	tools/sim/scan_shift.sh vxu_tile
+
+top-scan:
+	tools/sim/scan_shift.sh vxu_top
+
+tile-faults: $(TILE)/vxu_tile_final.def
+	python3 scripts/fault_sample.py --netlist $(TILE)/vxu_tile_final.v --out $(BUILD)/fault_sample/vxu_tile \
+	  --threads $(FAULT_THREADS) --liberty $$($(call orfs_value,$(TILE_CONFIG),$(TILE),LIB_FILES))
+
+tile-ir:
+	python3 scripts/ir_map.py --run $(BUILD)/signoff/vxu_tile --limits signoff/vxu_tile.limits.toml \
+	  --name vxu_tile --images $(BUILD)/ir
+
+top-ir:
+	python3 scripts/ir_map.py --run $(BUILD)/signoff/vxu_top --tile-run $(BUILD)/signoff/vxu_tile \
+	  --limits signoff/vxu_top.limits.toml --name vxu_top --images $(BUILD)/ir
 
 # CI
 # Each landing check runs as its own step with its own log, so that one failure stops none of the others.

@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 
 MAKE="${MAKE:-make}"
 export FLOW_THREADS="${FLOW_THREADS:-6}"
-CI_MUTANTS="${CI_MUTANTS:-0}"
+CI_MUTANTS="${CI_MUTANTS:-1}"
 LOGS=build/ci
 rm -rf "$LOGS"
 mkdir -p "$LOGS"
@@ -67,13 +67,21 @@ after() {
 }
 
 # FUNCTION
+# The sign-off runs on the RTL share no files with the flows, so they run beside them on their own threads.
 signoff_step lock signoff lock
-signoff_step function signoff run signoff/vxu_top.toml --only lock,design,bench -j "$FLOW_THREADS" \
-  --out build/signoff/ci_top_function
-if [ "$CI_MUTANTS" = 1 ]; then
-  signoff_step mutants signoff run signoff/vxu_top.toml --only mutants -j "$FLOW_THREADS" \
-    --out build/signoff/ci_top_mutants
-fi
+run_function() {
+  signoff run signoff/vxu_top.toml --only lock,design,bench -j 4 --out build/signoff/ci_top_function \
+    > "$LOGS/function.log" 2>&1
+  echo $? > "$LOGS/function.status"
+  if [ "$CI_MUTANTS" = 1 ]; then
+    signoff run signoff/vxu_top.toml --only mutants,coverage -j 4 --out build/signoff/ci_top_mutants \
+      > "$LOGS/mutants.log" 2>&1
+    echo $? > "$LOGS/mutants.status"
+  fi
+}
+function_begin=$SECONDS
+run_function &
+function_job=$!
 
 # FLOWS
 # The top reads the tile's placed views, so the tile goes first.
@@ -87,6 +95,22 @@ after top_flow top_flow_check "$MAKE" --no-print-directory top-flow-check
 # EQUIVALENCE
 after tile_flow tile_equiv "$MAKE" --no-print-directory tile-equiv
 after top_flow top_equiv "$MAKE" --no-print-directory top-equiv
+
+# FUNCTION RESULTS
+wait "$function_job"
+function_seconds=$((SECONDS - function_begin))
+for name in function mutants; do
+  if [ "$name" = mutants ] && [ "$CI_MUTANTS" != 1 ]; then
+    continue
+  fi
+  verdict="$(grep -E '^SIGNOFF [A-Z]+' "$LOGS/$name.log" 2>/dev/null | tail -n 1)"
+  status="$(cat "$LOGS/$name.status" 2>/dev/null || echo none)"
+  if [ "$status" = 0 ] && [[ "$verdict" =~ ^SIGNOFF\ (PASS|OPEN|PARTIAL) ]]; then
+    report PASS "$name" "$function_seconds" "$verdict"
+  else
+    report FAIL "$name" "$function_seconds" "exit $status, ${verdict:-no verdict}, see $LOGS/$name.log"
+  fi
+done
 
 # SIMULATION
 if [ -d tools/sim ]; then
