@@ -113,13 +113,10 @@ for name in function mutants; do
 done
 
 # SIMULATION
-if [ -d tools/sim ]; then
-  for script in $(find tools/sim -maxdepth 1 -type f -perm -u+x | sort); do
-    step "sim_$(basename "${script%.*}")" "$script"
-  done
-else
-  echo "note: tools/sim holds no simulation scripts yet, so none ran"
-fi
+step sim_two_pass tools/sim/two_pass.sh
+step sim_four_state tools/sim/four_state.sh
+after tile_flow tile_scan "$MAKE" --no-print-directory tile-scan
+after tile_flow tile_faults "$MAKE" --no-print-directory tile-faults
 
 echo "total $((SECONDS - start)) s"
 echo "$passed passed, $failed failed"
