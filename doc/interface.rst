@@ -652,5 +652,13 @@ that no two operations reach the tile's result stage together.
 An operation that enters in cycle n (``in_valid`` high) shows its result on
 ``out_data`` and ``out_par`` in cycle n + 2 (add-class) or n + 4 (long), and
 its ``out_err`` in the cycle after that. ``out_err`` bits are zero in cycles
-that carry no check. The top forms ``res_chk_err`` from ``out_err`` with the
+that carry no check. ``out_data`` and ``out_par`` are undefined in cycles
+that carry no result.
+
+The tile's ``rst_n`` is synchronous and active low. An operation entering in
+the first cycle after ``rst_n`` rises completes. Every stage is empty from the
+second cycle of a tile reset, so nothing due after its first cycle appears,
+check flags included. Operations presented while ``rst_n`` is low leave no
+trace. ``inj_valid`` is meaningful only with ``in_valid``, and only legal
+operations with an injection unit of their own class are sent to a tile. The top forms ``res_chk_err`` from ``out_err`` with the
 check enables, and keeps the operation's class for that purpose.

@@ -79,9 +79,16 @@ run_function() {
     echo $? > "$LOGS/mutants.status"
   fi
 }
+run_tile_function() {
+  signoff run signoff/vxu_tile.toml --only lock,design,bench,mutants,coverage -j 3 --out build/signoff/ci_tile_function \
+    > "$LOGS/tile_function.log" 2>&1
+  echo $? > "$LOGS/tile_function.status"
+}
 function_begin=$SECONDS
 run_function &
 function_job=$!
+run_tile_function &
+tile_function_job=$!
 
 # FLOWS
 # The top reads the tile's placed views, so the tile goes first.
@@ -97,9 +104,9 @@ after tile_flow tile_equiv "$MAKE" --no-print-directory tile-equiv
 after top_flow top_equiv "$MAKE" --no-print-directory top-equiv
 
 # FUNCTION RESULTS
-wait "$function_job"
+wait "$function_job" "$tile_function_job"
 function_seconds=$((SECONDS - function_begin))
-for name in function mutants; do
+for name in function mutants tile_function; do
   if [ "$name" = mutants ] && [ "$CI_MUTANTS" != 1 ]; then
     continue
   fi

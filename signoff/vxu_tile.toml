@@ -44,3 +44,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+# TILE BENCH
+# The top's bench sees out_err only in cycles that carry a check, so the tile's own bench watches it in every cycle.
+[[extra_bench]]
+top = "vxu_tile_tb"
+files = ["model/vxu_model_pkg.sv", "tb/vxu_tile_tb.sv"]
+plusargs = ["+test=sweep +seed=1", "+test=random +seed=2", "+test=random +seed=3", "+test=resets +seed=4"]
