@@ -19,24 +19,30 @@ The routed tile (106.92 x 53.46 um) with its clock tree. The square is the
 
 ## Targets and results
 
-Figures are from commit `07f5aef` (the RTL and the tile's flow are unchanged
-since) unless a row names another run.
+Tile figures are from the whole sign-off run on commit `07f5aef` (the RTL
+and the tile's flow are unchanged since), which ended SIGNOFF PASS and is
+recorded in `runs/signoff.csv` and `runs/vxu_tile_signoff_pass.rst`. Top
+figures name their run.
 
 | target | limit | tile | top | run |
 |---|---|---|---|---|
-| setup slack, SS with 5% OCV | >= 0 | +8.7 ps (routed) | -47.7 ps (placed) | tile: whole sign-off run; top: `make top-flow-check` |
-| hold slack, FF | >= 0 | +9.4 ps (routed) | not built | tile: whole sign-off run |
-| port registers from mean clock arrival | <= 34 ps | 12.6 ps | not built | tile: whole sign-off run |
-| clock-pin slew at TT | <= 60 ps | 31.3 ps | not built | tile: whole sign-off run |
+| sign-off verdict | SIGNOFF PASS | PASS | not run whole | `make tile-signoff` |
+| setup slack, SS with 5% OCV | >= 0 | +8.7 ps (routed) | -47.7 ps (placed) | tile: sign-off; top: `make top-flow-check` |
+| hold slack, FF | >= 0 | +9.4 ps (routed) | not built | tile: sign-off |
+| port registers from mean clock arrival | <= 34 ps | 12.6 ps | not built | tile: sign-off |
+| clock-pin slew at TT | <= 60 ps | 31.3 ps | not built | tile: sign-off |
 | SLVT share of cells | <= 32% | 30.6% | 7.3% (placed) | `scripts/slvt_share.tcl` |
-| static IR drop at virus power | tile 0.6%, top 1.8% | 0.32% (2.04 mV) | not run | tile: whole sign-off run |
-| power-virus power | | 16.6 mW | not run | tile: whole sign-off run |
-| router DRC violations | 0 | 0 | not routed | tile: whole sign-off run |
-| results per 1,000 cycles, power virus | 1,000 | 1,000 | 1,000 | `signoff --only bench` |
-| power-virus length | < 50,000 cycles | 20,000 | 20,000 | `signoff --only bench` |
+| static IR drop, virus power | tile 0.6%, top 1.8% | 0.32% (2.04 mV) | not run | tile: sign-off |
+| static IR drop, 1.25 x virus power | 3% in all | 0.40% in the tile | not run | `make tile-ir` |
+| power-virus power, SS | | 16.6 mW | not run | tile: sign-off |
+| router DRC violations | 0 | 0 | not routed | tile: sign-off |
+| results per 1,000 cycles, power virus | 1,000 | 1,000 | 1,000 | bench |
+| power-virus length | < 50,000 cycles | 20,000 | 20,000 | bench |
 | latency, add-class / long | <= 5 / 7 cycles | | 4 / 6 (8 tiles), 5 / 7 (4 and 6 tiles) | bench, `tools/sim/two_pass.sh` |
-| RTL line and branch coverage | >= 90% | | passed | `signoff --only coverage` at the top |
-| cells | about 300,000 in all | 23,115 synthesized | 10,201 synthesized | first synthesis |
+| mutants caught | 85% all, 70% control | 30/30, 20/20 with the tile bench | passed | `signoff --only mutants` |
+| RTL line and branch coverage | >= 90% | 100%, 100% | passed | `signoff --only coverage` |
+| checker coverage of result-corrupting stuck-at faults | measured | 86.9% (85.2 to 89.0% at three sigma) | | `make tile-faults` |
+| cells | about 300,000 in all | 23,132 synthesized | 10,201 synthesized | first synthesis |
 
 ## What is closed and what is open
 
@@ -44,32 +50,35 @@ Closed:
 - The specification (`doc/interface.rst`), the plan with its derived sizes
   and budgets (`doc/plan.rst`), the review table (`doc/design_review.rst`)
   and the integration notes (`doc/integration.rst`).
-- The RTL at full size, a reference model and a self-checking bench whose
-  eight runs pass on the RTL in sign-off's simulator, and the two-pass runs at
-  `TILES` = 4 and 6.
+- The RTL at full size, a reference model, the self-checking top-level bench
+  (eight runs) and the tile's own bench, the two-pass runs at `TILES` = 4 and
+  6, the four-state run and the scan shift simulation of the tile.
 - Both levels synthesized and placed on their designed floorplans, with scan
-  chains and clock gates, equivalence of both placed netlists with the RTL,
-  and `signoff --early` on both.
-- The tile routed to GDS; its whole sign-off run passed every layout and
-  timing check (slack, clocks, electrical, routing, DRC, LVS, power, IR).
+  chains and clock gates, equivalence of both levels' last netlists with the
+  RTL, and `signoff --early` on both.
+- The tile: routed to GDS, and signed off (SIGNOFF PASS).
 
-Open (each stands in `signoff/pending` or below):
-- The top's clock tree (one latency target for every core register), routing
-  and GDS, and its whole sign-off run. Its placed setup slack is -47.7 ps with
-  the routed tile's views.
-- The tile's whole sign-off run predates the passing bench, so its bench,
-  gatesim, coverage and mutant checks have not passed there yet, and its
-  `runs/signoff.csv` row is not recorded.
-- Flat timing across the hierarchy, the scan shift simulation, fault
-  sampling of the checker and the per-tile IR maps are not all in place.
-- The design is not signed off: no level has reached SIGNOFF PASS.
+Open:
+- The top's clock tree (one latency target for every core register),
+  routing, GDS and its whole sign-off run. Its placed setup slack is
+  -47.7 ps with the routed tile's views, beyond the -34 ps aimed at for
+  placement (`signoff/pending`).
+- Flat timing across the hierarchy and the top's IR maps and scan shift
+  simulation wait for the routed top.
+- A mutant of the top's run (the checker's TR valid held set in one tile)
+  survives there, because the top reads `out_err` only in cycles that carry
+  a check. The tile's own bench catches it on a patched copy.
+- The design is not signed off: the top has not reached SIGNOFF PASS.
+- The RTL is not frozen yet.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-lock, design and bench checks (and mutants), both levels' flows as far as
-they go, the flow checks, equivalence, `signoff --early` and the simulator
-scripts, and ends on a `N passed, N failed` line.
+lock, design, bench, mutant and coverage checks at both levels, the tile's
+flow through detailed routing and the top's through placement, the flow
+checks, equivalence, `signoff --early`, the simulator scripts, the tile's
+scan shift simulation and fault sampling, and ends on a `N passed, N failed`
+line. From a clean checkout it took 17 minutes on this machine.
 
 Other targets: `make tile-place`, `make tile-final`, `make tile-gds`,
 `make tile-signoff`, `make top-place`, `make equiv`. Build results go to
