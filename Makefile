@@ -181,6 +181,16 @@ include tools/equiv.mk
 .PHONY: equiv
 equiv: tile-equiv top-equiv
 
+# Flat timing of the whole block, from both levels' sign-off runs, in both modes at the slow and fast corners
+.PHONY: flat-timing
+FLAT_THREADS ?= 3
+
+flat-timing:
+	LIBS_SS="$$($(call orfs_value,$(TOP_CONFIG),$(TOP),WC_NLDM_LIB_FILES))" \
+	LIBS_FF="$$($(call orfs_value,$(TOP_CONFIG),$(TOP),BC_NLDM_LIB_FILES))" \
+	TOP_RUN=$(BUILD)/signoff/vxu_top TILE_RUN=$(BUILD)/signoff/vxu_tile OUT=$(BUILD)/flat/signoff \
+	THREADS=$(FLAT_THREADS) scripts/flat_timing.sh
+
 # Scan shift through every chain, sampled stuck-at faults against the checkers, and IR maps of the virus
 .PHONY: tile-scan top-scan tile-faults tile-ir top-ir
 FAULT_THREADS ?= 4
@@ -207,3 +217,11 @@ top-ir:
 # Each landing check runs as its own step with its own log, so that one failure stops none of the others.
 ci:
 	scripts/ci.sh
+
+# SIGN-OFF
+# Both levels from their sources to GDS, the sign-off command on each, the tile first, then the project's own checks.
+.PHONY: signoff
+signoff:
+	$(MAKE) tile-signoff
+	$(MAKE) top-signoff
+	$(MAKE) flat-timing tile-scan top-scan tile-faults tile-ir top-ir
