@@ -52,8 +52,50 @@ Runs
      - 3 tracks on 3 edges
      - not routed
      - not read
+   * - top, stock clock tree from ``clk``
+     - clock tree
+     - -84.0 ps
+     - -1,190.7 ps
+     - -31.4 ps
+     - not routed
+     - not routed
+     - not read
+   * - top, trunk and lanes, no issue region
+     - GDS
+     - -48.0 ps
+     - -367.1 ps
+     - -0.6 ps
+     - 1 track on 1 edge
+     - 0
+     - 3,761.3 um2
+   * - top, issue region from row gap to north band
+     - global route, stopped on congestion
+     - -54.2 ps
+     - not read
+     - not read
+     - up to 804% of tracks
+     - not routed
+     - not read
+   * - top, issue region in the north band, 50 um
+     - GDS
+     - -25.0 ps
+     - -126.9 ps
+     - +5.0 ps
+     - 419 tracks on 316 edges
+     - 0
+     - 3,488.3 um2
+   * - top, issue region 30 um, operand gates towards the pins
+     - GDS, whole sign-off
+     - +19.9 ps
+     - 0
+     - +6.5 ps
+     - 1 track on 1 edge
+     - 0
+     - 3,709.3 um2
 
-Slacks of the routed run are sign-off's. The others are the flow's own at the
+Slacks of the routed runs are sign-off's. The others are the flow's own at the
 stage reached. The records behind them are "Tile clock tree and the SLVT share", "Tile
-global route at the keep-out" and "First routed tile and its whole sign-off
-run".
+global route at the keep-out", "First routed tile and its whole sign-off
+run", "Top clock tree", "Top issue control" and "Routed top and its whole
+sign-off run". The top's DRC counts are the router's, and its cell area leaves
+out the tiles.

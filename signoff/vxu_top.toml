@@ -1,4 +1,4 @@
-include = "signoff/vxu_top.limits.toml"
+include = ["signoff/vxu_top.limits.toml", "signoff/vxu_top.sources.toml"]
 design = "designs/vxu_top.json"
 related_clocks = [["core_clk", "axi_clk"]]
 patience = 3
@@ -8,12 +8,14 @@ views = "build/vxu_tile/views"
 
 [files]
 synth = "build/vxu_top/synth/vxu_top.v"
-def = "build/vxu_top/vxu_top_placed.def"
+def = "build/vxu_top/vxu_top_final.def"
+gds = "build/vxu_top/vxu_top.gds"
 
 # TILES
 [[macro]]
 name = "vxu_tile"
 lef = "$views/vxu_tile.lef"
+gds = "build/vxu_tile/vxu_tile.gds"
 lib = { slow = "$views/vxu_tile_SS.lib", typical = "$views/vxu_tile_TT.lib", fast = "$views/vxu_tile_FF.lib" }
 
 # MODES
@@ -42,3 +44,11 @@ reason = "every register access answers OKAY"
 what = "unread_input"
 names = ["s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[7]", "s_axi_wstrb[2]"]
 reason = "reserved register bits: no register has a field there"
+
+# CROSSINGS
+# The functional constraints drop the setup check from the scan inputs, which makes them asynchronous inputs here.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan data moves only in shift mode, which times it at 10 ns; in functional mode scan_en is 0, so no register takes a scan input"

@@ -55,6 +55,7 @@ for {set column 0} {$column < $columns} {incr column} {
 
 # SIGN-OFF SOURCES
 set out [open $::env(SOURCES) w]
+puts $out "# Written by flow/vxu_top/bumps.tcl (make top-sources) from the straps of the top's floorplan."
 puts $out "\[power\]"
 foreach net {VDD VSS} {
   puts $out "sources.$net = \[\n  [join [dict get $points $net] ",\n  "],\n\]"

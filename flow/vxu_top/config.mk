@@ -43,7 +43,7 @@ export DIE_AREA := $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl die)
 export CORE_AREA := $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl core)
 endif
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
-export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/east_band.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/regions.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 

@@ -17,9 +17,10 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offse
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.96 -pitch 5.4 -offset 1.2 -extend_to_boundary
 
 # SUPPLY MESH UNDER THE BUMPS
-# Interleaved VDD and VSS straps cover about 45% of M8 and of M9, so every bump footprint holds straps of both nets.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.96 -pitch 7.12 -offset 1.0 -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.96 -pitch 7.12 -offset 1.0 -extend_to_boundary
+# Interleaved VDD and VSS straps cover 60% of M8 and of M9, so every bump footprint holds straps of both nets. At 45%
+# the drop reached 1.9%. The straps stay just under 1.805 um, from which the kit asks two cuts in every via.
+add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 1.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 1.0 -extend_to_boundary
 
 # VIAS
 # V6 and V8 arrays at the default pitch break the cut spacing of the kit, so both get a wider cut pitch.

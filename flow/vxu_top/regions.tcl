@@ -23,3 +23,25 @@ foreach cell [get_cells -quiet -of_objects [concat $axi_registers $read_sources 
   }
 }
 puts "east_band holds [llength [$group getInsts]] registers"
+
+# ISSUE CONTROL
+# The decode of iss_op, iss_width and iss_valid, and the control registers that it loads, stay in the north band
+# within 30 um of the issue pins. Left free, the placer drew them 100 um east along the row gap, towards the error
+# collection, and the input cycle lost about 150 ps to wire. The S to T0 cycle has room for the run from the middle
+# to the outer columns. The clock gates stay out, so that each gated tree stays over its own column.
+set issue_x [expr {[lindex [dict get $tile_origin 4] 0] - $channel_x / 2}]
+set issue_reach [to_nm 30]
+set issue_ports [get_ports {iss_valid iss_op[*] iss_width[*]}]
+
+set region [odb::dbRegion_create $block issue_control]
+odb::dbBox_create $region [expr {$issue_x - $issue_reach}] $tiles_y1 [expr {$issue_x + $issue_reach}] [$core yMax]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region issue_control]
+
+foreach cell [get_fanout -from $issue_ports -flat -only_cells] {
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst eq "NULL" || [$inst getGroup] ne "NULL" || [$inst isBlock]} continue
+  if {[string match ICG* [[$inst getMaster] getName]]} continue
+  $group addInst $inst
+}
+puts "issue_control holds [llength [$group getInsts]] cells"
