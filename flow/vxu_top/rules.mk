@@ -140,6 +140,6 @@ $(TOP)/vxu_top.sources.toml: $(TOP_RESULTS)/2_floorplan.odb flow/vxu_top/bumps.t
 top-early: $(TOP)/vxu_top_placed.def
 	signoff run $(TOP_SIGNOFF) --early $< --out $(TOP)/early
 
-top-ci: top-early
+top-ci: top-early top-final
 
 CI_TARGETS += top-ci
