@@ -2,7 +2,7 @@
 # Each level is checked at the stage that its flow reaches in CI: placed, cts, grt or final. Raise the stage here
 # when the level's CI target reaches further.
 TILE_STAGE ?= final
-TOP_STAGE  ?= placed
+TOP_STAGE  ?= final
 
 stage_database.placed = 3_place.odb
 stage_database.cts    = 4_cts.odb
