@@ -85,17 +85,26 @@ Runs
      - 0
      - 3,488.3 um2
    * - top, issue region 30 um, operand gates towards the pins
-     - GDS, whole sign-off
+     - GDS, sign-off stopped in DRC (IR drop 1.93%)
      - +19.9 ps
      - 0
      - +6.5 ps
      - 1 track on 1 edge
      - 0
      - 3,709.3 um2
+   * - top, M8 and M9 straps at 60%
+     - GDS, whole sign-off (IR drop 1.51%)
+     - +2.0 ps
+     - 0
+     - +6.8 ps
+     - 32 tracks on 32 edges
+     - 0
+     - 3,616.4 um2 (75.4% with tiles)
 
 Slacks of the routed runs are sign-off's. The others are the flow's own at the
 stage reached. The records behind them are "Tile clock tree and the SLVT share", "Tile
 global route at the keep-out", "First routed tile and its whole sign-off
 run", "Top clock tree", "Top issue control" and "Routed top and its whole
-sign-off run". The top's DRC counts are the router's, and its cell area leaves
-out the tiles.
+sign-off run". The top's DRC counts are the router's. Its cell area leaves out the
+tiles, and is the flow's with taps, except in the last row, which is
+sign-off's without them.

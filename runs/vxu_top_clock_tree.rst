@@ -78,7 +78,7 @@ stated.
    * - figure
      - stock tree
      - trunk, lanes and register clock chain
-     - the same, routed, sign-off
+     - the same, routed, whole sign-off run
    * - tile clock pins, SS
      - 170 to 212 ps
      - 211 to 214 ps
@@ -90,11 +90,11 @@ stated.
    * - core registers, mean and range
      - 353 (347 to 363) ps
      - 374 (368 to 391) ps
-     - 348 ps
+     - 353 ps
    * - ``axi_clk`` registers, mean
      - 74 ps
      - 381 ps
-     - 382 ps
+     - 377 ps
    * - worst hold after the tree
      - -223 ps, on the crossings
      - -45 ps, at the issue ports
@@ -102,30 +102,34 @@ stated.
    * - port registers from their mean
      - not read
      - not read
-     - 16.3 ps (limit 34)
+     - 14.1 ps (limit 34)
    * - clock-pin slew at TT
      - not read
      - not read
-     - 26.8 ps (limit 60)
+     - 27.1 ps (limit 60)
 
-The sign-off column is the first routed run ("Top issue control"). Sign-off
-passed its clock checks there:
+The sign-off column is the final layout ("Routed top and its whole sign-off
+run"), where the clock checks passed:
 
 .. code-block:: text
 
-   PASS  clocks       16 of 16 items passed, 908 s
+   PASS  clocks       16 of 16 items passed, 963 s
 
 Open
 ----
 
 - Extraction makes the trunk faster than the estimates, so the routed core
-  tree arrives about 34 ps before ``axi_clk`` at SS and 10 ps at FF. The
+  registers arrive 24 ps before ``axi_clk`` at SS and 3 ps before it at FF,
+  where the estimates had them level at SS and 12 ps apart at FF. The
   crossings meet setup and hold with this, but the chain is matched on
   estimates, not on extracted wires.
 - Latency is about 350 ps at SS. The floor is the trunk to the tile pins plus
-  the tiles' insertion delay, and 5% derates on it cost every port path about
-  35 ps. A wider rule on the trunk nets would lower it by an estimated 30 ps,
-  which we have not tried.
-- The clock-pin slew and port skew were checked on the first routed run
-  only. The whole sign-off run of the final layout repeats them ("Routed top
-  and its whole sign-off run").
+  the tiles' insertion delay, and the 5% derates on it cost every port path
+  about 35 ps. A wider rule on the trunk nets would lower it, which we have
+  not tried.
+- Sign-off times the tiles by their views, so it reports no skew between the
+  top's registers and the tiles' own. Flat timing of the whole block on the
+  final layout puts them up to 57 ps apart, and misses setup by 0.4 ps from
+  ``iss_op[0]`` to ``stage_inject[4]``. The means agree in the estimates
+  above, so we expect the spread to be the tiles' own skew and the top's
+  together, but we have not checked that register by register.
