@@ -12,6 +12,7 @@ import numpy as np
 RAILS = ("VDD", "VSS")
 VIRUS_MARGIN = 1.25      # the specification's margin on the power-virus power
 TOTAL_LIMIT_PCT = 3.0    # the specification's limit per rail, tile and top together, at that margin
+# Each level's own share (0.6% and 1.8%) is its part of 2.4% at the virus power itself.
 PICTURE_WIDTH = 1000     # pixels at most, at up to 4 a micron
 
 
@@ -151,9 +152,9 @@ def write_picture(path, worst, limit, outline, bin_um, boxes, caption):
 
 
 # CHECKS
-def verdict(name, value, limit):
+def verdict(name, value, limit, margin=VIRUS_MARGIN):
     state = "PASS" if value <= limit else "FAIL"
-    print(f"{state} {name}: {value:.3f}% at {VIRUS_MARGIN}x the virus power, limit {limit:.2f}%")
+    print(f"{state} {name}: {value:.3f}% at {margin}x the virus power, limit {limit:.2f}%")
     return state == "PASS"
 
 
@@ -169,7 +170,7 @@ def tile_level(arguments, supply):
         print(f"{rail}: worst drop {1000 * drops[worst]:.2f} mV ({percent:.3f}%) at "
               f"({xs[worst]:.2f}, {ys[worst]:.2f}) um, {names[worst]}; mean {1000 * drops.mean():.2f} mV "
               f"over {len(drops)} nodes")
-        results.append(verdict(f"{rail} tile drop", VIRUS_MARGIN * percent, limit))
+        results.append(verdict(f"{rail} tile drop", percent, limit, 1))
         if arguments.images:
             scaled = VIRUS_MARGIN * 100 * drops / supply
             worst_map = raster(outline, arguments.bin_um, [(xs, ys, scaled)])
@@ -203,7 +204,7 @@ def top_level(arguments, supply):
         worst = int(np.argmax(drops))
         print(f"{rail}: top worst drop {1000 * drops[worst]:.2f} mV at ({xs[worst]:.2f}, {ys[worst]:.2f}) um, "
               f"{names[worst]}; tile worst {1000 * tile_drops.max():.2f} mV")
-        results.append(verdict(f"{rail} top drop", VIRUS_MARGIN * 100 * drops[worst] / supply, top_limit))
+        results.append(verdict(f"{rail} top drop", 100 * drops[worst] / supply, top_limit, 1))
 
         layers = [(xs, ys, VIRUS_MARGIN * 100 * drops / supply)]
         boxes = [outline]
