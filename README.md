@@ -12,70 +12,78 @@ The datapath is eight identical hardened 128-bit tiles (`vxu_tile`) in two
 rows of four, under a top (`vxu_top`) that stages operands and results and
 holds the registers.
 
-![Routed tile with its clock tree](doc/images/vxu_tile_clock.png)
+![Routed top with its eight tiles](doc/images/vxu_top_routed.png)
 
-The routed tile (106.92 x 53.46 um) with its clock tree. The square is the
-12 x 12 um keep-out for the thermal and process monitor.
+The routed block (484 x 138 um): eight tiles of 106.92 x 53.46 um under the
+top's M7 wiring, the issue pins on the north edge and the result pins on the
+south edge.
 
 ## Targets and results
 
-Tile figures are from the whole sign-off run on commit `07f5aef` (the RTL
-and the tile's flow are unchanged since), which ended SIGNOFF PASS and is
-recorded in `runs/signoff.csv` and `runs/vxu_tile_signoff_pass.rst`. Top
-figures name their run.
+Tile figures are from its whole sign-off run on commit `07f5aef`, which ended
+SIGNOFF PASS (`runs/vxu_tile_signoff_pass.rst`, `runs/signoff.csv`). Top
+figures are from its whole sign-off run on the layout of commit `9276ba3`
+(`runs/vxu_top_routed.rst`), which failed only `crossings` (the scan inputs,
+listed since) and `record`. The RTL is the same in both, at commit `b6a16fa`.
 
 | target | limit | tile | top | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | not run whole | `make tile-signoff` |
-| setup slack, SS with 5% OCV | >= 0 | +8.7 ps (routed) | -47.7 ps (placed) | tile: sign-off; top: `make top-flow-check` |
-| hold slack, FF | >= 0 | +9.4 ps (routed) | not built | tile: sign-off |
-| port registers from mean clock arrival | <= 34 ps | 12.6 ps | not built | tile: sign-off |
-| clock-pin slew at TT | <= 60 ps | 31.3 ps | not built | tile: sign-off |
-| SLVT share of cells | <= 32% | 30.6% | 7.3% (placed) | `scripts/slvt_share.tcl` |
-| static IR drop, virus power | tile 0.6%, top 1.8% | 0.32% (2.04 mV) | not run | tile: sign-off |
-| static IR drop, 1.25 x virus power | 3% in all | 0.40% in the tile | not run | `make tile-ir` |
-| power-virus power, SS | | 16.6 mW | not run | tile: sign-off |
-| router DRC violations | 0 | 0 | not routed | tile: sign-off |
+| sign-off verdict | SIGNOFF PASS | PASS | FAIL: crossings (listed since), record | `make tile-signoff`, `make top-signoff` |
+| setup slack, SS with 5% OCV | >= 0 | +8.7 ps | +2.0 ps | sign-off |
+| hold slack, FF | >= 0 | +9.4 ps | +6.8 ps | sign-off |
+| setup slack, flat across both levels, func SS | >= 0 | | -0.4 ps | `make flat-timing` |
+| port registers from mean clock arrival | <= 34 ps | 12.6 ps | 14.1 ps | sign-off |
+| clock-pin slew at TT | <= 60 ps | 31.3 ps | 27.1 ps | sign-off |
+| SLVT share of cells | <= 32% | 30.6% | 10.7% | `scripts/slvt_share.tcl`, top run record |
+| static IR drop at the virus power | tile 0.6%, top 1.8% | 0.32% | 1.51% | sign-off |
+| static IR drop, tile and top, 1.25 x virus power | 3% | | 2.29% at the worst tile | `make top-ir` |
+| power-virus power, SS | | 16.6 mW | 159.2 mW with the tiles | sign-off |
+| router DRC violations | 0 | 0 | 0 | sign-off |
 | results per 1,000 cycles, power virus | 1,000 | 1,000 | 1,000 | bench |
 | power-virus length | < 50,000 cycles | 20,000 | 20,000 | bench |
 | latency, add-class / long | <= 5 / 7 cycles | | 4 / 6 (8 tiles), 5 / 7 (4 and 6 tiles) | bench, `tools/sim/two_pass.sh` |
-| mutants caught | 85% all, 70% control | 30/30, 20/20 with the tile bench | passed | `signoff --only mutants` |
-| RTL line and branch coverage | >= 90% | 100%, 100% | passed | `signoff --only coverage` |
+| mutants caught | 85% all, 70% control | 30/30, 20/20 | passed, one survivor | sign-off |
+| RTL line and branch coverage | >= 90% | 100%, 100% | passed | sign-off |
+| scan chains shifted | every chain | 4 of 4 | 38 of 38 | `make tile-scan`, `tools/sim/scan_shift.sh vxu_top` |
 | checker coverage of result-corrupting stuck-at faults | measured | 86.9% (85.2 to 89.0% at three sigma) | | `make tile-faults` |
-| cells | about 300,000 in all | 23,132 synthesized | 10,201 synthesized | first synthesis |
+| cells | about 300,000 in all | 23,132 synthesized | 10,310 synthesized, 30,771 placed | sign-off |
 
 ## What is closed and what is open
+
+The RTL is frozen at commit `b6a16fa`. Later RTL changes need a reason from
+a report, a review or a failing test.
 
 Closed:
 - The specification (`doc/interface.rst`), the plan with its derived sizes
   and budgets (`doc/plan.rst`), the review table (`doc/design_review.rst`)
   and the integration notes (`doc/integration.rst`).
 - The RTL at full size, a reference model, the self-checking top-level bench
-  (eight runs) and the tile's own bench, the two-pass runs at `TILES` = 4 and
-  6, the four-state run and the scan shift simulation of the tile.
-- Both levels synthesized and placed on their designed floorplans, with scan
-  chains and clock gates, equivalence of both levels' last netlists with the
-  RTL, and `signoff --early` on both.
-- The tile: routed to GDS, and signed off (SIGNOFF PASS).
+  and the tile's own bench, the two-pass runs at `TILES` = 4 and 6, the
+  four-state run and the scan shift simulation of both levels.
+- Both levels routed to GDS, with equivalence of the last netlists with the
+  RTL and `signoff --early` on both in the landing checks.
+- The tile is signed off (SIGNOFF PASS).
 
-Open:
-- The top's clock tree (one latency target for every core register),
-  routing, GDS and its whole sign-off run. Its placed setup slack is
-  -47.7 ps with the routed tile's views, beyond the -34 ps aimed at for
-  placement (`signoff/pending`).
-- Flat timing across the hierarchy and the top's IR maps and scan shift
-  simulation wait for the routed top.
+Open (see `signoff/pending`):
+- The top is not signed off. Its last whole run failed `crossings` on the
+  scan inputs, which the configuration now lists but no whole run has
+  checked since, and `record`, because no run of the top was recorded.
+- Flat timing misses by 0.4 ps at SS in func mode. The port budgets'
+  reference register averages the tiles' registers in, and the top's own
+  registers sit up to 57 ps from the tiles' (review finding R9 is not fully
+  met).
 - A mutant of the top's run (the checker's TR valid held set in one tile)
   survives there, because the top reads `out_err` only in cycles that carry
   a check. The tile's own bench catches it on a patched copy.
-- The design is not signed off: the top has not reached SIGNOFF PASS.
-- The RTL is not frozen yet.
+- Global route of the top ends 32 tracks over on 32 edges by the issue pins;
+  detailed route closes them.
+- The design is not signed off.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 lock, design, bench, mutant and coverage checks at both levels, the tile's
-flow through detailed routing and the top's through placement, the flow
+and the top's flows through detailed routing, the flow
 checks, equivalence, `signoff --early`, the simulator scripts, the tile's
 scan shift simulation and fault sampling, and ends on a `N passed, N failed`
 line. From a clean checkout it took 17 minutes on this machine.
