@@ -307,11 +307,14 @@ Floorplan
   each slice in bit order, so every pin sits over the same bit of both tiles.
   This gave 252 mm of wire and -9.8 ps at placement, against 336 mm and
   -78.9 ps with the slices side by side.
-- The north band holds S, the south band R and RC, and an east band, the only
-  placement region, holds the register domain, the core registers that it
-  reads and the ``err_irq`` source. The ports and tile pins keep S and R in
-  their bands without regions. Regions for them pushed about 2,000 port
-  buffers into the channels and overflowed 14% of the die.
+- The north band holds S, the south band R and RC, and an east band holds
+  the register domain, the core registers that it reads and the ``err_irq``
+  source. Two placement regions are used: the east band, and a region 30 um
+  either side of the issue pins in the north band for the issue decode (113
+  cells), which the placer had put 100 um from its pins. The ports and tile
+  pins keep S and R in their bands without regions. Regions for all of S and
+  R pushed about 2,000 port buffers into the channels and overflowed 14% of
+  the die.
 - Operands for the south row and results from the north row cross the other
   row's tile on M7. Horizontal top nets use the bands and the channel
   between the rows, because a tile leaves the top nothing below M7.
@@ -320,13 +323,19 @@ Floorplan
 Clocks
 ------
 
-- Top: a balanced tree from ``clk`` at the middle of the north edge, down the
-  four vertical channels to the tile clock pins. Every core-domain register
+- Top: a trunk from ``clk`` at the middle of the north edge, through a root
+  buffer in the north band and two branch buffers, down each of the four
+  vertical channels to a tap in the gap between the rows. The tree builder
+  balances everything below the taps, including the tiles' insertion
+  delay. Every core-domain register
   of the top (S, R, RC, configuration and error collection) shares one
   latency target, equal to the tile pin latency plus the tiles' own insertion
   delay, so that S to T0 and TR to R see the same skew at every tile and the
   top's port registers stay within the skew window of their mean.
-  ``axi_clk`` has its own tree in the east band, balanced to the same target.
+  ``axi_clk`` has its own tree in the east band, lengthened by a buffer
+  chain to the core tree's mean arrival at SS. The operand stage's clock
+  gates are held at the end of their registers nearest the issue pins,
+  because their enable comes from ``iss_valid``.
 - Tile: a balanced tree from the west pin. The multiplier's pipeline
   registers are gated per stage, and their clock buffers are kept spread
   around the keep-out.
@@ -348,9 +357,11 @@ the tile and 1.8% in the top, judged at SS (0.63 V), so 3.8 mV in a tile and
   both sides, and a denser M5 and M6 mesh covers the multiplier area around
   it.
 - Top: bumps of 16 um on a 50 um grid, alternating VDD and VSS across the
-  whole outline. Interleaved VDD and VSS straps on M9 and M8 pass under every
-  bump, and each bump is a sign-off source where its own net's M8 and M9
-  straps cross inside its footprint. M7 straps join M8 to the tiles' M6 pins
+  whole outline. Interleaved VDD and VSS straps on M9 and M8, 1.8 um wide on
+  a 6.0 um pitch (60% of each layer), pass under every bump, and each bump is
+  a sign-off source where its own net's M8 and M9 straps cross inside its
+  footprint (109 VDD and 104 VSS points). Straps at 45% dropped 1.90% in the
+  top, over its 1.8% share. M7 straps join M8 to the tiles' M6 pins
   and to the top's own grid.
 - Hot spots are cleared by the grid and by placing clock buffers, never by
   lowering the clock, the activity or the utilization.
@@ -384,3 +395,11 @@ random operands, all tiles, every cycle, checks on), which prints ``FIGURE
 cycles`` and ``FIGURE ops_per_kcycle``. The two-pass configurations are run
 by a separate script at ``TILES = 4`` and 6, because the sign-off bench does
 not override parameters.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``b6a16fa``, after the first full pass took both
+levels to GDS and through sign-off. A later RTL change needs a reason from a
+report, a review or a failing test, and is made as an ECO where the layout
+must be kept.
