@@ -123,6 +123,7 @@ done
 step sim_two_pass tools/sim/two_pass.sh
 step sim_four_state tools/sim/four_state.sh
 after tile_flow tile_scan "$MAKE" --no-print-directory tile-scan
+after top_flow top_scan "$MAKE" --no-print-directory top-scan
 after tile_flow tile_faults "$MAKE" --no-print-directory tile-faults
 
 echo "total $((SECONDS - start)) s"
