@@ -84,12 +84,16 @@ Open (see `signoff/pending`):
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 lock, design, bench, mutant and coverage checks at both levels, the tile's
 and the top's flows through detailed routing, the flow
-checks, equivalence, `signoff --early`, the simulator scripts, the tile's
-scan shift simulation and fault sampling, and ends on a `N passed, N failed`
-line. From a clean checkout it took 17 minutes on this machine.
+checks, equivalence, `signoff --early`, the simulator scripts, the scan shift
+simulation of both levels and the tile's fault sampling, and ends on a
+`N passed, N failed` line. From a clean checkout, with an empty HOME, it
+took 15 minutes on this machine (commit `fe1c402`).
 
-Other targets: `make tile-place`, `make tile-final`, `make tile-gds`,
-`make tile-signoff`, `make top-place`, `make equiv`. Build results go to
+`make signoff` builds both levels from the sources to GDS, runs the
+sign-off command on each, the tile first, and then the project's own checks
+(flat timing, scan shift, fault sampling, IR maps). Other targets:
+`make tile-final`, `make tile-gds`, `make top-final`, `make top-gds`,
+`make equiv`, `make flat-timing`. Build results go to
 `build/`.
 
 The project needs the machine's installed tools: the `signoff` command (the
