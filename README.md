@@ -28,7 +28,7 @@ listed since) and `record`. The RTL is the same in both, at commit `b6a16fa`.
 
 | target | limit | tile | top | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | FAIL: crossings (listed since), record | `make tile-signoff`, `make top-signoff` |
+| sign-off verdict | SIGNOFF PASS | PASS | FAIL: crossings (passes since the scan inputs were listed), record | `make tile-signoff`, `make top-signoff` |
 | setup slack, SS with 5% OCV | >= 0 | +8.7 ps | +2.0 ps | sign-off |
 | hold slack, FF | >= 0 | +9.4 ps | +6.8 ps | sign-off |
 | setup slack, flat across both levels, func SS | >= 0 | | -0.4 ps | `make flat-timing` |
@@ -66,8 +66,9 @@ Closed:
 
 Open (see `signoff/pending`):
 - The top is not signed off. Its last whole run failed `crossings` on the
-  scan inputs, which the configuration now lists but no whole run has
-  checked since, and `record`, because no run of the top was recorded.
+  scan inputs, which the configuration now lists (`--only crossings` on the
+  same layout then passed), and `record`, because no run of the top was
+  recorded. A whole run with `--record` is next.
 - Flat timing misses by 0.4 ps at SS in func mode. The port budgets'
   reference register averages the tiles' registers in, and the top's own
   registers sit up to 57 ps from the tiles' (review finding R9 is not fully
