@@ -1,67 +1,381 @@
 Integration notes
 =================
 
-These notes are for the core's integration. The ports, the operations and
-the registers are specified in the Fowey-VXU interface document, and the
-floorplan and budgets in the implementation plan.
+Fowey-VXU reaches the core as one hard block, ``vxu_top``, which holds eight
+copies of the hardened tile ``vxu_tile`` in two rows of four. The block runs
+on the core clock at 680 ps and has a register interface on a clock of half
+that rate. The ports, operations and registers are specified in the
+interface specification, and the floorplan and budgets are derived in the
+implementation plan. These notes give what the chip has to provide and how
+the hand-off views are read.
 
-Clocks and resets
------------------
+Clocks
+------
 
-- ``s_axi_aclk`` must be ``clk`` divided by two, with each rising edge on a
-  rising edge of ``clk``. At the block pins the two rising edges must lie
-  within 20 ps of each other at every corner, in either direction. The
-  block's timing already includes this figure on every path between the
-  clocks, and chip timing must check it, because the block's Liberty view
-  does not show its internal paths between the two clock pins.
-- ``rst_n`` must be held low for at least 8 core cycles and
-  ``s_axi_aresetn`` for at least 4 register cycles. Both are synchronous to
-  their own clocks.
-- In shift mode both clocks run at 10 ns.
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - level, edge, layer
+     - clock
+     - functional
+     - shift
+   * - ``clk``
+     - top, middle of the north edge, M5
+     - ``core_clk``
+     - 680 ps
+     - 10 ns
+   * - ``s_axi_aclk``
+     - top, middle of the east edge, M4
+     - ``axi_clk``
+     - 1,360 ps, ``clk`` divided by two
+     - 10 ns
+   * - ``clk``
+     - tile, middle of the west edge, M4
+     - ``core_clk``
+     - 680 ps
+     - 10 ns
+
+``s_axi_aclk`` must come from the core's clock controller, with each rising
+edge on every other rising edge of ``clk``. In shift mode both clocks run at
+10 ns with their rising edges together. The two clocks are timed as related
+clocks, and the paths between them are ordinary timed paths with no
+synchronizers.
+
+The skew rule is the one figure that the chip must hold at the block's pins.
+The two rising edges must lie within 20 ps of each other at every corner, in
+either direction. The block's constraints add these 20 ps to the setup and
+hold uncertainty of every path between the two clocks (40 ps of setup and
+28 ps of hold in all). Chip timing must check the rule, because the Liberty
+view of the top has no internal paths between its two clock pins.
+
+Inside the block, the top's clock tree balances its own core registers onto
+the latency of the tiles' registers, so that the paths into and out of the
+tiles see the same skew at every tile. Sign-off holds the registers on port
+paths within 34 ps (5% of the period) of their mean arrival. The latencies
+themselves follow the layout and are read from the views.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - domain
+     - minimum low time
+     - budget
+   * - ``rst_n``
+     - core, synchronous to ``clk``
+     - 8 core cycles
+     - input delay 300 ps on ``core_clk``
+   * - ``s_axi_aresetn``
+     - register, synchronous to ``s_axi_aclk``
+     - 4 register cycles
+     - input delay 600 ps on ``axi_clk``
+
+Both resets are active low, asserted and released synchronously, and either
+can come alone, first or together with the other. What each does is given
+in the interface specification, section Resets.
+
+We derived the lengths from the reset paths in the RTL:
+
+- Pipeline. The top samples ``rst_n`` in one register before its stages and
+  the tiles' reset pins, and each tile delays it by up to two more. Every
+  stage drops its work at the first low sample of its own copy, so all
+  stages are empty from the second core edge of the reset.
+- Crossings. The register domain sees the core reset only through that
+  register and only at its own edges. With ``rst_n`` low for one cycle at
+  the wrong phase, the core end of a toggle pair would be cleared and the
+  register end would not, and the core would then see a clear or an arm that
+  nobody wrote. Two core cycles are the least that always reach a register
+  edge. The register reset needs one register cycle, which clears the
+  register end at once and the core end through one register.
+- Margin. 8 core cycles keep four register edges inside a core reset, and
+  4 register cycles are the same 8 core cycles. These are the lengths the
+  testbench applies, alone, together and in every cycle of a transfer
+  between the clocks, and shorter ones are not tested.
+
+The AXI ready outputs fall at the first register edge that samples
+``s_axi_aresetn`` low, and within three core cycles of ``rst_n`` falling, so
+the slave stops taking transfers while either domain is in reset. The
+interface specification, section Requests that meet, gives which writes
+close to a reset still act.
 
 Scheduling
 ----------
 
 The scheduler must keep to the collision and dropped-issue rules of the
-interface. A breach costs the younger operation and is logged, so it shows
-in ``STATUS``, the log and the counters.
+interface specification, section Scheduling rules. A breach costs the
+younger operation and is logged, so it shows in ``STATUS``, the log and the
+counters.
 
-Ports and loads
----------------
+Port budgets
+------------
 
-- Issue inputs arrive 300 ps after the clock and results must be ready
-  340 ps before it. AXI ports have 600 ps each way on ``axi_clk``.
-- Every input is driven by a ``BUFx4_ASAP7_75t_L`` or stronger, and every
-  output drives at most 5 fF.
-- Issue pins lie on the north edge, result pins on the south edge, over the
-  column of tiles that holds each slice, the two slices of a column
-  interleaved bit by bit. AXI4-Lite and ``err_irq`` are on the east edge,
-  scan on the west edge, ``clk`` and ``rst_n`` near the middle of the north
-  edge.
+The budgets count from the mean clock arrival at the block's registers, not
+from the clock pin. The Liberty views carry the clock insertion delay, so a
+chip timer that reads them times the ports against the clock at the pins
+with the block's latency included. Every input, the
+clocks included, is taken as driven by a ``BUFx4_ASAP7_75t_L``, and every
+output as loaded with 5 fF. The least delay is 0 ps on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - functional
+     - shift
+   * - ``iss_*``, ``rst_n``
+     - ``core_clk``
+     - input 300 ps
+     - input 2.0 ns
+   * - ``res_*``, ``err_irq``
+     - ``core_clk``
+     - output 340 ps
+     - output 2.0 ns
+   * - ``s_axi_*``, ``s_axi_aresetn``
+     - ``axi_clk``
+     - 600 ps each way
+     - 2.0 ns each way
+   * - ``scan_en``
+     - ``core_clk``
+     - held at 0
+     - input 2.0 ns
+   * - ``scan_in``, ``scan_out`` of the core chains
+     - ``core_clk``
+     - 300 ps in, 340 ps out, hold only
+     - 2.0 ns each way
+   * - ``scan_in``, ``scan_out`` of the register chain
+     - ``axi_clk``
+     - 300 ps in, 340 ps out, hold only
+     - 2.0 ns each way
+
+The tile's budgets, which its views carry, are 300 ps on every input, 300 ps
+on ``out_data`` and ``out_par``, 340 ps on ``out_err``, 300 ps on the scan
+ports, and 2.0 ns on every port in shift mode.
+
+The pins follow the data flow. Issue pins lie on the north edge and result
+pins on the south edge, over the column of tiles that holds each slice, the
+two slices of a column interleaved bit by bit. ``clk``, ``rst_n`` and the
+issue control are in the middle of the north edge, and ``res_valid``,
+``res_chk_valid`` and ``res_chk_err`` below them on the south edge.
+AXI4-Lite and ``err_irq`` are on the east edge, and scan on the west edge.
 
 Supply
 ------
 
-- Bumps of 16 um on a 50 um grid, alternating VDD and VSS, across the whole
-  outline. M8 and M9 carry only the supply. The block's IR budget is 1.8% in
-  the top and 0.6% in each tile at the power-virus power, which leaves 0.6%
-  of the 3% at 1.25 times that power for the package and the chip grid
-  above the bumps.
+The block is fed from bumps of 16 um on a 50 um grid, centred on the die and
+alternating VDD and VSS in both directions. The die of 484.272 x 138.24 um
+takes 10 columns by 3 rows, and the south-west bump is VDD. Interleaved VDD
+and VSS straps of 1.8 um at a 6.0 um pitch on M8 and M9 pass under every
+bump, and M8 and M9 carry nothing else. Each bump feeds its own net where
+that net's M8 and M9 straps cross inside its footprint. M7 straps join M8 to
+the tiles' M6 straps, which are the tiles' supply pins.
+
+The requirements allow 3% static drop per rail at 1.25 times the power-virus
+power, which is 2.4% at the virus power that sign-off simulates. We share it
+out between the levels, because their drops add:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share at the virus power
+     - at SS, 0.63 V
+     - measured from
+   * - top
+     - 1.8%
+     - 11.3 mV
+     - the bumps to the tiles' M6 pins and the top's cells
+   * - tile, as placed
+     - 0.6%
+     - 3.8 mV
+     - the tile's M6 pins to its cells
+
+The shares take the whole 3% at the 1.25 margin, and sign-off takes each
+bump as an ideal source. The drop of the package and of whatever feeds the
+bumps is therefore outside these figures and must be budgeted by the chip.
+The measured drop of the top and of each of the eight tiles, with the IR
+maps of the power virus, stands in the run records in ``runs/``.
 
 Test
 ----
 
-- Scan chains: ``4 * TILES + 6`` chains of at most 1,000 flops, chain
-  ``4t + k`` being chain ``k`` of tile ``t``, then five core chains and one
-  register chain of the top. ``scan_en`` is 0 in functional operation.
-- ASAP7's scan flop has only an inverted output, so a chain inverts the
-  shifted data at every flop that the stitching did not follow with another
-  inversion. The scan shift simulation gives each chain's length and sense.
+The block is full scan. Every register is an ASAP7 ``SDFH`` scan flop,
+swapped in after the floorplan and stitched by location after the first
+global placement. No chain leaves a tile or a clock domain, and none holds
+more than 1,000 flops. The stitching of the routed layouts gave these
+chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - holds
+     - clock
+     - flops
+     - sense
+   * - ``4t`` to ``4t + 2``
+     - tile ``t``, chains 0 to 2
+     - ``core_clk``
+     - 679 each
+     - inverting
+   * - ``4t + 3``
+     - tile ``t``, chain 3
+     - ``core_clk``
+     - 677
+     - inverting
+   * - 32 to 35
+     - top, core domain
+     - ``core_clk``
+     - 742 each
+     - true
+   * - 36
+     - top, core domain
+     - ``core_clk``
+     - 740
+     - true
+   * - 37
+     - top, register domain
+     - ``axi_clk``
+     - 118
+     - true
+
+Each chain has its own ``scan_in`` and ``scan_out`` port on the west edge,
+next to the row of the tile that holds it. The top's own chains and
+``scan_en`` sit in the channel between the rows. In a tile, chain k has its
+pins at the middle of quarter k of the west edge, counting from 0 at the
+south.
+
+The shift protocol is plain:
+
+- ``scan_en`` is held at 1 for the whole shift and at 0 in functional
+  operation. It also drives the test enable of every clock gate, so the
+  gated registers shift with the others.
+- Both clocks run at 10 ns with their rising edges together. Scan inputs may
+  change up to 2.0 ns after a rising edge, and scan outputs leave 2.0 ns to
+  the tester.
+- ``scan_en`` is timed in shift mode only, as an input 2.0 ns after the
+  clock. Capture and every change of ``scan_en`` are therefore timed at the
+  shift period, and none at 680 ps.
+
+The ASAP7 scan flop has only an inverted output, and the chains are
+stitched from ``QN`` to ``SI`` with no other inversion. Every flop therefore
+inverts what it passes on. A value shifted in reaches flop k of a chain
+inverted k - 1 times, and a chain with an odd number of flops (every tile
+chain) delivers its input inverted.
+
+``make tile-scan`` and ``make top-scan`` run the shift simulation on the
+routed netlist of each level. It checks the following:
+
+- It reads each chain's length from the stitching report and traces the
+  chain in the netlist from ``scan_out`` back to ``scan_in``, counting the
+  scan flops and inversions. A cell other than a scan flop, buffer or
+  inverter on the chain, or a net with no driver, fails.
+- It then shifts a random 256-bit pattern through every chain at once, at
+  zero delay with the kit's cell models, from an unknown start state, with
+  ``scan_en`` at 1 and both clocks on one 10 ns clock. Inputs change and
+  outputs are compared at the falling edge.
+- A chain passes when every bit of the pattern leaves it after exactly its
+  length, with its traced sense. A chain without a pass, or a simulator
+  error, fails the run.
+
+It does not check timing, capture, the switching of ``scan_en`` or the order
+of flops in a chain, and it runs the low and super-low threshold cells as
+the regular-threshold models of the same function.
+
+Monitor keep-out
+----------------
+
+Every tile leaves a 12 x 12 um keep-out for the thermal and process monitor
+that the power manager reads. It is centred at 40% of the tile's width and
+55% of its height, at (36.768, 23.403) to (48.768, 35.403) um from the
+tile's origin. That puts it over the multiplier, whose columns draw most of
+the tile's current, so the monitor reads the tile where it runs hottest. The
+multiplier pieces, their pipeline clock buffers and a denser M5 and M6 mesh
+are placed around it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tiles
+     - keep-out in the top, x (um)
+     - y, north row (um)
+     - y, south row (um)
+   * - 0 and 1
+     - 47.568 to 59.568
+     - 96.843 to 108.843
+     - 34.203 to 46.203
+   * - 2 and 3
+     - 162.912 to 174.912
+     - 96.843 to 108.843
+     - 34.203 to 46.203
+   * - 4 and 5
+     - 278.256 to 290.256
+     - 96.843 to 108.843
+     - 34.203 to 46.203
+   * - 6 and 7
+     - 393.600 to 405.600
+     - 96.843 to 108.843
+     - 34.203 to 46.203
+
+The keep-out blocks standard cells and routing on M1 to M4. The rows stop
+0.2 um short of it, so the M1 and M2 rails end there, and M5 straps on both
+flanks join the cut rails to the mesh. The tile's M5 and M6 straps and its
+M6 signal wires pass over the keep-out, and the top's M7 passes over the
+whole tile. The monitor itself is not part of this block, and the keep-out
+is empty in every view. Note that the tile's LEF obstructs M1 to M6 over the
+whole tile, so the keep-out shows in the GDS and not in the LEF.
 
 Hand-off views
 --------------
 
-``make`` builds the GDS, the LEF abstract, the Liberty views at SS, TT and
-FF, the final netlist, the SPEF and the SDC of each level under ``build/``.
-The tile's Liberty views are written one corner per session from
-constraints without driving cells, with the tile's clock tree in place.
+``make tile-handoff`` writes the tile's views to ``build/handoff/vxu_tile/``
+and ``make top-handoff`` the top's to ``build/handoff/vxu_top/``.
+``make handoff`` builds both. Every file is named after its level (``NAME``
+is ``vxu_tile`` or ``vxu_top``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``NAME.gds``
+     - the layout, merged with the cell layouts
+   * - ``NAME.lef``
+     - the abstract: outline, pins and obstructions
+   * - ``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``
+     - the timing model at each corner
+   * - ``NAME.v``
+     - the netlist without physical cells
+   * - ``NAME_physical.v``
+     - the netlist with the fill, tap and decap cells
+   * - ``NAME_SS.spef``, ``NAME_TT.spef``, ``NAME_FF.spef``
+     - the extracted parasitics at each corner
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - the constraints of each mode
+
+To read them:
+
+- Each Liberty view is written with one corner loaded, because a view
+  written with several gets the slow clock-to-output at every corner. It is
+  written from the routed layout with its parasitics and its clock tree, so
+  its arcs count from the clock pin and include the insertion delay.
+- The views are written without the ports' driving cells, so the parent
+  applies its own drivers and no arc counts a driver twice.
+- The LEF of the tile obstructs every layer that the tile uses, M1 to M6, so
+  the parent routes over it on M7 and above. Its supply pins are the M6
+  straps. The top's supply pins are its M9 straps, and its signal routing
+  stops at M7.
+- ``NAME.v`` serves timing and simulation, and ``NAME_physical.v`` the
+  layout and supply checks. Flat timing reads the top's ``NAME.v`` with the
+  tile's linked under the eight ``g_tile[t].u_tile`` instances, and each
+  SPEF of the tile once for every instance, with that instance's path.
+- The SDC files are the block's own constraints in each mode, with the port
+  budgets above and the 20 ps clock-pin rule in the uncertainty.
+
+Each target reads its views back in a timing session of the parent and fails
+on a link error, a missing annotation or an unconstrained port. The final
+slack of each level in both modes stands in the run records in ``runs/``.

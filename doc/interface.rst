@@ -10,9 +10,11 @@ first-error log and counters.
 
 This document states what is seen at the ports and registers of ``vxu_top``.
 The tile partition ``vxu_tile`` is specified at its own ports in the last
-section. Cycle numbers count core cycles. An input "in cycle n" is sampled at
-the rising edge of ``clk`` that ends cycle n, and an output "in cycle n" is
-driven from a register loaded at the edge that starts cycle n.
+section. Cycle numbers count core cycles, and edge n is the rising edge of
+``clk`` that starts cycle n. An input "in cycle n" is sampled at edge n + 1,
+and an output "in cycle n" is driven from a register loaded at edge n. The
+register edges are the edges at which ``s_axi_aclk`` rises as well, every
+other core edge.
 
 Ports
 -----
@@ -68,7 +70,7 @@ Ports
    * - ``res_chk_valid``
      - out
      - 1
-     - high exactly one cycle after each cycle with ``res_valid`` high
+     - high one cycle after each cycle with ``res_valid`` high (see Resets for the one exception)
    * - ``res_chk_err``
      - out
      - 1
@@ -244,7 +246,8 @@ consecutive cycles, the other tiles take one slice each, and every operation
 takes two passes. All slices of one result appear in the same cycle.
 
 An accepted operation's result appears exactly once, with ``res_valid`` high,
-and its check flag follows in the next cycle with ``res_chk_valid`` high.
+and its check flag follows in the next cycle with ``res_chk_valid`` high,
+unless a core reset clears it (see Resets).
 ``res_valid`` is low in every other cycle, and ``res_data`` and ``res_par``
 are then undefined.
 
@@ -304,7 +307,7 @@ Error injection
 ---------------
 
 ``INJECT`` names a slice, a unit and a bit. Arming it makes the fault happen
-once, on the next accepted operation of the unit's class in that slice.
+once, on the next accepted operation of the unit's class.
 
 .. list-table::
    :header-rows: 1
@@ -343,15 +346,19 @@ An inverted result bit is seen at ``res_data`` and gives a wrong residue
 (``res_par`` is generated after the fault, so parity still matches). A
 ``PARITY`` fault is seen at ``res_par`` only. Every fault sets
 ``res_chk_err`` on that result, if its check is enabled, and is logged as a
-``RESIDUE`` or ``PARITY`` error. Units 6 and 7 arm nothing.
+``RESIDUE`` or ``PARITY`` error.
 
-An injection is taken by an operation issued in or after the fourth core
-cycle after the cycle in which the arming write's ``BVALID`` first goes high.
-Until an operation takes it, ``INJECT.ARM`` reads 1 (pending). A write that
-arms while one is pending is ignored whole, fields included. A write with
-``ARM`` at 0 while one is pending changes the fields that read back, and the
-pending injection keeps the fields it was armed with. A write that arms unit
-6 or 7 stores the fields and arms nothing.
+An arming write that takes effect at edge b makes the injection pending in
+the core from cycle b + 4. It is taken by the first operation of its class
+that is issued in cycle b + 4 or later and accepted. An issue that is not
+accepted never takes it. ``INJECT.ARM`` and ``STATUS.INJ_PENDING`` read 1
+in reads accepted after edge b. When the operation that takes the fault is
+issued in cycle n, they read 0 in reads accepted at edge n + 3 or later.
+
+An arming write while an injection is pending is ignored whole, fields
+included. A write with ``ARM`` at 0 while one is pending changes the fields
+that read back, and the pending injection keeps the fields it was armed
+with. A write that arms unit 6 or 7 stores the fields and arms nothing.
 
 Errors
 ------
@@ -384,26 +391,25 @@ Errors
      - illegal opcode and width
      - once
 
-Errors are collected in the core domain. Issue-time errors (kinds 2 to 4)
-reach it at the end of the cycle after the issue. Check errors (kinds 0 and
-1) reach it at the end of the cycle before ``res_chk_err`` is driven. Each
-event sets its ``STATUS`` bit, counts, and is written to the first-error log
-if the log is empty. Several events that reach collection in the same cycle
-are all counted, and the log takes the one with the lowest kind; among
-residue errors, the lowest slice, then the lowest element.
+Errors are collected in the core domain. Each event reaches collection at
+one edge:
 
-A software clear that reaches the core in the same cycle as an event clears
-first, so the event is kept: its status bit stays set, its counter reads the
-event's increment, and the log takes it. A clear (``STATUS``, ``LOG`` or
-``COUNT_CLEAR``) reaches the core in the fourth core cycle after the cycle in
-which the write's ``BVALID`` first goes high.
+- An issue-time error (kinds 2 to 4) of an issue in cycle n reaches
+  collection at edge n + 2.
+- A check error (kinds 0 and 1) reaches collection at the edge that starts
+  the cycle in which its ``res_chk_err`` is driven.
 
-A register read accepted at least four core cycles after an event reached
-collection sees it in ``STATUS``, ``LOG`` and the counters.
+An event that reaches collection at edge e sets its ``STATUS`` bit at edge
+e + 1, and is written to the first-error log at the same edge if the log is
+empty. Its counter takes it at edge e + 2. ``OPS`` counts a result at edge
+m + 2, where m is the cycle in which its check flag is driven, and
+``err_irq`` follows ``STATUS`` one edge later.
 
-For a parity error the log names the lowest failing byte: its slice, and as
-element the byte's lane within the slice divided by the element's size in
-bytes.
+Several events that reach collection at one edge are all counted, and the
+log takes the one with the lowest kind. Among residue errors it takes the
+lowest slice, then the lowest element. For a parity error the log names the
+lowest failing byte: its slice, and as element the byte's lane within the
+slice divided by the element's size in bytes.
 
 Registers
 ---------
@@ -496,18 +502,22 @@ Field notes:
 - ``LOG`` is cleared by writing 1 to bit 31. Its element field is the index of
   the failing element within its slice (0 to 15). For issue-time errors, slice
   and element are 0, and opcode and width are those of the dropped issue.
-- ``INJECT`` reads back its fields; ``ARM`` reads 1 while an injection is
-  pending, and equals ``STATUS.INJ_PENDING``.
-- ``OPS`` is 48 bits and wraps.
+- ``INJECT`` reads back its fields, and ``ARM`` equals ``STATUS.INJ_PENDING``.
+- ``OPS`` is 48 bits and wraps. The ``OPS_HI`` copy is taken at the edge that
+  accepts the ``OPS_LO`` read, so the two reads form one value.
 - ``COUNT_CLEAR`` reads 0.
 
 The core domain holds ``STATUS``, ``LOG``, the counters and the pending
-injection. A read returns their value at the edge that accepts the read
-address. ``CTRL`` and the ``INJECT`` fields live in the register domain, and the
-core uses a copy of ``CTRL`` that follows it from the fourth core cycle after
-the cycle in which the write's ``BVALID`` first goes high. Operations in
-flight when ``CTRL`` changes have their check flags formed under whichever
-setting the core holds at that time.
+injection. ``CTRL`` and the ``INJECT`` fields live in the register domain.
+A read accepted at edge e returns every register as it was just before
+edge e.
+
+A ``CTRL`` write that takes effect at edge b is used by the core from cycle
+b + 4. Operations in flight when ``CTRL`` changes have their check flags
+formed under whichever setting the core holds at that time. A software
+clear (``STATUS``, ``LOG`` or ``COUNT_CLEAR``) that takes effect at edge b
+acts on ``STATUS`` and ``LOG`` at edge b + 6 and on the counters and ``OPS``
+at edge b + 7.
 
 AXI4-Lite behaviour
 -------------------
@@ -515,18 +525,17 @@ AXI4-Lite behaviour
 - The write address and write data are accepted independently, in either
   order or in one cycle. ``s_axi_awready`` is high while no address is held
   and no response is waiting, and ``s_axi_wready`` likewise for data. The
-  write takes effect at the edge at which the later of the two is accepted,
-  and ``s_axi_bvalid``
-  rises in the next cycle and stays high until ``s_axi_bready``.
+  write takes effect at the register edge at which the later of the two is
+  accepted (edge b), and ``s_axi_bvalid`` is high from edge b until
+  ``s_axi_bready``.
 - A read address is accepted while no read data is waiting. ``s_axi_rvalid``
-  rises in the next cycle and holds the data until ``s_axi_rready``.
-- A read accepted at the edge at which a write to the same register takes
-  effect returns the value from before the write. A read never waits for a
-  write, and a write never waits for a read.
-- The core domain sees every write. The slave completes at most one write
-  in two register cycles, so a clear, arm or counter clear written back to
-  back is seen as two requests, and each ``CTRL`` value lasts at least four
-  core cycles.
+  is high from the edge that accepts the address and holds the data until
+  ``s_axi_rready``.
+- Reads and writes use separate channels. A read never waits for a write,
+  and a write never waits for a read.
+- The slave completes at most one write in two register cycles, so a clear,
+  arm or counter clear written back to back is seen as two requests, and each
+  ``CTRL`` value lasts at least four core cycles.
 
 Resets
 ------
@@ -534,33 +543,112 @@ Resets
 Both resets are synchronous and active low. ``rst_n`` must be held low for at
 least 8 core cycles, and ``s_axi_aresetn`` for at least 4 register cycles.
 These lengths cover the reset registers of the top and the tiles, the
-pipeline and the core-side ends of the crossings, and two register-domain
-edges.
+pipeline, both ends of every crossing, and four register edges. For a core
+reset, cycle r is the first cycle with ``rst_n`` low and cycle q the first
+with it high again. For a register reset, edge a is the first register edge
+that samples ``s_axi_aresetn`` low and edge z the first that samples it high
+again.
 
-While ``rst_n`` is low, issues are ignored. The register domain learns of a
-core reset from a core register, which it samples on its own edges, so
-``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low from the
-second register edge after the first cycle of the reset for as long as
-``rst_n`` stays low. A transfer accepted before that edge completes: a
-``CTRL`` write takes effect, and a clear or arm in it is cancelled by the
-reset. While
-``s_axi_aresetn`` is low, every AXI output is low. After either reset, the
-AXI ready outputs rise within 2 register cycles once both resets are high.
+Core reset alone:
 
-- Core reset alone clears the pipeline, the check flags, ``STATUS``, ``LOG``,
-  the counters and any pending injection. Results and check flags that are due
-  in the first two cycles of the reset may appear; none due later does, and
-  none of them is counted. ``CTRL`` and the ``INJECT`` fields keep their
-  values, and the core takes ``CTRL`` up again after the reset.
-- Register reset alone sets ``CTRL`` and ``INJECT`` to their reset values and
-  cancels a pending injection and any clear in flight. The core keeps running
-  and uses the default ``CTRL`` from the fourth core cycle after the reset's
-  first cycle. ``STATUS``, ``LOG`` and the counters are kept.
-- A reset of either domain never causes an event in the other: an injection,
-  a clear or a counter clear happens only when written.
-- An issue in the first cycle after ``rst_n`` rises is accepted and completes
-  with the latency above. An AXI request presented in the first cycle after
-  either reset ends completes normally once its ready is high.
+- Issues in cycles r to q - 1 are ignored and leave no trace.
+- Results due in cycles r and r + 1 appear with their data, and check flags
+  due in cycles r and r + 1 appear, so the result of cycle r + 1 has no flag.
+  No result or flag due later appears. None of them is counted.
+- ``STATUS``, ``LOG``, the counters, ``OPS`` and ``err_irq`` are cleared at
+  edge r + 2. A pending injection is cancelled, and ``INJECT.ARM`` and
+  ``STATUS.INJ_PENDING`` read 0 from edge r + 2.
+- ``CTRL`` and the ``INJECT`` fields keep their values. The core uses the
+  default ``CTRL`` from cycle r + 2 and ``CTRL`` again from cycle q + 4.
+- The AXI ready outputs are low from the first register edge after edge
+  r + 1, and can rise again at the first register edge after edge q + 1.
+- An issue in cycle q is accepted and completes with the latency above, and
+  its check flag is formed under ``CTRL``.
+
+Register reset alone:
+
+- From edge a until edge z every AXI output is low, and a handshake at edge a
+  is lost. The ready outputs can rise at edge z.
+- ``CTRL`` and the ``INJECT`` fields take their reset values at edge a, and
+  the core uses the default ``CTRL`` from cycle a + 4.
+- A pending injection is cancelled from cycle a.
+- ``STATUS``, ``LOG``, the counters and operations in flight are kept. No
+  issue is delayed or dropped.
+
+A reset of either domain never causes an event in the other. An injection, a
+clear or a counter clear happens only when written. Writes close to a reset
+are covered in the section Requests that meet.
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests can meet on one register
+or resource. The design fixes every one of them, so no order is free. Edges
+are core edges, b or x is the edge at which the write named takes effect,
+and r, q, a and z are as in the section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests
+     - outcome
+   * - a read and a write of one register, accepted at one edge
+     - The read returns the value from before the write, for ``CTRL``, the
+       ``INJECT`` fields and ``ARM`` alike.
+   * - reads of ``STATUS``, ``LOG`` or a counter after a clear of it at edge b
+     - Reads accepted at edges b to b + 6 return the value without the
+       clear, and reads accepted at edge b + 8 or later see it.
+   * - write address and write data in different cycles
+     - The write takes effect at the edge of the later handshake, with the
+       data and strobes of the write data channel. The held channel's ready
+       stays low until then. A read in between returns the old value.
+   * - a read of ``STATUS``, ``LOG``, a counter or ``OPS`` at the edge at
+       which it changes
+     - The read returns the value from before that edge. An event that
+       reaches collection at edge e is first seen in ``STATUS`` and ``LOG``
+       by a read accepted at edge e + 2, and in its counter by a read
+       accepted at edge e + 3.
+   * - a ``STATUS`` clear and an event of a kind that it clears
+     - An event that reaches collection at edge b + 5 or later keeps its bit
+       set. One that reached collection at edge b + 4 or earlier is cleared.
+   * - a ``LOG`` clear and an event
+     - An event that reaches collection at edge b + 5 is written to the log
+       at edge b + 6. The log entry of an earlier event is cleared.
+   * - a ``COUNT_CLEAR`` and an event or a result
+     - Each counter then holds exactly the increments of events that reach
+       collection at edge b + 5 or later, and ``OPS`` the results whose check
+       flag is driven in cycle b + 5 or later.
+   * - several events at one edge
+     - All are counted, and the log takes the lowest kind, as in the section
+       Errors.
+   * - two issues for the result stage
+     - The rules of the section Scheduling rules decide, in the order given
+       there. Two results never meet at the result stage or in a tile.
+   * - an arming write at edge x and an injection armed earlier
+     - The write is refused whole if the earlier injection has not been
+       taken, or was taken by an operation issued in cycle x - 2 or later.
+       Otherwise it arms.
+   * - a clear, counter clear or arm written at edge x, and a core reset
+     - It acts only if ``rst_n`` is high in cycles x - 2 to x + 3. An arm
+       that acts can be taken by an operation issued in cycles x + 4 to
+       r - 1.
+   * - a clear, counter clear or arm written at edge x, and a register reset
+     - It acts only if edges x + 2 and x + 4 sample ``s_axi_aresetn`` high.
+       An arm that acts can be taken by an operation issued in cycles x + 4
+       to a - 1.
+   * - a clear, counter clear or arm written at edge x, and both resets
+     - It acts only if both conditions above hold.
+   * - a ``CTRL`` or ``INJECT`` write close to a core reset
+     - The values are written at edge x wherever the later handshake is
+       accepted, even where a clear or arm in the same write does not act.
+   * - write channels presented while the AXI ready outputs are low
+     - No handshake happens. A write with one channel accepted before is
+       held, takes effect once the ready outputs rise again, and then acts
+       normally.
+   * - both resets together
+     - Each has its own effects above. The AXI ready outputs rise at the
+       later of the two edges given for each reset alone.
 
 Tile partition
 --------------
