@@ -382,7 +382,8 @@ Test
 - The checkers are tested by error injection in the bench, and by sampled
   stuck-at fault injection on the tile netlist with a three-sigma bound on
   the fraction of result-corrupting faults that the checker flags
-  (Fault simulation and fault sampling, section Fault Sampling).
+  (*Simulazione di guasto*, section Fault Sampling). The campaign, its
+  fault universe and its figures per unit are in the fault campaign notes.
 
 Verification
 ------------

@@ -36,6 +36,7 @@ struct ClockGate {
 struct Observation {
   int cycle;
   int kind;
+  int opcode;
 };
 
 struct Fault {
@@ -64,6 +65,11 @@ struct Outcome {
   int flagged = 0;
   int first_flagged = -1;
   int escaped_kinds = 0;
+  int false_alarms = 0;
+  uint32_t escaped_opcodes = 0;
+  int first_escape = -1;
+  std::string escape_data = "-";
+  std::string escape_parity = "-";
 };
 
 static void fail(const std::string &message) {
@@ -129,7 +135,7 @@ static Model read_model(const char *path) {
     } else if (word == "observations") {
       in >> count;
       model.observations.resize(count);
-      for (auto &observation : model.observations) in >> observation.cycle >> observation.kind;
+      for (auto &observation : model.observations) in >> observation.cycle >> observation.kind >> observation.opcode;
     } else {
       fail("unknown section " + word);
     }
@@ -195,6 +201,7 @@ class Machine {
     size_t check = 0;
     std::vector<Word> corrupted(operations, 0);
     std::vector<Word> flagged(operations, 0);
+    results_.assign(operations * (model_.data.size() + model_.parity.size()), 0);
     if (outputs) outputs->assign(operations, "");
     for (size_t cycle = 0; cycle < model_.stimulus.size(); cycle++) {
       settle(model_.stimulus[cycle]);
@@ -208,13 +215,23 @@ class Machine {
     for (size_t op = 0; op < operations; op++) {
       for (int lane = 1; lane < 64; lane++) {
         Word bit = Word(1) << lane;
-        if (!(corrupted[op] & bit)) continue;
         Outcome &outcome = outcomes[lane];
         bool caught = (flagged[op] & bit) != 0;
+        if (!(corrupted[op] & bit)) {
+          if (caught) outcome.false_alarms++;
+          continue;
+        }
         outcome.corrupted++;
         if (caught) outcome.flagged++;
         if (outcome.first_flagged < 0) outcome.first_flagged = caught ? 1 : 0;
-        if (!caught) outcome.escaped_kinds |= 1 << model_.observations[op].kind;
+        if (caught) continue;
+        outcome.escaped_kinds |= 1 << model_.observations[op].kind;
+        outcome.escaped_opcodes |= uint32_t(1) << model_.observations[op].opcode;
+        if (outcome.first_escape < 0) {
+          outcome.first_escape = (int)op;
+          outcome.escape_data = hex(op, 0, model_.data.size(), lane);
+          outcome.escape_parity = hex(op, model_.data.size(), model_.parity.size(), lane);
+        }
       }
     }
   }
@@ -267,6 +284,20 @@ class Machine {
 
   static Word spread(Word value) { return (value & 1) ? ~Word(0) : 0; }
 
+  // The result bits of one lane, most significant digit first.
+  std::string hex(size_t op, size_t first, size_t count, int lane) const {
+    static const char digits[] = "0123456789abcdef";
+    size_t stride = model_.data.size() + model_.parity.size();
+    std::string text((count + 3) / 4, '0');
+    for (size_t bit = 0; bit < count; bit++) {
+      if (results_[op * stride + first + bit] >> lane & 1) {
+        char &digit = text[text.size() - 1 - bit / 4];
+        digit = digits[(digit >= 'a' ? digit - 'a' + 10 : digit - '0') | (1 << (bit % 4))];
+      }
+    }
+    return text;
+  }
+
   std::string bits(const std::vector<int> &nets) const {
     std::string text;
     for (auto net = nets.rbegin(); net != nets.rend(); ++net) text += (value_[*net] & 1) ? '1' : '0';
@@ -289,6 +320,10 @@ class Machine {
     }
     corrupted[index] = differ;
     flagged[index] |= mismatch;
+    size_t stride = model_.data.size() + model_.parity.size();
+    for (size_t bit = 0; bit < model_.data.size(); bit++) results_[index * stride + bit] = value_[model_.data[bit]];
+    for (size_t bit = 0; bit < model_.parity.size(); bit++)
+      results_[index * stride + model_.data.size() + bit] = value_[model_.parity[bit]];
     if (outputs) (*outputs)[index] = bits(model_.data) + ' ' + bits(model_.parity);
   }
 
@@ -309,6 +344,7 @@ class Machine {
   std::vector<Word> frozen_;
   std::vector<Word> enable_;
   std::vector<Word> stack_;
+  std::vector<Word> results_;
 };
 
 int main(int argc, char **argv) {
@@ -350,6 +386,8 @@ int main(int argc, char **argv) {
   for (const auto &line : outputs) out << line << "\n";
   out << "faults " << results.size() << "\n";
   for (const auto &result : results)
-    out << result.corrupted << ' ' << result.flagged << ' ' << result.first_flagged << ' ' << result.escaped_kinds << "\n";
+    out << result.corrupted << ' ' << result.flagged << ' ' << result.first_flagged << ' ' << result.escaped_kinds << ' '
+        << result.false_alarms << ' ' << result.escaped_opcodes << ' ' << result.first_escape << ' ' << result.escape_data
+        << ' ' << result.escape_parity << "\n";
   return out ? 0 : 2;
 }

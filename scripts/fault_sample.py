@@ -7,6 +7,7 @@ import random
 import re
 import subprocess
 import sys
+import time
 from collections import Counter, defaultdict
 from pathlib import Path
 
@@ -15,8 +16,23 @@ ENGINE_SOURCE = ROOT / "scripts" / "fault_sample.cpp"
 
 AND, OR, NOT, ZERO, ONE = -1, -2, -3, -4, -5
 NET_FAULT, SLOT_FAULT, FREEZE_FAULT = 0, 1, 2
-CLASSES = ("add-class", "multiply", "sum-across")
-BOUND = 0.03
+
+
+# Units by hierarchy name, with the tile's own operand registers and the ports whose buffers each drives.
+UNITS = (
+    ("adder", ("u_adder",)),
+    ("multiplier", ("u_multiplier",)),
+    ("sum-across", ("u_sum_across",)),
+    ("result stage", ("u_result", "out_data", "out_par")),
+    ("injection", ("u_inject",)),
+    ("control", ("u_control",)),
+    ("residue checker", ("u_residue_check", "out_err")),
+    ("operand registers", ("t0_a", "t0_addend")),
+    ("clock network", ()),
+    ("tile level", ()),
+)
+REQUIRED_UNITS = ("adder", "multiplier", "sum-across", "result stage", "injection")
+SIGNED_DECISIONS = ("CMPGTS", "MINS", "MAXS")
 
 
 class Failure(Exception):
@@ -196,7 +212,10 @@ def read_netlist(path, top):
     start = re.search(rf"^\s*module\s+{top}\b", text, re.M)
     if not start:
         raise Failure(f"no module {top} in {path}")
-    body = text[start.end():text.index("endmodule", start.end())]
+    end = text.find("endmodule", start.end())
+    if end < 0:
+        raise Failure(f"module {top} in {path} has no endmodule, so the file is cut short")
+    body = text[start.end():end]
     header, _, body = body.partition(";")
     ports = {"input": [], "output": []}
     instances = []
@@ -425,6 +444,90 @@ class Circuit:
             frontier = following
         return "top level"
 
+    # UNITS
+    # A cell inside a module belongs to that module's unit, and clock buffers and clock gates form their own.
+    # A top-level cell goes to the one unit that its logic reaches, ignoring scan inputs, which are idle in
+    # the functional workload. Where it reaches several, it goes to the unit that drives it, so the inverters
+    # and buffers on the operand register outputs join the operand registers.
+    def unit(self, instance):
+        if not hasattr(self, "unit_prefixes"):
+            self.unit_prefixes = {prefix: name for name, prefixes in UNITS for prefix in prefixes}
+            self.driver_of = {}
+            self.inputs_of = {}
+            for cell_name, name, pins in self.instances:
+                cell = self.cells[cell_name]
+                self.inputs_of[name] = [net for pin, net in pins.items() if cell.directions.get(pin) == "input"]
+                for pin, net in pins.items():
+                    if cell.directions.get(pin) == "output":
+                        self.driver_of[net] = name
+            self.place(instance)
+        if instance in self.clock_cells:
+            return "clock network"
+        own = self.destination(instance)
+        if instance in self.registers:
+            return self.unit_prefixes.get(own, "tile level")
+        reached = set()
+        seen = {instance}
+        frontier = [instance]
+        while frontier:
+            following = []
+            for name in frontier:
+                for net in self.outputs_of[name]:
+                    if net in self.output_ports:
+                        reached.add(re.sub(r"\[\d+\]$", "", net))
+                    for cell_name, reader, pin, _ in self.readers[net]:
+                        if reader in seen or (pin == "SI" and self.cells[cell_name].state is not None):
+                            continue
+                        seen.add(reader)
+                        if reader in self.clock_cells:
+                            reached.add("clock")
+                        elif self.destination(reader) is None:
+                            following.append(reader)
+                        elif own is None and "/" in reader and reader not in self.registers:
+                            reached.add(self.unit(reader))
+                        elif self.destination(reader) != own:
+                            reached.add(self.destination(reader))
+            frontier = following
+        names = {name for name, _ in UNITS}
+        units = {name if name in names else self.unit_prefixes.get(name, "clock network" if name == "clock"
+                                                                    else "tile level") for name in reached}
+        if own is not None:
+            # Synthesis sometimes moves a cell that feeds several units into one of their modules,
+            # such as an operand register's output inverter, so such a cell goes to the unit driving it.
+            if len(units - {self.unit_prefixes.get(own)}) < 2:
+                return self.unit_prefixes.get(own, "tile level")
+        elif len(units) == 1:
+            return units.pop()
+        elif not units:
+            return "tile level"
+        sources = set()
+        seen = {instance}
+        frontier = [instance]
+        while frontier:
+            following = []
+            for name in frontier:
+                for net in self.inputs_of[name]:
+                    driver = self.driver_of.get(net)
+                    if driver is None or driver in seen:
+                        continue
+                    seen.add(driver)
+                    if self.destination(driver) is not None:
+                        sources.add(self.unit_prefixes.get(self.destination(driver), "tile level"))
+                    elif driver not in self.clock_cells:
+                        following.append(driver)
+            frontier = following
+        if own is not None:
+            return sources.pop() if len(sources) == 1 else self.unit_prefixes.get(own, "tile level")
+        return sources.pop() if len(sources) == 1 else "tile level"
+
+    # The module or top-level register that a cell is part of, or None for top-level logic.
+    def destination(self, instance):
+        if "/" in instance:
+            return instance.split("/")[0]
+        if instance in self.registers:
+            return re.sub(r"(\[\d+\])?\$.*$", "", instance)
+        return None
+
     def bits(self, port, width):
         return [self.net_index[f"{port}[{bit}]"] for bit in range(width)]
 
@@ -595,7 +698,7 @@ def write_model(circuit, cycles, issued, path):
             out.write("".join(str(values.get(name, 0)) for name in inputs) + "\n")
         out.write(f"observations {len(issued)}\n")
         for operation in issued:
-            out.write(f"{operation['result_cycle']} {operation['class']}\n")
+            out.write(f"{operation['result_cycle']} {operation['class']} {OPCODES[operation['name']]}\n")
 
 
 def write_faults(faults, path):
@@ -610,13 +713,18 @@ def run_engine(binary, model, faults, out, threads):
     fault_file = out.with_suffix(".faults")
     write_faults(faults, fault_file)
     result = subprocess.run([str(binary), str(model), str(fault_file), str(out), str(threads)],
-                            capture_output=True, text=True, timeout=900)
+                            capture_output=True, text=True, timeout=1800)
     if result.returncode != 0:
         raise Failure(f"engine exit {result.returncode}: {result.stderr.strip()[-500:]}")
     lines = out.read_text().splitlines()
     good_count = int(lines[0].split()[1])
     good = [line.split() for line in lines[1:1 + good_count]]
-    outcomes = [tuple(map(int, line.split())) for line in lines[2 + good_count:]]
+    outcomes = []
+    for line in lines[2 + good_count:]:
+        fields = line.split()
+        if len(fields) != 9:
+            raise Failure(f"engine outcome has {len(fields)} fields, not 9")
+        outcomes.append(tuple(map(int, fields[:7])) + tuple(fields[7:]))
     if len(outcomes) != len(faults):
         raise Failure("engine returned fewer outcomes than faults")
     return good, outcomes
@@ -632,23 +740,122 @@ def check_good_machine(good, issued):
         if value != operation["expected"] or int(parity, 2) != expected_parity or int(errors, 2) != 0:
             wrong.append(f"{operation['name']} at width {operation['width']}, issued in cycle {operation['cycle']}: "
                          f"result {value:032x}, expected {operation['expected']:032x}, check flags {int(errors, 2):04x}")
+    if len(good) != len(issued):
+        wrong.append(f"{len(good)} fault-free results for {len(issued)} operations")
     return wrong
 
 
 # COVERAGE
-# Sample coverage bound from "Fault simulation and fault sampling", section "Fault Sampling":
-# C = x + (4.5 / Ns) * (1 +- sqrt(1 + 0.44 * Ns * x * (1 - x))), three sigma.
+# Three-sigma bound on the coverage C of the whole population from the coverage x of a random sample
+# of Ns faults: C = x + (4.5 / Ns) * (1 +- sqrt(1 + 0.44 * Ns * x * (1 - x))). It is the solution of
+# |x - C| = 3 * sqrt(C * (1 - C) / Ns) and holds for Ns much smaller than the population.
 def three_sigma(x, sample):
     spread = math.sqrt(1 + 0.44 * sample * x * (1 - x))
-    return x + 4.5 / sample * (1 - spread), x + 4.5 / sample * (1 + spread)
+    return max(0.0, x + 4.5 / sample * (1 - spread)), min(1.0, x + 4.5 / sample * (1 + spread))
 
 
-# The bound is widest at x = 0.5, so this many result-corrupting faults keep it within 3% at any coverage.
-def required_sample():
+# The bound is widest at x = 0.5, so this many result-corrupting faults keep it within the margin at any coverage.
+def required_sample(margin):
     sample = 10
-    while max(abs(edge - 0.5) for edge in three_sigma(0.5, sample)) > BOUND:
+    while max(abs(edge - 0.5) for edge in three_sigma(0.5, sample)) > margin:
         sample += 10
     return sample
+
+
+# SAMPLING PLAN
+# Each plan walks its own seeded random order of its population and stops at the fault that brings the
+# count of result-corrupting faults to the plan's size, or at the end of the population, which is then
+# simulated whole.
+class Plan:
+    def __init__(self, name, members, needed, seed):
+        self.name = name
+        self.members = members
+        self.order = list(members)
+        random.Random(seed).shuffle(self.order)
+        self.seed = seed
+        self.needed = needed
+        self.taken = 0
+        self.corrupting = 0
+
+    def done(self):
+        return self.corrupting >= self.needed or self.taken == len(self.order)
+
+    def census(self):
+        return self.taken == len(self.order)
+
+    def advance(self, outcomes):
+        while not self.done() and self.order[self.taken] in outcomes:
+            self.corrupting += outcomes[self.order[self.taken]][0] > 0
+            self.taken += 1
+
+    def request(self, outcomes, size):
+        wanted = []
+        for index in self.order[self.taken:]:
+            if len(wanted) >= size:
+                break
+            if index not in outcomes:
+                wanted.append(index)
+        return wanted
+
+    def sample(self):
+        return self.order[:self.taken]
+
+
+# ESCAPE CLASSES
+def element_width(operation):
+    if operation["class"] == 1:
+        return 2 * operation["width"]
+    if operation["class"] == 2:
+        return {"SUMW": 32, "SUMD": 64, "SUMQ": 128}[operation["name"][:4]]
+    return operation["width"]
+
+
+def element_errors(operation, data):
+    width = element_width(operation)
+    long_signed = operation["class"] != 0 and OPCODES[operation["name"]] & 1
+    value = signed if long_signed else (lambda v, w: v)
+    errors = []
+    for index, (faulty, expected) in enumerate(zip(elements(data, width), elements(operation["expected"], width))):
+        if faulty != expected:
+            errors.append((index, value(faulty, width) - value(expected, width)))
+    return errors
+
+
+def opcode_names(mask):
+    return [name for name, code in OPCODES.items() if mask >> code & 1]
+
+
+# An escape is put in the first class that explains it. Operand registers, control, the clock and the scan
+# enable feed the unit and the residue generators alike, so the prediction moves with the result. Otherwise
+# the first operation that escaped shows the cause. An arithmetic or select element error that is a multiple
+# of 15 aliases. An escape confined to signed compare, min and max comes from a sign bit that the decision
+# and its check share. Compare masks are checked bit by bit, so a compare escape means a wrong shadow.
+# What is left moved result and prediction together through a path shared inside the tile.
+def escape_class(unit, outcome, issued):
+    if unit in SHARED_UNITS:
+        return SHARED_UNITS[unit]
+    operation = issued[outcome[6]]
+    errors = element_errors(operation, int(outcome[7], 16))
+    compare = operation["name"].startswith("CMP")
+    if not compare and errors and all(error % 15 == 0 for _, error in errors):
+        return "aliasing"
+    names = opcode_names(outcome[5])
+    if names and all(name in SIGNED_DECISIONS for name in names):
+        return "compare sign bits"
+    if compare:
+        return "compare decision"
+    return "shared path"
+
+
+SHARED_UNITS = {"operand registers": "operand registers", "control": "shared control",
+                "clock network": "clock network", "tile level": "scan enable"}
+ESCAPE_CLASSES = ("aliasing", "operand registers", "compare sign bits", "compare decision", "shared control",
+                  "clock network", "scan enable", "shared path")
+
+
+def fail(message):
+    print(f"FAIL fault_sample: {message}")
+    return 1
 
 
 def main():
@@ -660,11 +867,15 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--repeats", type=int, default=4, help="times each legal operation and width is issued")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--tile-margin", type=float, default=0.01, help="three-sigma half width for the tile")
+    parser.add_argument("--unit-margin", type=float, default=0.03, help="three-sigma half width for each unit")
+    parser.add_argument("--exhaustive", action="store_true", help="also simulate every fault of the universe")
     arguments = parser.parse_args()
 
     out = Path(arguments.out)
-    out.mkdir(parents=True, exist_ok=True)
+    started = time.time()
     try:
+        out.mkdir(parents=True, exist_ok=True)
         for path in [arguments.netlist] + arguments.liberty:
             if not Path(path).is_file():
                 raise Failure(f"missing {path}")
@@ -674,72 +885,162 @@ def main():
         write_model(circuit, cycles, issued, model)
         binary = engine(out)
 
+        # UNIVERSE
         faults = [(instance, pin, kind, site, polarity) for instance, pin, kind, site in circuit.fault_sites
                   for polarity in (0, 1)]
-        print(f"netlist: {len(circuit.instances)} cells, {len(circuit.flops)} flops, {len(circuit.clock_gates)} clock gates, "
-              f"{len(circuit.gates)} logic functions")
+        unit_of = {}
+        for cell_name, instance, _ in circuit.instances:
+            unit_of[instance] = circuit.unit(instance)
+        fault_unit = [unit_of[fault[0]] for fault in faults]
+        names = [name for name, _ in UNITS]
+        members = {name: [] for name in names}
+        for index, name in enumerate(fault_unit):
+            members[name].append(index)
+        cells = Counter(unit_of.values())
+        pins = Counter(unit_of[instance] for instance, _, _, _ in circuit.fault_sites)
+        empty = [name for name in REQUIRED_UNITS if not members[name]]
+        if empty:
+            raise Failure(f"no cell of {', '.join(empty)} in the netlist, so its hierarchy name has changed")
+
+        print(f"netlist: {arguments.netlist}, {len(circuit.instances)} cells, {len(circuit.flops)} flops, "
+              f"{len(circuit.clock_gates)} clock gates, {len(circuit.gates)} logic functions")
         print(f"workload: {len(issued)} operations ({len(legal_operations())} operation and width pairs, "
               f"{arguments.repeats} each) in {len(cycles)} cycles")
-        print(f"fault universe: {len(faults)} stuck-at faults on {len(circuit.fault_sites)} pins")
+        print(f"fault universe: {len(faults)} stuck-at faults on {len(circuit.fault_sites)} pins "
+              f"(both polarities on every pin, uncollapsed)")
 
         # SAMPLE
-        # Faults are taken in one seeded random order, batch by batch, until the sample holds enough
-        # result-corrupting faults. The sample ends at the fault that reaches that count.
-        needed = required_sample()
-        order = list(range(len(faults)))
-        random.Random(arguments.seed).shuffle(order)
-        sample = []
-        outcomes = []
-        corrupting = 0
+        tile_needed = required_sample(arguments.tile_margin)
+        unit_needed = required_sample(arguments.unit_margin)
+        plans = [Plan("tile", range(len(faults)), tile_needed, arguments.seed)]
+        plans += [Plan(name, members[name], unit_needed, f"{arguments.seed}:{name}") for name in names]
+        outcomes = {}
         batch = 63 * 8 * arguments.threads
-        while corrupting < needed and len(sample) < len(faults):
-            chosen = [faults[index] for index in order[len(sample):len(sample) + batch]]
-            good, results = run_engine(binary, model, chosen, out / "outcomes.txt", arguments.threads)
-            wrong = check_good_machine(good, issued)
-            if wrong:
-                raise Failure("the fault-free tile disagrees with the reference:\n  " + "\n  ".join(wrong[:5]))
-            for fault, result in zip(chosen, results):
-                if corrupting >= needed:
-                    break
-                sample.append(fault)
-                outcomes.append(result)
-                corrupting += result[0] > 0
-        if corrupting < needed:
-            raise Failure(f"the whole universe holds {corrupting} result-corrupting faults, fewer than {needed}")
-    except (Failure, OSError, subprocess.TimeoutExpired) as error:
-        print(f"fault sampling failed: {error}", file=sys.stderr)
-        return 1
+
+        def simulate(indices):
+            for first in range(0, len(indices), 63 * 256):
+                chunk = indices[first:first + 63 * 256]
+                good, results = run_engine(binary, model, [faults[index] for index in chunk],
+                                           out / "outcomes.txt", arguments.threads)
+                wrong = check_good_machine(good, issued)
+                if wrong:
+                    raise Failure("the fault-free tile disagrees with the reference:\n  " + "\n  ".join(wrong[:5]))
+                outcomes.update(zip(chunk, results))
+
+        while not all(plan.done() for plan in plans):
+            wanted = set()
+            for plan in plans:
+                if not plan.done():
+                    missing = plan.needed - plan.corrupting
+                    wanted.update(plan.request(outcomes, max(batch, 2 * missing)))
+            simulate(sorted(wanted))
+            for plan in plans:
+                plan.advance(outcomes)
+        if arguments.exhaustive:
+            simulate([index for index in range(len(faults)) if index not in outcomes])
+    except (Failure, OSError, ValueError, subprocess.TimeoutExpired) as error:
+        return fail(error)
 
     # RESULTS
-    corrupting_faults = [(fault, result) for fault, result in zip(sample, outcomes) if result[0] > 0]
-    flagged = [item for item in corrupting_faults if item[1][1] == item[1][0]]
-    first_flagged = [item for item in corrupting_faults if item[1][2] == 1]
-    sample_size = len(corrupting_faults)
-    x = len(flagged) / sample_size
-    low, high = three_sigma(x, sample_size)
     print(f"fault-free run: {len(issued)} results equal to the reference, no check flag")
-    print(f"sample: {len(sample)} faults ({100 * len(sample) / len(faults):.1f}% of the universe), "
-          f"{sample_size} corrupt a result")
-    print(f"flagged in every corrupted operation: {len(flagged)}, x = {100 * x:.2f}%")
-    print(f"three-sigma bound: {100 * low:.2f}% to {100 * high:.2f}% "
-          f"({100 * (low - x):+.2f} / {100 * (high - x):+.2f} points)")
-    print(f"flagged in the first corrupted operation: {len(first_flagged)} "
-          f"({100 * len(first_flagged) / sample_size:.2f}%)")
+    print(f"sampling: tile {tile_needed} result-corrupting faults for +-{100 * arguments.tile_margin:g} points, "
+          f"each unit {unit_needed} for +-{100 * arguments.unit_margin:g} points, seed {arguments.seed}")
+    print(f"simulated: {len(outcomes)} faults ({100 * len(outcomes) / len(faults):.1f}% of the universe)")
+    print()
+    header = (f"{'unit':18s} {'cells':>6s} {'pins':>6s} {'faults':>7s} {'sampled':>7s} {'corrupt':>7s} "
+              f"{'flagged':>7s} {'x %':>6s} {'3-sigma %':>13s} {'once %':>6s} {'false':>6s}")
+    print(header)
+    figures = []
+    escapes = {}
+    for plan in plans:
+        sample = plan.sample()
+        corrupting = [index for index in sample if outcomes[index][0] > 0]
+        flagged = [index for index in corrupting if outcomes[index][1] == outcomes[index][0]]
+        once = [index for index in corrupting if outcomes[index][1] > 0]
+        false_alarms = [index for index in sample if outcomes[index][0] == 0 and outcomes[index][4] > 0]
+        population = len(plan.order)
+        unit_cells = len(circuit.instances) if plan.name == "tile" else cells[plan.name]
+        unit_pins = len(circuit.fault_sites) if plan.name == "tile" else pins[plan.name]
+        escapes[plan.name] = [index for index in corrupting if outcomes[index][1] != outcomes[index][0]]
+        if not corrupting:
+            if plan.name == "tile" or plan.name in REQUIRED_UNITS:
+                return fail(f"{plan.name}: no result-corrupting fault in its sample, so no coverage figure")
+            print(f"{plan.name:18s} {unit_cells:6d} {unit_pins:6d} {population:7d} {len(sample):7d} {0:7d} "
+                  f"{'':7s} {'none':>6s} {'':>13s} {'':>6s} {len(false_alarms):6d}")
+            continue
+        x = len(flagged) / len(corrupting)
+        low, high = (x, x) if plan.census() else three_sigma(x, len(corrupting))
+        interval = "exact" if plan.census() else f"{100 * low:.1f}-{100 * high:.1f}"
+        print(f"{plan.name:18s} {unit_cells:6d} {unit_pins:6d} {population:7d} {len(sample):7d} {len(corrupting):7d} "
+              f"{len(flagged):7d} {100 * x:6.2f} {interval:>13s} {100 * len(once) / len(corrupting):6.2f} "
+              f"{len(false_alarms):6d}")
+        key = plan.name.replace(" ", "_").replace("-", "_")
+        figures.append(f"FIGURE fault_coverage_pct {key} {100 * x:.2f} {100 * low:.2f} {100 * high:.2f}")
+    print("columns: corrupt = sampled faults that corrupt a result; flagged = those flagged on every corrupted "
+          "result; once = share flagged on at least one; false = uncorrupting faults that raise a flag")
 
-    escapes = [item for item in corrupting_faults if item[1][1] != item[1][0]]
-    by_group = Counter(circuit.place(fault[0]) for fault, _ in escapes)
-    by_class = Counter(name for _, result in escapes for bit, name in enumerate(CLASSES) if result[3] >> bit & 1)
-    totals = Counter(circuit.place(fault[0]) for fault, _ in corrupting_faults)
-    print("escapes by place (escaping / corrupting):")
-    for group, count in by_group.most_common():
-        print(f"  {group:28s} {count:5d} / {totals[group]}")
-    print("escapes by operation class: " + ", ".join(f"{name} {by_class[name]}" for name in CLASSES))
+    # Classes over the tile sample, each with its share of the result-corrupting faults and its bound.
+    tile_corrupting = sum(outcomes[index][0] > 0 for index in plans[0].sample())
+    tile_classes = Counter(escape_class(fault_unit[index], outcomes[index], issued) for index in escapes["tile"])
+    print()
+    print(f"escape classes in the tile sample (share of its {tile_corrupting} result-corrupting faults):")
+    for name in ESCAPE_CLASSES:
+        share = tile_classes[name] / tile_corrupting
+        low, high = three_sigma(share, tile_corrupting)
+        print(f"  {name:20s} {tile_classes[name]:6d} {100 * share:6.2f}%  ({100 * low:.2f}-{100 * high:.2f}%)")
+        figures.append(f"FIGURE fault_escape_pct {name.replace(' ', '_')} {100 * share:.2f} {100 * low:.2f} "
+                       f"{100 * high:.2f}")
+    sign_register = re.compile(r"t0_(a|addend)\[(\d+)\]")
+    sign_escapes = [index for index in escapes["tile"] if fault_unit[index] == "operand registers"
+                    and sign_register.match(faults[index][0])
+                    and int(sign_register.match(faults[index][0]).group(2)) % 8 == 7]
+    signed_escapes = [index for index in escapes["tile"]
+                      if any(name in SIGNED_DECISIONS for name in opcode_names(outcomes[index][5]))]
+    print(f"  operand sign-bit registers (within operand registers): {len(sign_escapes)} "
+          f"({100 * len(sign_escapes) / tile_corrupting:.2f}%)")
+    print(f"  escaping at least once on a signed compare, min or max (any class): {len(signed_escapes)} "
+          f"({100 * len(signed_escapes) / tile_corrupting:.2f}%)")
+    figures.append(f"FIGURE fault_escape_pct operand_sign_bits {100 * len(sign_escapes) / tile_corrupting:.2f}")
+    print("escape classes in each unit sample:")
+    for plan in plans[1:]:
+        classes = Counter(escape_class(fault_unit[index], outcomes[index], issued) for index in escapes[plan.name])
+        if classes:
+            print(f"  {plan.name:18s} " + ", ".join(f"{name} {count}" for name, count in classes.most_common()))
+
+    if arguments.exhaustive:
+        print()
+        print("whole universe:")
+        for plan in plans:
+            corrupting = [index for index in plan.members if outcomes[index][0] > 0]
+            flagged = [index for index in corrupting if outcomes[index][1] == outcomes[index][0]]
+            if corrupting:
+                x = len(flagged) / len(corrupting)
+                print(f"  {plan.name:18s} {len(corrupting):7d} corrupt, {len(flagged):7d} flagged, C = {100 * x:.2f}%")
+                figures.append(f"FIGURE fault_coverage_all_pct {plan.name.replace(' ', '_').replace('-', '_')} "
+                               f"{100 * x:.2f}")
+
     with open(out / "sample.tsv", "w") as table:
-        table.write("instance\tpin\tstuck_at\tcorrupted_operations\tflagged_operations\tfirst_flagged\n")
-        for (instance, pin, kind, site, polarity), result in zip(sample, outcomes):
-            table.write(f"{instance}\t{pin}\t{polarity}\t{result[0]}\t{result[1]}\t{result[2]}\n")
-    print(f"FIGURE fault_sample_coverage_pct {100 * x:.2f}")
-    print(f"FIGURE fault_sample_bound_pct {100 * low:.2f} {100 * high:.2f}")
+        table.write("unit\tinstance\tpin\tstuck_at\tcorrupted\tflagged\tfalse_alarms\tescaped_opcodes\tclass\t"
+                    "first_escape\telement_errors\n")
+        sampled = sorted(set().union(*(plan.sample() for plan in plans)))
+        for index in sampled:
+            instance, pin, _, _, polarity = faults[index]
+            result = outcomes[index]
+            escaped = 0 < result[0] != result[1]
+            kind = escape_class(fault_unit[index], result, issued) if escaped else ""
+            first = ""
+            errors = ""
+            if escaped:
+                operation = issued[result[6]]
+                first = f"{operation['name']}.{operation['width']}@{operation['cycle']}"
+                errors = " ".join(f"{element}:{error}" for element, error in
+                                  element_errors(operation, int(result[7], 16))[:8])
+            table.write(f"{fault_unit[index]}\t{instance}\t{pin}\t{polarity}\t{result[0]}\t{result[1]}\t{result[4]}\t"
+                        f"{','.join(opcode_names(result[5]))}\t{kind}\t{first}\t{errors}\n")
+    print()
+    for figure in figures:
+        print(figure)
+    print(f"fault sampling took {time.time() - started:.0f} s with {arguments.threads} threads")
     return 0
 
 
