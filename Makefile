@@ -45,7 +45,8 @@ $(TILE)/synth/vxu_tile.v: $(TILE)/stamps/synth
 
 # Floorplan, pins, keep-out, scan flops and power grid
 TILE_FLOORPLAN_INPUTS = $(TILE)/synth/vxu_tile.v constraints/vxu_tile_flow.sdc $(TILE_CONFIG) \
-	flow/common/dont_use.tcl flow/vxu_tile/pins.tcl flow/vxu_tile/floorplan.tcl flow/vxu_tile/pdn.tcl flow/common/scan_swap.tcl
+	flow/common/dont_use.tcl flow/vxu_tile/pins.tcl flow/vxu_tile/floorplan.tcl flow/vxu_tile/pdn.tcl \
+	flow/vxu_tile/pdn_finish.tcl flow/common/scan_swap.tcl
 
 $(TILE)/stamps/floorplan: $(TILE_FLOORPLAN_INPUTS) FORCE
 	@$(call content_stamp,$@,$(TILE_FLOORPLAN_INPUTS))
@@ -72,7 +73,7 @@ $(TILE)/vxu_tile_placed.def: $(TILE_RESULTS)/3_place.odb
 # Clock tree, then timing repair at both corners against port budgets that follow the tree
 TILE_BACKEND := flow/vxu_tile/backend.mk
 TILE_CTS_INPUTS = $(TILE_RESULTS)/3_place.odb $(TILE_CONFIG) $(TILE_BACKEND) flow/vxu_tile/cts.tcl \
-	constraints/vxu_tile_flow.sdc
+	flow/vxu_tile/pdn.tcl flow/vxu_tile/pdn_finish.tcl scripts/power_density.tcl constraints/vxu_tile_flow.sdc
 
 $(TILE)/stamps/cts: $(TILE_CTS_INPUTS) FORCE
 	@$(call content_stamp,$@,$(TILE_CTS_INPUTS))
@@ -154,7 +155,7 @@ $(TILE)/views/vxu_tile.lef: $(TILE)/stamps/views
 	  name=$${corner%%:*}; \
 	  libs="$$($(call orfs_value,$(TILE_CONFIG),$(TILE),LIB_FILES,CORNER=$${corner##*:}))"; \
 	  DATABASE=$(TILE_RESULTS)/6_final.odb SPEF=$(TILE_RESULTS)/6_final.spef SDC=$(TILE)/views/vxu_tile_views.sdc \
-	  LIBS="$$libs" LIBERTY=$(TILE)/views/vxu_tile_$$name.lib LIBRARY=vxu_tile_$$name \
+	  LIBS="$$libs" LIBERTY=$(TILE)/views/vxu_tile_$$name.lib LIBRARY=vxu_tile_$$name LATENCY=$(TILE)/views/vxu_tile_$$name.latency \
 	  $(call pnr_script,flow/common/write_views.tcl,$(TILE)/views/$$name.log); \
 	done
 	DATABASE=$(TILE_RESULTS)/6_final.odb LEF=$@ $(call pnr_script,flow/common/write_views.tcl,$(TILE)/views/lef.log)
@@ -173,6 +174,7 @@ tile-ci: tile-check tile-early tile-final
 
 # TOP
 -include flow/vxu_top/rules.mk
+-include flow/handoff.mk
 
 # CHECKS
 include tools/flow_checks.mk

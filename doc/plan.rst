@@ -298,8 +298,18 @@ Floorplan
   faces a vertical channel of the top.
 - Keep-out in every tile: 12 x 12 um centred at 40% of the width and 55% of
   the height, for the thermal and process monitor. It is a placement
-  blockage and a routing blockage on M1 to M4. The multiplier pieces are
-  placed around it.
+  blockage and a routing blockage on M1 to M4. Rows stop 0.2 um above and
+  below it and 0.8 um beside it, because only M5 and M6 cross it and the
+  gcells at its sides overflowed with cells closer.
+- The multiplier is placed by its data flow, with no region. Each 64-bit
+  group of four pieces reads the operand bits of its half and writes the
+  result bits of that half, so group 0 lies at the west end (x 0 to 27 um)
+  and group 1 at the east end (x 81 to 107 um), over the full height. The
+  adder, the sum-across and the residue checker fill the middle around the
+  keep-out. A region that held the whole multiplier within 20 um of the
+  keep-out across and 12 um above and below it raised the placed wire
+  length by 23% and left -44 ps of setup after placement and -34 ps after
+  global route, where the free placement met timing at both.
 - Tile signal routing uses M1 to M6. The supply pins are the M6 straps.
 - Top: two rows of four tiles in R0, column ``c`` holding tiles ``2c``
   (north) and ``2c + 1`` (south), so the north-edge pins above a column carry
@@ -337,8 +347,10 @@ Clocks
   gates are held at the end of their registers nearest the issue pins,
   because their enable comes from ``iss_valid``.
 - Tile: a balanced tree from the west pin. The multiplier's pipeline
-  registers are gated per stage, and their clock buffers are kept spread
-  around the keep-out.
+  registers are gated per stage. Once the tree is built, every tree buffer
+  in a hot bin of the power map (see below) is moved into the nearest
+  neighbouring bin that is not hot. No move is longer than one bin, and the
+  moves changed the mean register latency by less than 1 ps.
 - Clock gates are ASAP7 ICG cells behind one wrapper (``vxu_clock_gate``),
   with the test enable on ``scan_en``.
 - The tile's timing views are written one corner a session, from an SDC
@@ -352,10 +364,23 @@ that is 2.4% at the virus power that sign-off simulates. It is split 0.6% in
 the tile and 1.8% in the top, judged at SS (0.63 V), so 3.8 mV in a tile and
 11.3 mV in the top.
 
-- Tile: M1 and M2 rails, M5 and M6 straps, with the M6 straps as the block
-  pins. Around the keep-out the low-metal rails end, so M5 straps flank it on
-  both sides, and a denser M5 and M6 mesh covers the multiplier area around
-  it.
+- Tile: M1 and M2 rails, M5 and M6 straps on a 5.4 um pitch, with the M6
+  straps as the block pins. Around the keep-out the low-metal rails end, so
+  M5 straps flank it on both sides. The M6 straps stop 0.8 um short of the
+  keep-out, so that the signals that cross it keep M6, while the M5 straps
+  cross it for the monitor's supply.
+- Tile power map: the power of the placed tile under the virus, binned on
+  the 5.4 um cells of the mesh. The activity is propagated from the virus's
+  rates at the ports and cut to 0.5 per cycle, since a net in this
+  registered datapath changes at most once a cycle. A bin is hot at 1.5
+  times the tile's mean power density. The hot bins lie in the north band
+  over T0 and the adder, down the inner edge of the east multiplier group
+  and in one bin of the west group, not at the keep-out.
+- Tile dense mesh: an extra M5 pair down the middle of every column of the
+  mesh with a hot bin, and an extra M6 pair along every row with three hot
+  bins or more. The grid is built again with them after the clock tree,
+  because the placer answers the grid and a list fixed from one placed run
+  was never the list of the next.
 - Top: bumps of 16 um on a 50 um grid, alternating VDD and VSS across the
   whole outline. Interleaved VDD and VSS straps on M9 and M8, 1.8 um wide on
   a 6.0 um pitch (60% of each layer), pass under every bump, and each bump is

@@ -15,4 +15,18 @@ if { [info exists ::env(LEF)] } {
   read_sdc $::env(SDC)
   read_spef $::env(SPEF)
   write_timing_model -library_name $::env(LIBRARY) -cell_name [[ord::get_db_block] getName] $::env(LIBERTY)
+
+  # REGISTER LATENCY
+  # The mean latency of the registers from the clock pin, midway between early and late, which the top balances its
+  # own registers onto. The view's clock tree path arcs give only the two ends.
+  if { [info exists ::env(LATENCY)] } {
+    set latencies {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+      if { [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]] } { continue }
+      lappend latencies [expr { ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2 }]
+    }
+    set file [open $::env(LATENCY) w]
+    puts $file [format %.2f [expr { [tcl::mathop::+ {*}$latencies] / [llength $latencies] }]]
+    close $file
+  }
 }

@@ -19,6 +19,7 @@ export PRE_FLOORPLAN_TCL  = flow/common/dont_use.tcl
 export FOOTPRINT_TCL      = flow/vxu_tile/pins.tcl
 export POST_FLOORPLAN_TCL = flow/vxu_tile/floorplan.tcl
 export PDN_TCL            = flow/vxu_tile/pdn.tcl
+export POST_PDN_TCL       = flow/vxu_tile/pdn_finish.tcl
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER     = M2

@@ -17,8 +17,11 @@ foreach name { M1 M2 M3 M4 } {
 utl::info FLW 901 "Monitor keep-out at ([ord::dbu_to_microns $x0], [ord::dbu_to_microns $y0]) to ([ord::dbu_to_microns $x1], [ord::dbu_to_microns $y1]) um."
 
 # ROWS AROUND THE KEEP-OUT
-# Rows are cut 0.2 um clear of the keep-out, so that the M1 and M2 rails, which follow the rows, stop short of it.
+# Rows are cut 0.2 um clear of the keep-out above and below, so that the M1 and M2 rails, which follow the rows,
+# stop short of it. At its west and east sides they stop 0.8 um clear. Only M5 and M6 cross the keep-out, and with
+# cells up to 0.2 um from its sides the global route overflowed on the horizontal layers in the gcells beside it.
 set clearance [ord::microns_to_dbu 0.2]
+set side_clearance [ord::microns_to_dbu 0.8]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if { [$box yMax] <= $y0 - $clearance || [$box yMin] >= $y1 + $clearance } { continue }
@@ -29,8 +32,8 @@ foreach row [$block getRows] {
   set sites [$row getSiteCount]
   set orient [$row getOrient]
   set name [$row getName]
-  set left_sites [expr { ($x0 - $clearance - $origin_x) / $pitch }]
-  set right_start [expr { ($x1 + $clearance - $origin_x + $pitch - 1) / $pitch }]
+  set left_sites [expr { ($x0 - $side_clearance - $origin_x) / $pitch }]
+  set right_start [expr { ($x1 + $side_clearance - $origin_x + $pitch - 1) / $pitch }]
   odb::dbRow_destroy $row
   odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $left_sites $pitch
   odb::dbRow_create $block ${name}_east $site [expr { $origin_x + $right_start * $pitch }] $origin_y $orient HORIZONTAL [expr { $sites - $right_start }] $pitch

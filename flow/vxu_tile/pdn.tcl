@@ -4,26 +4,24 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# KEEP-OUT AND MULTIPLIER AREA
+# KEEP-OUT
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set blockages [$block getBlockages]
 if { [llength $blockages] != 1 } { utl::error FLW 920 "Expected the monitor keep-out as the only placement blockage, found [llength $blockages]." }
 set keepout [[lindex $blockages 0] getBBox]
 set core_x [ord::dbu_to_microns [$core xMin]]
-set core_y [ord::dbu_to_microns [$core yMin]]
-set keepout_x0 [expr { [ord::dbu_to_microns [$keepout xMin]] - $core_x }]
-set keepout_x1 [expr { [ord::dbu_to_microns [$keepout xMax]] - $core_x }]
-set keepout_y0 [expr { [ord::dbu_to_microns [$keepout yMin]] - $core_y }]
-set keepout_y1 [expr { [ord::dbu_to_microns [$keepout yMax]] - $core_y }]
-
-# The multiplier pieces are placed around the keep-out, within 20 um of it across and 12 um up and down.
 set core_width [ord::dbu_to_microns [$core dx]]
-set core_height [ord::dbu_to_microns [$core dy]]
-set multiplier_x0 [expr { max(0.0, $keepout_x0 - 20.0) }]
-set multiplier_x1 [expr { min($core_width, $keepout_x1 + 20.0) }]
-set multiplier_y0 [expr { max(0.0, $keepout_y0 - 12.0) }]
-set multiplier_y1 [expr { min($core_height, $keepout_y1 + 12.0) }]
+
+# M6 OVER THE KEEP-OUT
+# Over the keep-out M6 is the only horizontal layer left to the router, and the two strap pairs that crossed it
+# took tracks that the signals beside the keep-out needed. An M6 blockage over the keep-out and the 0.8 um strips
+# beside it where the rows stop, present only while the grid is built, makes the grid generator cut those straps
+# and their pins there. pdn_finish.tcl removes it again for the signals. The M5 straps still cross the keep-out,
+# for the monitor's supply.
+set side [ord::microns_to_dbu 0.8]
+odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer M6] \
+  [expr { [$keepout xMin] - $side }] [$keepout yMin] [expr { [$keepout xMax] + $side }] [$keepout yMax]
 
 # CORE GRID
 # The M6 straps are the supply pins of the tile.
@@ -36,15 +34,20 @@ set strap_pitch 5.4
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 
-# MULTIPLIER MESH
-# Extra straps halfway between the regular ones halve the pitch over the multiplier, which draws most of the current.
-set half [expr { $strap_pitch / 2 }]
-set first_m5 [expr { 0.3 + $half + $strap_pitch * ceil(($multiplier_x0 - 0.3 - $half) / $strap_pitch) }]
-set count_m5 [expr { int(floor(($multiplier_x1 - $first_m5) / $strap_pitch)) + 1 }]
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $first_m5 -number_of_straps $count_m5
-set first_m6 [expr { 0.513 + $half + $strap_pitch * ceil(($multiplier_y0 - 0.513 - $half) / $strap_pitch) }]
-set count_m6 [expr { int(floor(($multiplier_y1 - $first_m6) / $strap_pitch)) + 1 }]
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset $first_m6 -number_of_straps $count_m6
+# DENSE MESH
+# Extra straps halfway between the regular ones halve the pitch over the bins that the placed tile's power map
+# finds hot. There is no map at the floorplan, so the lists are empty there. cts.tcl sets them from the map and
+# builds the grid again.
+if { ![info exists dense_m5_offsets] } {
+  set dense_m5_offsets {}
+  set dense_m6_offsets {}
+}
+foreach offset $dense_m5_offsets {
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $offset -number_of_straps 1
+}
+foreach offset $dense_m6_offsets {
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset $offset -number_of_straps 1
+}
 
 # KEEP-OUT FLANKS
 # The M1 and M2 rails end where the rows were cut beside the keep-out. Each side needs a VDD and VSS pair of M5
@@ -62,7 +65,7 @@ foreach row [$block getRows] {
 
 set mesh_m5 {}
 for { set x 0.3 } { $x < $core_width } { set x [expr { $x + $strap_pitch }] } { lappend mesh_m5 $x }
-for { set i 0 } { $i < $count_m5 } { incr i } { lappend mesh_m5 [expr { $first_m5 + $i * $strap_pitch }] }
+lappend mesh_m5 {*}$dense_m5_offsets
 set pair_width 0.312
 
 proc add_flank { mesh low high start step width pitch } {
