@@ -12,6 +12,7 @@ SDC_DIR="${SDC_DIR:-constraints}"
 rm -rf "$OUT"
 mkdir -p "$OUT"
 failed=0
+unbalanced=0
 
 # ONE SESSION A MODE AND CORNER
 for mode in func shift; do
@@ -32,6 +33,11 @@ for mode in func shift; do
     else
       echo "$verdict"
     fi
+    balance="$(grep -E '^(PASS|FAIL) balance ' "$reports/flat.log")"
+    if [ -z "$balance" ] || grep -q '^FAIL' <<< "$balance"; then
+      unbalanced=$((unbalanced + 1))
+    fi
+    echo "${balance:-FAIL balance $mode $corner: no clock balance report, see $reports/flat.log}"
   done
 done
 
@@ -42,8 +48,22 @@ if [ -e "${summaries[0]}" ]; then
     | column -t -s $'\t' | tee "$OUT/summary.txt"
 fi
 
+# CLOCK BALANCE SUMMARY
+balances=("$OUT"/*/*/clock_balance.tsv)
+if [ -e "${balances[0]}" ]; then
+  { head -n 1 "${balances[0]}"; for file in "${balances[@]}"; do tail -n +2 "$file"; done; } \
+    | column -t -s $'\t' > "$OUT/clock_balance.txt"
+fi
+
+if [ "$unbalanced" -gt 0 ]; then
+  echo "CLOCK BALANCE FAIL: $unbalanced of 4 mode and corner runs"
+else
+  echo "CLOCK BALANCE PASS"
+fi
 if [ "$failed" -gt 0 ]; then
   echo "FLAT TIMING FAIL: $failed of 4 mode and corner runs"
+fi
+if [ "$failed" -gt 0 ] || [ "$unbalanced" -gt 0 ]; then
   exit 1
 fi
 echo "FLAT TIMING PASS"

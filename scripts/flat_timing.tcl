@@ -151,6 +151,9 @@ dict for {side checks} $boundary {
   puts [format "%-6s tiles  setup %8.1f ps  hold %8.1f ps" $side [dict get $checks max] [dict get $checks min]]
 }
 
+# CLOCK BALANCE
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 if { $setup < 0 || $hold < 0 } {
   fail [format "setup %.1f ps, hold %.1f ps" $setup $hold]
 }

@@ -1,3 +1,9 @@
+# CLOCK WIRE ESTIMATE
+# Without extraction rules the estimates price the tree's own wires at the platform's clock figure, and the top's
+# registers then came out 30 ps earlier once routed than the tree had balanced them. With the rules loaded the
+# estimates follow extraction, for the tree and for the repair behind it.
+set_extraction_rules_file $::env(RCX_RULES)
+
 # The flow clears CORE_MARGIN after the floorplan step, so it is read back from the core's inset.
 set block [ord::get_db_block]
 set ::env(CORE_MARGIN) [ord::dbu_to_microns [expr {[[$block getCoreArea] xMin] - [[$block getDieArea] xMin]}]]

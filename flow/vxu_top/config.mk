@@ -19,7 +19,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/vxu_tile_FF.lib
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/vxu_tile_SS.lib
 
 # DFFHQx4 has no scan twin, so every register maps to DFFHQN for the swap to SDFH.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFASRHQNx1_ASAP7*
+# The weak xp cells stay barred by name, but the HB delay cells are freed for hold repair. With every xp cell barred,
+# the issue inputs' hold at FF took 9,144 buffers, which filled the north band and pushed operand registers into the
+# middle channel, where global routing then overflowed.
+WEAK_CELLS = *x1p*_ASAP7* A2O1A1*xp* AOI*xp* HAxp* INVxp* MAJIxp* NAND*xp* NOR*xp* O2A1O1I*xp* OAI*xp* XNOR2xp* XOR2xp*
+override export DONT_USE_CELLS = $(WEAK_CELLS) SDF* ICG* DFFHQx4_ASAP7* DFFASRHQNx1_ASAP7*
 
 # SYNTHESIS
 export SDC_FILE = constraints/vxu_top_flow.sdc

@@ -4,6 +4,70 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
 estimate_parasitics -placement
 
+# TILE CLOCK PINS
+# The tree builder balances each tile on the longest clock tree path of its view, which lies about 15 ps past the mean
+# latency of the tile's registers at the slow corner, so the top's registers came out that much later than the
+# tiles'. Flat timing then counts the port budgets from a mean 15 ps earlier than the top's own. Delay buffers ahead of
+# every tile's clock pin, the same number at each tile, bring the tiles' registers onto the top's mean at the slow
+# corner, within half a buffer. The tiles' own mean latency comes with their views.
+proc pin_arrival {pin corner} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner -digits 3 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no core_clk arrival at [get_full_name $pin] at $corner"
+  }
+  expr {($early + $late) / 2}
+}
+
+proc tile_arrival {tiles corner} {
+  set file [open $::env(TILE_VIEWS)/vxu_tile_[dict get {slow SS fast FF} $corner].latency]
+  set latency [string trim [read $file]]
+  close $file
+  set total 0.0
+  foreach tile $tiles {
+    set total [expr {$total + [pin_arrival [get_pins [get_full_name $tile]/clk] $corner]}]
+  }
+  expr {$total / [llength $tiles] + $latency}
+}
+
+set block [ord::get_db_block]
+set tiles [get_cells -filter "ref_name == vxu_tile" *]
+set pin_delay_cell [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set stages 0
+set previous_step 0
+while 1 {
+  set gap [expr {[mean_clock_arrival core_clk slow] - [tile_arrival $tiles slow]}]
+  if {$gap < $previous_step / 2} break
+  if {$stages == 6} {
+    error "the tiles' registers still [format %.1f $gap] ps ahead of the top's after $stages delay stages"
+  }
+  set before [tile_arrival $tiles slow]
+  foreach tile $tiles {
+    set inst [$block findInst [get_full_name $tile]]
+    set clock_pin [$inst findITerm clk]
+    set feed [$clock_pin getNet]
+    set name tile_clock_delay_[$inst getId]_$stages
+    set buffer [odb::dbInst_create $block $pin_delay_cell $name]
+    set output [odb::dbNet_create $block ${name}_clk]
+    $output setSigType CLOCK
+    $clock_pin disconnect
+    $clock_pin connect $output
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $output
+    set pin_box [$clock_pin getBBox]
+    $buffer setLocation [expr {[$pin_box xMin] - [ord::microns_to_dbu 2]}] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+  }
+  estimate_parasitics -placement
+  set previous_step [expr {[tile_arrival $tiles slow] - $before}]
+  incr stages
+}
+foreach corner {slow fast} {
+  puts [format "tiles' clock pins behind %d delay stages, tiles' registers %+.1f ps from the top's mean at %s" $stages \
+    [expr {[tile_arrival $tiles $corner] - [mean_clock_arrival core_clk $corner]}] $corner]
+}
+
 # REGISTER CLOCK DELAY
 # s_axi_aclk arrives with clk at the pins, but its own tree is far shallower than the core tree with the tiles'
 # insertion delay behind it. Buffers at the root of the register clock make up the difference at the slow corner,

@@ -45,3 +45,15 @@ foreach cell [get_fanout -from $issue_ports -flat -only_cells] {
   $group addInst $inst
 }
 puts "issue_control holds [llength [$group getInsts]] cells"
+
+# MIDDLE CHANNEL
+# The channel under the issue pins carries the issue control nets, the clock root's feed and the operand nets of the
+# inner columns' edge bits. Operand registers that the full north band pushed into its northern half overflowed
+# global routing there, so a soft blockage keeps the global placer out of that half. Buffers and the legalizer may
+# still use it.
+set channel_x0 [expr {[lindex [dict get $tile_origin 2] 0] + $width_nm}]
+set channel_x1 [lindex [dict get $tile_origin 4] 0]
+set channel_y0 [expr {$tiles_y1 - $height_nm / 2}]
+set blockage [odb::dbBlockage_create $block $channel_x0 $channel_y0 $channel_x1 $tiles_y1]
+$blockage setSoft
+puts "soft blockage over the middle channel from [microns $channel_y0] to [microns $tiles_y1] um"

@@ -24,7 +24,7 @@ top-final: $(TOP)/vxu_top_final.def
 top-gds: $(TOP)/vxu_top.gds
 top-image: $(TOP)/vxu_top_routed.png $(TOP)/vxu_top_clock.png
 
-$(TILE)/views/vxu_tile_SS.lib $(TILE)/views/vxu_tile_FF.lib: $(TILE)/views/vxu_tile.lef ;
+$(TILE)/views/vxu_tile_SS.lib $(TILE)/views/vxu_tile_FF.lib $(TILE)/views/vxu_tile_SS.latency $(TILE)/views/vxu_tile_FF.latency: $(TILE)/views/vxu_tile.lef ;
 
 # Synthesis
 TOP_SYNTH_INPUTS = $(TOP_RTL) $(TILE_VIEWS)/vxu_tile_SS.lib tools/synth.tcl constraints/vxu_top_flow.sdc $(TOP_CONFIG)
@@ -65,6 +65,7 @@ $(TOP)/vxu_top_placed.def: $(TOP_RESULTS)/3_place.odb
 # Clock tree, then timing repair at both corners against port budgets that follow the tree
 TOP_BACKEND := flow/vxu_top/backend.mk
 TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG) $(TOP_BACKEND) flow/vxu_top/outline.tcl \
+	$(TILE_VIEWS)/vxu_tile_SS.latency $(TILE_VIEWS)/vxu_tile_FF.latency \
 	flow/vxu_top/clock_trunk.tcl flow/vxu_top/cts.tcl constraints/vxu_top_flow.sdc
 
 $(TOP)/stamps/cts: $(TOP_CTS_INPUTS) FORCE
@@ -77,7 +78,7 @@ $(TOP)/vxu_top_cts.def: $(TOP_RESULTS)/4_cts.odb
 	DATABASE=$< DEF=$@ $(call pnr_script,flow/common/write_def.tcl,$(TOP)/write_cts_def.log)
 
 # Global route and repair on its parasitics
-TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(TOP_BACKEND)
+TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(TOP_BACKEND) flow/vxu_top/grt.tcl
 
 $(TOP)/stamps/grt: $(TOP_GRT_INPUTS) FORCE
 	@$(call content_stamp,$@,$(TOP_GRT_INPUTS))
