@@ -325,6 +325,15 @@ Floorplan
   pins keep S and R in their bands without regions. Regions for all of S and
   R pushed about 2,000 port buffers into the channels and overflowed 14% of
   the die.
+- The channel between columns 1 and 2, under the issue pins, carries the
+  issue control nets, the clock's feed to the root and the operand nets of
+  the inner columns' edge bits. A soft placement blockage over its northern
+  half keeps operand registers in the north band, where the global router
+  otherwise overflowed by one track on 30 to 45 edges.
+- Hold at the issue inputs, whose minimum delay is 0 at the mean clock
+  arrival, is repaired with the HB delay cells as well as buffers. With only
+  buffers it took 9,144 cells, which filled the north band. The weak xp
+  logic cells stay barred.
 - Operands for the south row and results from the north row cross the other
   row's tile on M7. Horizontal top nets use the bands and the channel
   between the rows, because a tile leaves the top nothing below M7.
@@ -336,13 +345,23 @@ Clocks
 - Top: a trunk from ``clk`` at the middle of the north edge, through a root
   buffer in the north band and two branch buffers, down each of the four
   vertical channels to a tap in the gap between the rows. The tree builder
-  balances everything below the taps, including the tiles' insertion
-  delay. Every core-domain register
-  of the top (S, R, RC, configuration and error collection) shares one
-  latency target, equal to the tile pin latency plus the tiles' own insertion
-  delay, so that S to T0 and TR to R see the same skew at every tile and the
-  top's port registers stay within the skew window of their mean.
-  ``axi_clk`` has its own tree in the east band, lengthened by a buffer
+  balances everything below the taps within 10 ps, the gated branches and
+  the tiles' insertion delay included. Every core-domain register of the
+  top (S, R, RC, configuration and error collection) shares one latency
+  target with the tiles' registers, so that S to T0 and TR to R see the same
+  skew at every tile, and flat timing counts the port budgets from the same
+  mean as the top's own sign-off.
+- The tree builder takes a tile's insertion delay from the longest clock
+  tree path of its view, which lies about 15 ps past the mean latency of
+  the tile's registers at SS. Each tile's timing view therefore comes with
+  that mean, and a delay stage (``BUFx12f``) ahead of every tile's clock
+  pin, the same number at each tile, brings the tiles' registers onto the
+  top's mean at SS within half a stage. The tree and the repairs behind it
+  estimate wires with the extraction rules, so that the balance made on
+  the placement holds once the top is routed and extracted (without the
+  rules, the top's registers came out 24 to 30 ps earlier than the tree had
+  placed them).
+- ``axi_clk`` has its own tree in the east band, lengthened by a buffer
   chain to the core tree's mean arrival at SS. The operand stage's clock
   gates are held at the end of their registers nearest the issue pins,
   because their enable comes from ``iss_valid``.
