@@ -222,8 +222,14 @@ ci:
 
 # SIGN-OFF
 # Both levels from their sources to GDS, the sign-off command on each, the tile first, then the project's own checks.
-.PHONY: signoff
+# The project's own checks all run, whichever fails, and the target fails if one did.
+.PHONY: signoff timing-excerpts
 signoff:
 	$(MAKE) tile-signoff
 	$(MAKE) top-signoff
-	$(MAKE) flat-timing tile-scan top-scan tile-faults tile-ir top-ir
+	$(MAKE) -k flat-timing tile-scan top-scan tile-faults tile-ir top-ir handoff timing-excerpts
+
+# Short timing excerpts of both levels' runs and of flat timing, for the run records
+timing-excerpts:
+	python3 scripts/timing_excerpts.py --tile-run $(BUILD)/signoff/vxu_tile --top-run $(BUILD)/signoff/vxu_top \
+	  --flat $(BUILD)/flat/signoff --commit "$$(git rev-parse --short HEAD)" --out $(BUILD)/signoff/timing_excerpts.rst

@@ -1,8 +1,9 @@
 # Sourced by flat_timing.tcl once the whole block is linked, annotated and constrained, at one corner.
 
 # WINDOW
-# Sign-off holds every register on a port path within 5% of the period of the mean clock arrival, and the same
-# window is applied here across both levels, to the port registers of the top and of every tile.
+# Sign-off holds every register on a port path within 5% of the period of the mean clock arrival (34 ps in func,
+# 500 ps in shift), and the same window is applied here across both levels, to the port registers of the top and of
+# every tile.
 set balance_clock core_clk
 set balance_period [get_property [get_clocks $balance_clock] period]
 set balance_window [expr {0.05 * $balance_period}]
