@@ -153,3 +153,145 @@ No finding eased a requirement.
        direction, and the constraints add it to the uncertainty of every
        path between the clocks.
      - sign-off timing of inter-clock paths in both modes
+
+Clock structure review
+----------------------
+
+The clock structure of the top was changed after the first routed runs: the
+tree is bounded to 10 ps, its wires are estimated with the extraction rules,
+a delay stage ahead of every tile's clock pin puts the tiles' registers on
+the top's mean, hold at the issue inputs is repaired with delay cells, and
+a soft blockage keeps the middle channel clear. With it came the tile's grid
+and clock-buffer moves from its power map. A reviewer who had only the
+requirements and the plan worked cases through the changed plan. The
+figures in the last column are from the whole sign-off runs of the layout of
+commit ``98805d9`` and the flat timing made from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The delay stage is only right if the tree builder never sees it. On
+       the tap-to-pin path during the build, the builder would pad the top's
+       registers by the stage as well. Repair could also resize or remove it.
+     - medium
+     - The stage is added after the tree is built, measured on the same
+       estimates, and the constraints are read again. It stays ``BUFx12f``
+       through every repair in the routed netlist. No change.
+     - flat balance check at SS and FF: top's mean 1.3 ps and 4.1 ps
+       ahead of the flat mean
+   * - C2
+     - The 10 ps bound, a residual of half a stage and the 15 ps between a
+       tile's mean and its longest clock path add up to more than the 34 ps
+       window of port registers for a stage over 18 ps.
+     - medium
+     - None needed on this layout. The window is checked per register on
+       the extracted flat block.
+     - flat balance check: worst port register 10.7 ps from the flat mean
+       at SS, 15.2 ps at FF
+   * - C3
+     - S to T0 and TR to R use the whole 660 ps between the levels' shares
+       and leave nothing for derate on the split clock branches or for an
+       offset between the levels' means.
+     - high
+     - The plan now says that the shares carry their own level's derates
+       only and that flat timing of the routed block judges the rest.
+     - flat setup into the tiles +51.7 ps, out of the tiles +45.5 ps at SS
+   * - C4
+     - The balance is made at SS. The tiles' trees and the top's tree scale
+       differently to FF, so TR to R hold and the port windows move there.
+     - medium
+     - None needed on this layout. The balance is checked at both corners.
+     - flat balance check at FF: tiles' means 0.3 ps before to 3.7 ps after
+       the flat mean; flat hold +8.1 ps at FF
+   * - C5
+     - The two clocks enter on separate pins, so paths between them carry
+       the full derate of both trees (35 ps at SS) on top of the 20 ps pin
+       skew, also on short paths in the east band.
+     - medium
+     - Found in the runs as well: hold repair with delay cells took up to
+       313 ps of setup at SS on these paths. The tree and global-route
+       steps now estimate wires with the same rules, and the budgets state
+       the derate.
+     - top sign-off: setup +24.7 ps, hold +8.1 ps, every path between the
+       clocks timed with derates
+   * - C6
+     - A new tile layout changes the tiles' latency and silently breaks the
+       balance.
+     - medium
+     - The top's tree step reads the tiles' mean latency from the current
+       views, which are inputs of that step, so a new tile rebuilds the top's
+       tree and recounts the stages.
+     - flat balance check fails over the window (seen on a tile SPEF with
+       20 times the clock capacitance)
+   * - C7
+     - The power map that places the tile's clock buffers is not taken again
+       after the moves, so several buffers can make a cooler bin hot.
+     - medium
+     - Not changed. The moves are judged by the tile's sign-off IR drop on
+       the real virus activity.
+     - tile sign-off: 0.28% drop at the virus power
+   * - C8
+     - The map caps every propagated rate at 0.5 a cycle, below what
+       selects and enables do under the virus, so the mesh is sized on a
+       map other than the one sign-off judges.
+     - medium
+     - Not changed. The cap was chosen because the capped map matched the
+       sign-off power map best (correlation 0.81, against 0.33 without it);
+       the map is an estimate.
+     - tile sign-off IR drop
+   * - C9
+     - The extra M5 pairs of hot columns run through the keep-out, which
+       already crowded routing.
+     - low
+     - None needed. The keep-out blocks cells and M1 to M4 only, and the
+       monitor is fed from M5.
+     - tile global route without overflow, router DRC 0
+   * - C10
+     - A don't-use pattern on xp cells also bars the HB delay cells.
+     - low
+     - The pattern names the weak xp logic cells and leaves HB free.
+     - top netlist holds HB cells
+   * - C11
+     - The issue-input budget omits the derate against the reference
+       register, the delay of hold cells at SS and the clock gates' lead.
+     - medium
+     - The plan now states the 35 ps of derate. Setup is repaired with a
+       15 ps margin.
+     - top sign-off setup +24.7 ps; flat setup +10.1 ps at SS
+   * - C12
+     - The operand gates of columns 0 and 1 stand at the end of their
+       registers nearest the issue pins, away from their own lane, so S to T0
+       skew differs by column.
+     - low to medium
+     - Not changed, and not measured per column.
+     - flat setup into the tiles +51.7 ps (worst of all columns)
+   * - C13
+     - Skew between the lanes is not bounded, and cross-column paths and the
+       top's scan chains part above the taps.
+     - low to medium
+     - None needed. The 10 ps bound covers every sink below the taps, and
+       shift hold is repaired.
+     - top's registers 362.0 to 381.4 ps at SS; shift hold +21.2 ps at SS,
+       +8.1 ps at FF
+   * - C14
+     - No level owns hold from S to T0 in the north row, where S sits right
+       above T0.
+     - medium
+     - None needed. The tile's views carry the hold checks of its inputs, so
+       the top's repair mends them.
+     - flat hold into the tiles +17.5 ps at FF
+
+The reviewer also listed assumptions that the plan left unstated. The plan
+now says which registers the mean covers (the top's alone in its own
+sign-off, every register of the block in flat timing), that the port budgets
+count from a reference register, and when the delay stage is added.
+Whether the tiles' view arcs already carry the tile's derates, so that the
+top's own timing derates them twice, was not checked. Flat timing reads the
+tiles as netlists and derates once.

@@ -289,6 +289,23 @@ The tile's port budgets in its own sign-off configuration follow this
 table: inputs 300 ps after the clock, ``out_data`` and ``out_par`` 300 ps
 before it, ``out_err`` 340 ps before it.
 
+Port budgets count from the register nearest the mean clock arrival (the
+midpoint of its early and late latency). In each level's own sign-off the
+mean covers that level's registers alone, and in flat timing every register
+of the block.
+
+The shares of a path that crosses a tile's boundary add up to the whole
+cycle less the uncertainty, and each level's own sign-off times its share
+with the derates on its own clock paths only. What the two shares together
+leave for the derate on the clock branches below the point where the two
+ends part, and for any offset between the levels' mean latencies, is
+therefore judged only by flat timing of the routed block at SS and FF. The
+same holds for the issue inputs, whose delay counts from a reference
+register whose clock path shares nothing with the capture register's, so
+about 35 ps of derate at SS (5% of a 350 ps tree on each side) comes out of
+the 300 ps of the top's own share, and for the paths between the two clocks,
+which enter on separate pins and share no clock path at all.
+
 Floorplan
 ---------
 
@@ -354,9 +371,9 @@ Clocks
 - The tree builder takes a tile's insertion delay from the longest clock
   tree path of its view, which lies about 15 ps past the mean latency of
   the tile's registers at SS. Each tile's timing view therefore comes with
-  that mean, and a delay stage (``BUFx12f``) ahead of every tile's clock
-  pin, the same number at each tile, brings the tiles' registers onto the
-  top's mean at SS within half a stage. The tree and the repairs behind it
+  that mean, and once the tree is built a delay stage (``BUFx12f``) ahead
+  of every tile's clock pin, the same number at each tile, brings the tiles'
+  registers onto the top's mean at SS within half a stage. The tree and the repairs behind it
   estimate wires with the extraction rules, so that the balance made on
   the placement holds once the top is routed and extracted (without the
   rules, the top's registers came out 24 to 30 ps earlier than the tree had
