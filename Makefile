@@ -85,7 +85,7 @@ $(TILE)/vxu_tile_cts.def: $(TILE_RESULTS)/4_cts.odb
 	DATABASE=$< DEF=$@ $(call pnr_script,flow/common/write_def.tcl,$(TILE)/write_cts_def.log)
 
 # Global route and repair on its parasitics
-TILE_GRT_INPUTS = $(TILE_RESULTS)/4_cts.odb $(TILE_CONFIG) $(TILE_BACKEND)
+TILE_GRT_INPUTS = $(TILE_RESULTS)/4_cts.odb $(TILE_CONFIG) $(TILE_BACKEND) flow/vxu_tile/grt.tcl
 
 $(TILE)/stamps/grt: $(TILE_GRT_INPUTS) FORCE
 	@$(call content_stamp,$@,$(TILE_GRT_INPUTS))

@@ -15,3 +15,6 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/vxu_tile/cts.tcl
 export TILE_SDC               = constraints/vxu_tile_flow.sdc
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = flow/vxu_tile/grt.tcl
