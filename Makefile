@@ -227,7 +227,14 @@ ci:
 signoff:
 	$(MAKE) tile-signoff
 	$(MAKE) top-signoff
-	$(MAKE) -k flat-timing tile-scan top-scan tile-faults tile-ir top-ir handoff timing-excerpts
+	$(MAKE) -k flat-timing slvt-share tile-scan top-scan tile-faults tile-ir top-ir handoff timing-excerpts
+
+# SLVT share of each routed level, counted without taps, fill and decap
+.PHONY: slvt-share
+slvt-share: $(TILE)/vxu_tile_final.def $(TOP)/vxu_top_final.def
+	LEFS="$(ASAP7_LEFS)" DEF=$(TILE)/vxu_tile_final.def openroad -exit -no_splash -no_init -threads 1 scripts/slvt_share.tcl
+	LEFS="$(ASAP7_LEFS) $(TILE_VIEWS)/vxu_tile.lef" DEF=$(TOP)/vxu_top_final.def \
+	  openroad -exit -no_splash -no_init -threads 1 scripts/slvt_share.tcl
 
 # Short timing excerpts of both levels' runs and of flat timing, for the run records
 timing-excerpts:
