@@ -52,6 +52,30 @@ Runs
      - 3 tracks on 3 edges
      - not routed
      - not read
+   * - tile, multiplier region at the keep-out
+     - global route
+     - -34.5 ps
+     - -10,333 ps
+     - not read
+     - not read
+     - not routed
+     - not read
+   * - tile, power-map mesh and clock-buffer moves, M6 and rows clear of the keep-out
+     - GDS, whole sign-off (SLVT 32.4% after routing)
+     - +10.1 ps
+     - 0
+     - +9.1 ps
+     - 0
+     - 0
+     - 3,622.2 um2
+   * - tile, repair behind global routing without threshold swaps
+     - GDS
+     - +6.9 ps (flow)
+     - 0
+     - no violation (flow)
+     - 0
+     - 0
+     - not read
    * - top, stock clock tree from ``clk``
      - clock tree
      - -84.0 ps
@@ -100,11 +124,20 @@ Runs
      - 32 tracks on 32 edges
      - 0
      - 3,616.4 um2 (75.4% with tiles)
+   * - top, tree bounded to 10 ps, delay cells for hold, extraction-rule estimates, tiles' clock pins delayed
+     - GDS, whole sign-off (failed only the stale pending row of record)
+     - +24.7 ps
+     - 0
+     - +8.1 ps
+     - 0
+     - 0
+     - 2,988.2 um2 (74.5% with tiles)
 
 Slacks of the routed runs are sign-off's. The others are the flow's own at the
 stage reached. The records behind them are "Tile clock tree and the SLVT share", "Tile
 global route at the keep-out", "First routed tile and its whole sign-off
-run", "Top clock tree", "Top issue control" and "Routed top and its whole
-sign-off run". The top's DRC counts are the router's. Its cell area leaves out the
-tiles, and is the flow's with taps, except in the last row, which is
+run", "Top clock tree", "Top issue control", "Routed top and its whole
+sign-off run", "Tile hot spot" and "Top clock balance". The runs A to L of
+the last record are in that record's own table. The top's DRC counts are the router's. Its cell area leaves out the
+tiles, and is the flow's with taps, except in the last two rows, which are
 sign-off's without them.

@@ -158,15 +158,21 @@ every tile's port registers.
 Fix
 ---
 
-The layout of commit ``98805d9`` builds the tree with a 10 ps skew bound and
-with extraction-rule estimates in the tree and global-route steps, adds one
-``BUFx12f`` stage ahead of each tile's clock pin (the tiles then sit 0.3 ps
-behind the top's mean at SS and 5.2 ps at FF in the tree step's reading),
-frees the HB delay cells for hold repair, keeps the northern half of the
-middle channel free of operand registers by a soft blockage, and repairs
-setup with a 15 ps margin. The starting layout's 10,283 hold buffers became
-4,797 (3,364 in the tree step, 1,433 behind global routing), and the top's
-cell area fell from 49,497 to 48,868 um2.
+The top's flow of commit ``98805d9`` builds the tree with a 10 ps skew bound
+and with extraction-rule estimates in the tree and global-route steps, adds
+one ``BUFx12f`` stage ahead of each tile's clock pin, frees the HB delay
+cells for hold repair, keeps the northern half of the middle channel free of
+operand registers by a soft blockage, and repairs setup with a 15 ps margin.
+On the tile of that commit (run L) the 10,283 hold buffers became 4,797
+(3,364 in the tree step, 1,433 behind global routing), and the top's cell
+area fell from 49,497 to 48,868 um2 with the flow's taps.
+
+The tile then changed once more (commit ``263e395``, repair behind global
+routing without threshold swaps), and the top built on its views gave, in
+the tree step's reading, the tiles' registers 1.1 ps after the top's mean at
+SS and 5.3 ps at FF, 5,849 hold buffers (3,408 and 2,441), no overflow, and
++19.4 ps of setup at SS and +8.0 ps of hold at FF alone on the flow's own
+parasitics. The sign-off figures of that layout are in the release record.
 
 Not checked
 -----------
