@@ -38,7 +38,7 @@ Fault universe
 --------------
 
 The universe is every single stuck-at-0 and stuck-at-1 fault on every pin of
-every cell, without collapsing: 98,934 pins, so 197,868 faults.
+every cell, without collapsing: 98,570 pins, so 197,140 faults.
 
 - Logic cells: each input pin as a branch fault and each output net as a stem
   fault.
@@ -67,49 +67,49 @@ input buffers.
      - pins
      - faults
    * - adder
-     - 1,348
-     - 5,227
-     - 10,454
+     - 1,403
+     - 5,348
+     - 10,696
    * - multiplier
-     - 11,650
-     - 45,420
-     - 90,840
+     - 11,486
+     - 44,961
+     - 89,922
    * - sum-across
-     - 1,937
-     - 7,692
-     - 15,384
+     - 1,862
+     - 7,482
+     - 14,964
    * - result stage
-     - 1,532
-     - 5,100
-     - 10,200
+     - 1,580
+     - 5,224
+     - 10,448
    * - injection
-     - 235
-     - 837
-     - 1,674
-   * - control
      - 226
-     - 600
-     - 1,200
+     - 819
+     - 1,638
+   * - control
+     - 228
+     - 599
+     - 1,198
    * - residue checker
-     - 7,452
-     - 28,877
-     - 57,754
+     - 7,457
+     - 28,908
+     - 57,816
    * - operand registers
-     - 1,474
-     - 3,844
-     - 7,688
+     - 1,455
+     - 3,806
+     - 7,612
    * - clock network
-     - 145
-     - 317
-     - 634
+     - 204
+     - 435
+     - 870
    * - tile level
-     - 510
-     - 1,020
-     - 2,040
+     - 494
+     - 988
+     - 1,976
    * - tile
-     - 26,509
-     - 98,934
-     - 197,868
+     - 26,395
+     - 98,570
+     - 197,140
 
 Sampling plan
 -------------
@@ -156,13 +156,13 @@ which sets the sizes below independently of the result.
 - A unit whose whole universe holds fewer result-corrupting faults than its
   size is simulated whole. Its figure is then exact and carries no bound.
 - The reference suggests a sample of about 5% for a large circuit. The tile
-  plan needs 40,054 faults (20% of the universe), because only 58% of the
+  plan needs 39,773 faults (20% of the universe), because only 58% of the
   faults corrupt a result and the bound is set by those.
 
 Results
 -------
 
-Seed 1, four threads, 118,273 faults simulated in 107 s.
+Seed 1, four threads, 118,301 faults simulated in 129 s, on the routed tile netlist of commit ``263e395`` (26,395 cells).
 
 .. list-table::
    :header-rows: 1
@@ -175,86 +175,86 @@ Seed 1, four threads, 118,273 faults simulated in 107 s.
      - three-sigma bound
      - flagged at least once
    * - adder
-     - 3,024
+     - 3,026
      - 2,780
-     - 2,465
-     - 88.67%
-     - 87.03 to 90.63%
-     - 99.39%
+     - 2,449
+     - 88.09%
+     - 86.4 to 90.1%
+     - 99.50%
    * - multiplier
-     - 3,234
+     - 3,260
      - 2,780
-     - 2,580
-     - 92.81%
-     - 91.50 to 94.44%
-     - 100.00%
+     - 2,561
+     - 92.12%
+     - 90.8 to 93.8%
+     - 99.93%
    * - sum-across
-     - 3,219
+     - 3,228
      - 2,780
-     - 2,721
-     - 97.88%
-     - 97.21 to 98.87%
-     - 100.00%
+     - 2,729
+     - 98.17%
+     - 97.6 to 99.1%
+     - 99.96%
    * - result stage
-     - 5,836
+     - 5,764
      - 2,780
      - 2,779
      - 99.96%
-     - 99.93 to 100.00%
+     - 99.9 to 100.0%
      - 100.00%
    * - injection
-     - 1,674 (all)
-     - 294
-     - 294
+     - 1,638 (all)
+     - 300
+     - 300
      - 100.00%
      - exact
      - 100.00%
    * - control
-     - 1,200 (all)
-     - 776
-     - 359
-     - 46.26%
+     - 1,198 (all)
+     - 858
+     - 374
+     - 43.59%
      - exact
-     - 90.98%
+     - 90.79%
    * - residue checker
-     - 57,754 (all)
-     - 112
-     - 44
-     - 39.29%
+     - 57,816 (all)
+     - 96
+     - 42
+     - 43.75%
      - exact
      - 100.00%
    * - operand registers
-     - 3,100
+     - 3,098
      - 2,780
-     - 71
-     - 2.55%
-     - 1.81 to 3.62%
+     - 72
+     - 2.59%
+     - 1.8 to 3.7%
      - 11.58%
    * - clock network
-     - 634 (all)
-     - 349
-     - 104
-     - 29.80%
+     - 870 (all)
+     - 521
+     - 148
+     - 28.41%
      - exact
-     - 89.40%
+     - 88.29%
    * - tile level
-     - 2,040 (all)
-     - 214
-     - 56
-     - 26.17%
+     - 1,976 (all)
+     - 212
+     - 44
+     - 20.75%
      - exact
-     - 98.13%
+     - 98.11%
    * - tile
-     - 40,054
+     - 39,773
      - 23,180
-     - 20,255
-     - 87.38%
-     - 86.75 to 88.05%
-     - 94.51%
+     - 20,277
+     - 87.48%
+     - 86.8 to 88.1%
+     - 94.37%
 
 The residue checker's own faults corrupt a result only through the few cells
 on operand paths that the netlist still names inside it. Of its faults,
-48,694 raise a flag on a correct result, and the rest stay silent until a
+48,717 raise a flag on a correct result, and the rest stay silent until a
 second fault. Both are outside the coverage figure, which counts only
 result-corrupting faults.
 
@@ -297,15 +297,15 @@ sample, with the three-sigma bound from the same formula.
      - share
      - three-sigma bound
    * - aliasing
-     - 1,375
-     - 5.93%
-     - 5.49 to 6.41%
+     - 1,306
+     - 5.63%
+     - 5.20 to 6.11%
    * - operand registers
-     - 1,370
-     - 5.91%
-     - 5.47 to 6.39%
+     - 1,396
+     - 6.02%
+     - 5.58 to 6.51%
    * - of which sign-bit registers (bits 8k+7)
-     - 43
+     - 45
      - 0.19%
      -
    * - compare sign bits
@@ -313,36 +313,36 @@ sample, with the three-sigma bound from the same formula.
      - 0.00%
      - 0.00 to 0.04%
    * - compare decision
-     - 8
-     - 0.03%
-     - 0.01 to 0.10%
+     - 4
+     - 0.02%
+     - 0.00 to 0.07%
    * - shared control
-     - 69
-     - 0.30%
-     - 0.21 to 0.43%
+     - 91
+     - 0.39%
+     - 0.29 to 0.54%
    * - clock network
-     - 59
-     - 0.25%
-     - 0.17 to 0.37%
+     - 66
+     - 0.28%
+     - 0.20 to 0.41%
    * - scan enable
-     - 29
-     - 0.13%
-     - 0.07 to 0.22%
+     - 27
+     - 0.12%
+     - 0.07 to 0.21%
    * - shared path
-     - 15
+     - 13
      - 0.06%
-     - 0.03 to 0.14%
+     - 0.03 to 0.13%
 
 These classes are properties of the frozen design and stay listed. Aliasing
 and the operand registers account for nearly all escapes, in equal parts.
-Most faults that alias on one result are flagged on others, so 94.51% of the
+Most faults that alias on one result are flagged on others, so 94.37% of the
 result-corrupting faults are flagged on at least one of their results,
-against 87.38% on every one.
+against 87.48% on every one.
 
 Check against the whole universe
 --------------------------------
 
-With ``--exhaustive`` every one of the 197,868 faults was simulated once (178
+With ``--exhaustive`` every one of the 197,140 faults was simulated once (197
 s with four threads). Every exact figure lies inside the sampled bound.
 
 .. list-table::
@@ -353,29 +353,29 @@ s with four threads). Every exact figure lies inside the sampled bound.
      - exact coverage
      - sampled bound
    * - adder
-     - 9,623
-     - 88.31%
-     - 87.03 to 90.63%
+     - 9,845
+     - 88.69%
+     - 86.4 to 90.1%
    * - multiplier
-     - 78,118
-     - 93.39%
-     - 91.50 to 94.44%
+     - 77,345
+     - 93.35%
+     - 90.8 to 93.8%
    * - sum-across
-     - 13,192
-     - 98.27%
-     - 97.21 to 98.87%
+     - 12,841
+     - 98.26%
+     - 97.6 to 99.1%
    * - result stage
-     - 4,797
+     - 5,036
      - 99.96%
-     - 99.93 to 100.00%
+     - 99.9 to 100.0%
    * - operand registers
-     - 6,908
+     - 6,832
      - 2.61%
-     - 1.81 to 3.62%
+     - 1.8 to 3.7%
    * - tile
-     - 114,383
-     - 87.65%
-     - 86.75 to 88.05%
+     - 113,886
+     - 87.52%
+     - 86.8 to 88.1%
 
 What was run and what was not
 -----------------------------

@@ -139,3 +139,22 @@ Not checked
 The campaign was run on one seed and one workload. ``make tile-faults``
 itself was not run, because the netlist in ``build/vxu_tile`` may be rebuilt
 in the meantime. The same command was run from the checkout on the copy.
+
+Rerun on the final tile
+-----------------------
+
+The tile was routed again after this run (power-map grid, repair behind
+global routing without threshold swaps). ``make tile-faults`` on the routed
+netlist of commit ``263e395`` (26,395 cells, 197,140 faults) gave, with the
+same seeds and plan:
+
+.. code-block:: text
+
+   tile                26395  98570  197140   39773   23180   20277  87.48     86.8-88.1  94.37  10339
+   adder                1403   5348   10696    3026    2780    2449  88.09     86.4-90.1  99.50     62
+   multiplier          11486  44961   89922    3260    2780    2561  92.12     90.8-93.8  99.93      1
+   aliasing               1306   5.63%  (5.20-6.11%)
+   operand registers      1396   6.02%  (5.58-6.51%)
+
+The whole universe on that netlist gave 87.52% for the tile, inside the
+sampled bound. The fault campaign notes carry these figures.
