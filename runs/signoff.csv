@@ -1,18 +1,18 @@
 name,figure,value
 vxu_tile,bench_cycles,20000
 vxu_tile,bench_ops_per_kcycle,1000
-vxu_tile,cell_area_um2,3622.23
+vxu_tile,cell_area_um2,3643.12
 vxu_tile,core_area_um2,5543.9
 vxu_tile,die_area_um2,5715.94
 vxu_tile,excepted_endpoints,0
 vxu_tile,exceptions,1
-vxu_tile,hold_slack_ns,0.009392
+vxu_tile,hold_slack_ns,0.008988
 vxu_tile,period_ns,0.68
-vxu_tile,power_mw,16.603
-vxu_tile,setup_slack_ns,0.008715
+vxu_tile,power_mw,16.7271
+vxu_tile,setup_slack_ns,0.010667
 vxu_tile,synth_cells,23132
 vxu_tile,timed_endpoints,13713
-vxu_tile,wire_length_um,120641
+vxu_tile,wire_length_um,122406
 vxu_top,bench_cycles,20000
 vxu_top,bench_ops_per_kcycle,1000
 vxu_top,cell_area_um2,2988.24

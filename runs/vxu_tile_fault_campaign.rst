@@ -4,7 +4,7 @@ Tile fault campaign by unit
 The fault sampling gave one figure for the whole tile. It now samples each
 unit on its own, sorts every escape into a class, and fails with a ``FAIL``
 line when it can't run or a figure can't be made. The method and the classes
-are in ``doc/fault_campaign.rst``.
+are in the fault campaign notes.
 
 Command and input
 -----------------
