@@ -15,15 +15,15 @@ vxu_tile,timed_endpoints,13713
 vxu_tile,wire_length_um,122406
 vxu_top,bench_cycles,20000
 vxu_top,bench_ops_per_kcycle,1000
-vxu_top,cell_area_um2,2988.24
+vxu_top,cell_area_um2,3103.59
 vxu_top,core_area_um2,65605.8
 vxu_top,die_area_um2,66945.8
 vxu_top,excepted_endpoints,76
 vxu_top,exceptions,3
-vxu_top,hold_slack_ns,0.008072
+vxu_top,hold_slack_ns,0.007291
 vxu_top,period_ns,0.68
-vxu_top,power_mw,153.995
-vxu_top,setup_slack_ns,0.02474
-vxu_top,synth_cells,10153
+vxu_top,power_mw,155.399
+vxu_top,setup_slack_ns,0.017677
+vxu_top,synth_cells,10210
 vxu_top,timed_endpoints,26050
-vxu_top,wire_length_um,282702
+vxu_top,wire_length_um,305609
