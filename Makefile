@@ -227,7 +227,16 @@ ci:
 signoff:
 	$(MAKE) tile-signoff
 	$(MAKE) top-signoff
-	$(MAKE) -k flat-timing slvt-share tile-scan top-scan tile-faults tile-ir top-ir handoff timing-excerpts
+	$(MAKE) -k flat-timing slvt-share four-state two-pass tile-scan top-scan tile-faults tile-ir top-ir handoff \
+	  timing-excerpts
+
+# Four-state run from reset, and the two-pass runs with four and six tiles
+.PHONY: four-state two-pass
+four-state:
+	tools/sim/four_state.sh
+
+two-pass:
+	tools/sim/two_pass.sh
 
 # SLVT share of each routed level, counted without taps, fill and decap
 .PHONY: slvt-share
