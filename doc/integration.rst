@@ -197,8 +197,138 @@ out between the levels, because their drops add:
 The shares take the whole 3% at the 1.25 margin, and sign-off takes each
 bump as an ideal source. The drop of the package and of whatever feeds the
 bumps is therefore outside these figures and must be budgeted by the chip.
-The measured drop of the top and of each of the eight tiles, with the IR
-maps of the power virus, stands in the run records in ``runs/``.
+
+The release run's IR analysis of the power virus gave the drops below, at
+1.25 times the virus power. Each tile's total adds the top's drop at the
+tile to the tile's own drop, point by point over the tile as placed. The
+top's analysis feeds each tile's current into one node near its centre, so
+the top's share is one value over each tile, and the sum equals the bound
+of the worst with the worst. ``make top-ir`` draws the maps, one per rail
+for each tile as placed, from the voltage files of the two sign-off runs
+(``build/signoff/vxu_top/ir`` and ``build/signoff/vxu_tile/ir``), and writes
+this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - rail
+     - top
+     - tile
+     - total
+     - limit
+   * - g_tile[0]
+     - VDD
+     - 1.401%
+     - 0.337%
+     - 1.737%
+     - 3.00%
+   * - g_tile[1]
+     - VDD
+     - 1.515%
+     - 0.337%
+     - 1.852%
+     - 3.00%
+   * - g_tile[2]
+     - VDD
+     - 1.357%
+     - 0.337%
+     - 1.693%
+     - 3.00%
+   * - g_tile[3]
+     - VDD
+     - 1.515%
+     - 0.337%
+     - 1.851%
+     - 3.00%
+   * - g_tile[4]
+     - VDD
+     - 1.379%
+     - 0.337%
+     - 1.715%
+     - 3.00%
+   * - g_tile[5]
+     - VDD
+     - 1.466%
+     - 0.337%
+     - 1.803%
+     - 3.00%
+   * - g_tile[6]
+     - VDD
+     - 1.202%
+     - 0.337%
+     - 1.538%
+     - 3.00%
+   * - g_tile[7]
+     - VDD
+     - 1.320%
+     - 0.337%
+     - 1.657%
+     - 3.00%
+   * - g_tile[0]
+     - VSS
+     - 1.120%
+     - 0.354%
+     - 1.474%
+     - 3.00%
+   * - g_tile[1]
+     - VSS
+     - 1.040%
+     - 0.354%
+     - 1.395%
+     - 3.00%
+   * - g_tile[2]
+     - VSS
+     - 1.533%
+     - 0.354%
+     - 1.888%
+     - 3.00%
+   * - g_tile[3]
+     - VSS
+     - 1.456%
+     - 0.354%
+     - 1.811%
+     - 3.00%
+   * - g_tile[4]
+     - VSS
+     - 1.683%
+     - 0.354%
+     - 2.037%
+     - 3.00%
+   * - g_tile[5]
+     - VSS
+     - 1.592%
+     - 0.354%
+     - 1.946%
+     - 3.00%
+   * - g_tile[6]
+     - VSS
+     - 1.369%
+     - 0.354%
+     - 1.723%
+     - 3.00%
+   * - g_tile[7]
+     - VSS
+     - 1.182%
+     - 0.354%
+     - 1.537%
+     - 3.00%
+   * - top, own worst
+     - VDD
+     - 1.515%
+     -
+     - 1.515%
+     - 2.25%
+   * - top, own worst
+     - VSS
+     - 1.683%
+     -
+     - 1.683%
+     - 2.25%
+
+The last two rows are the top's own worst, against its share of 1.8% at
+the virus power (2.25% at 1.25 times). The maps are committed as pictures
+in ``doc/images/ir/``.
 
 Test
 ----
@@ -377,5 +507,8 @@ To read them:
   budgets above and the 20 ps clock-pin rule in the uncertainty.
 
 Each target reads its views back in a timing session of the parent and fails
-on a link error, a missing annotation or an unconstrained port. The final
-slack of each level in both modes stands in the run records in ``runs/``.
+on a link error, a missing annotation or an unconstrained port. The release
+run read every view back in all 18 sessions (both modes, SS, TT and FF, the
+tile alone, the tile inside the top and the top alone). The slack of each
+level and of the flat block in both modes, with the worst paths, stands in
+the timing record of the release.

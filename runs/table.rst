@@ -68,14 +68,14 @@ Runs
      - 0
      - 0
      - 3,622.2 um2
-   * - tile, repair behind global routing without threshold swaps
-     - GDS
-     - +6.9 ps (flow)
+   * - tile, repair behind global routing without threshold swaps (release 1.0)
+     - GDS, whole sign-off, SIGNOFF PASS (SLVT 29.1%)
+     - +10.7 ps
      - 0
-     - no violation (flow)
+     - +9.0 ps
      - 0
      - 0
-     - not read
+     - 3,643.1 um2
    * - top, stock clock tree from ``clk``
      - clock tree
      - -84.0 ps
@@ -132,6 +132,14 @@ Runs
      - 0
      - 0
      - 2,988.2 um2 (74.5% with tiles)
+   * - top, the same on the release tile (release 1.0)
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +17.7 ps
+     - 0
+     - +7.3 ps
+     - 0
+     - 0
+     - 3,103.6 um2 (74.7% with tiles)
 
 Slacks of the routed runs are sign-off's. The others are the flow's own at the
 stage reached. The records behind them are "Tile clock tree and the SLVT share", "Tile
@@ -139,5 +147,6 @@ global route at the keep-out", "First routed tile and its whole sign-off
 run", "Top clock tree", "Top issue control", "Routed top and its whole
 sign-off run", "Tile hot spot" and "Top clock balance". The runs A to L of
 the last record are in that record's own table. The top's DRC counts are the router's. Its cell area leaves out the
-tiles, and is the flow's with taps, except in the last two rows, which are
-sign-off's without them.
+tiles, and is the flow's with taps, except in the last three rows, which are
+sign-off's without them. The release rows are from the release run of
+commit ``00f8441``.
