@@ -127,8 +127,8 @@ lock, design, bench, mutant and coverage checks at both levels, the tile's
 and the top's flows through detailed routing, the flow checks, equivalence,
 `signoff --early`, the simulator scripts, the scan shift simulation of both
 levels and the tile's fault sampling, and ends on a `N passed, N failed`
-line. From a clean checkout, with an empty HOME, it took 18 minutes on this
-machine (commit `fe0e6e0`).
+line. From a clean checkout, with an empty HOME, it took 17.5 minutes on this
+machine (commit `00f8441`).
 
 `make signoff` builds both levels from the sources to GDS, runs the
 sign-off command on each, the tile first, and then the project's own checks
