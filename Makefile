@@ -174,6 +174,7 @@ tile-ci: tile-check tile-early tile-final
 
 # TOP
 -include flow/vxu_top/rules.mk
+-include flow/vxu_top/eco.mk
 -include flow/handoff.mk
 
 # CHECKS

@@ -1,0 +1,39 @@
+include = ["signoff/vxu_top.limits.toml", "signoff/vxu_top.sources.toml", "signoff/vxu_top.shared.toml"]
+design = "designs/vxu_top_eco.json"
+
+[files]
+synth = "build/vxu_top_eco/synth/vxu_top.v"
+def = "build/vxu_top_eco/vxu_top_final.def"
+gds = "build/vxu_top_eco/vxu_top.gds"
+
+# RELEASED LAYOUT
+# The ECO changes the register port's ready logic. Everything else of the released top stays: its pins, outline,
+# clock tree and every released cell in its place. The cells that the ECO removed are the old drivers of the three
+# ready outputs and of the ready register, which the sweep took out once the new cones drove those pins.
+[frozen]
+start = "build/vxu_top/vxu_top_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["output3307", "rebuffer7685", "rebuffer7686", "_16594_", "_16595_"]
+reason = "functional ECO of release 1.1 on the routed top of release 1.0"
+
+# ECO SIZE
+# The plan derives these bounds, section The register port ECO.
+[[goal]]
+figure = "cells_added"
+max = 40
+
+[[goal]]
+figure = "cells_removed"
+max = 5
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 60
