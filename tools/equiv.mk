@@ -49,3 +49,11 @@ TOP_EQUIV_DATABASE  ?= $(TOP_RESULTS)/$(stage_database.$(TOP_STAGE))
 
 top-equiv: $(TOP)/vxu_top_$(TOP_STAGE).def $(TOP)/synth/vxu_top.v
 	$(call prove,$(TOP_CONFIG),$(TOP),vxu_top,$(TOP_EQUIV_FILES),$(TOP_EQUIV_DATABASE),clk s_axi_aclk,vxu_tile)
+
+# ECO OF THE TOP
+# The ECO database is proved against the patched RTL, with the patched copy's synthesis stages as hints.
+TOP_ECO_EQUIV_FILES  = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/vxu_top_eco.json 2>/dev/null)
+
+.PHONY: top-eco-equiv
+top-eco-equiv: $(TOP_ECO)/vxu_top_final.def $(TOP_ECO)/synth/vxu_top.v
+	$(call prove,$(TOP_CONFIG),$(TOP_ECO),vxu_top,$(TOP_ECO_EQUIV_FILES),$(TOP_ECO_RESULTS)/6_final.odb,clk s_axi_aclk,vxu_tile)

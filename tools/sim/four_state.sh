@@ -2,7 +2,7 @@
 set -u
 source "$(dirname "${BASH_SOURCE[0]}")/common.sh"
 
-OUT=$ROOT/build/sim/four_state
+OUT=${OUT:-$ROOT/build/sim/four_state}
 mkdir -p "$OUT"
 write_file_list "$OUT/files.f" || exit 1
 
@@ -12,7 +12,7 @@ passed=0
 failed=0
 for test in registers schedule; do
   log=$OUT/$test.log
-  if run_bench "$log" -f "$OUT/files.f" -I "$ROOT/tb" --top vxu_tb --seed 1 "+test=$test" +seed=21; then
+  if run_bench "$log" -f "$OUT/files.f" -I "${BENCH_INCLUDE:-$ROOT/tb}" --top vxu_tb --seed 1 "+test=$test" +seed=21; then
     echo "PASS $test"
     passed=$((passed + 1))
   else
