@@ -222,14 +222,16 @@ ci:
 	scripts/ci.sh
 
 # SIGN-OFF
-# Both levels from their sources to GDS, the sign-off command on each, the tile first, then the project's own checks.
+# Both levels from their sources to GDS and the ECO of the top on the released top, the sign-off command on each, the
+# tile first, then the project's own checks on both tops.
 # The project's own checks all run, whichever fails, and the target fails if one did.
 .PHONY: signoff timing-excerpts
 signoff:
 	$(MAKE) tile-signoff
 	$(MAKE) top-signoff
+	$(MAKE) top-eco-signoff
 	$(MAKE) -k flat-timing slvt-share four-state two-pass tile-scan top-scan tile-faults tile-ir top-ir handoff \
-	  timing-excerpts
+	  timing-excerpts top-eco-checks
 
 # Four-state run from reset, and the two-pass runs with four and six tiles
 .PHONY: four-state two-pass

@@ -560,15 +560,19 @@ Core reset alone:
   ``STATUS.INJ_PENDING`` read 0 from edge r + 2.
 - ``CTRL`` and the ``INJECT`` fields keep their values. The core uses the
   default ``CTRL`` from cycle r + 2 and ``CTRL`` again from cycle q + 4.
-- The AXI ready outputs are low from the first register edge after edge
-  r + 1, and can rise again at the first register edge after edge q + 1.
+- The AXI ready outputs (``s_axi_awready``, ``s_axi_wready`` and
+  ``s_axi_arready``) are low from edge f, the first register edge after edge
+  r (r + 1 or r + 2). A handshake at edge f is still accepted, and it is the
+  last one until the ready outputs rise again at the first register edge
+  after edge q + 1.
 - An issue in cycle q is accepted and completes with the latency above, and
   its check flag is formed under ``CTRL``.
 
 Register reset alone:
 
-- From edge a until edge z every AXI output is low, and a handshake at edge a
-  is lost. The ready outputs can rise at edge z.
+- The ready outputs are low in every cycle in which ``s_axi_aresetn`` is low,
+  so no handshake happens at edge a. From edge a until edge z every AXI output
+  is low, and the ready outputs can rise at edge z.
 - ``CTRL`` and the ``INJECT`` fields take their reset values at edge a, and
   the core uses the default ``CTRL`` from cycle a + 4.
 - A pending injection is cancelled from cycle a.
@@ -639,6 +643,11 @@ and r, q, a and z are as in the section Resets.
        to a - 1.
    * - a clear, counter clear or arm written at edge x, and both resets
      - It acts only if both conditions above hold.
+   * - a write or read whose handshake is at edge f of a core reset
+     - The write takes effect at edge f. Its ``CTRL`` and ``INJECT`` values
+       are written, and a clear, counter clear or arm in it does not act,
+       because ``rst_n`` is low in cycle f - 1. A read returns the
+       registers as they were just before edge f.
    * - a ``CTRL`` or ``INJECT`` write close to a core reset
      - The values are written at edge x wherever the later handshake is
        accepted, even where a clear or arm in the same write does not act.
@@ -649,6 +658,18 @@ and r, q, a and z are as in the section Resets.
    * - both resets together
      - Each has its own effects above. The AXI ready outputs rise at the
        later of the two edges given for each reset alone.
+
+Release 1.0
+-----------
+
+The register port of release 1.0 differs at two edges, and is otherwise as
+specified here. Under a core reset its ready outputs fall at the first
+register edge after edge r + 1, so where r + 1 is a register edge a handshake
+is still accepted at edge r + 3. Under a register reset a handshake at edge a
+is accepted and lost. Release 1.1 closes both, and edge f of a core reset is
+the earliest edge at which the ready outputs can fall within the port
+budgets (``rst_n`` arrives 300 ps into cycle r, and the ready outputs must
+be valid 600 ps before edge f).
 
 Tile partition
 --------------

@@ -465,3 +465,93 @@ The RTL is frozen at commit ``b6a16fa``, after the first full pass took both
 levels to GDS and through sign-off. A later RTL change needs a reason from a
 report, a review or a failing test, and is made as an ECO where the layout
 must be kept.
+
+The register port ECO
+---------------------
+
+Release 1.1 changes the register port so that no handshake is accepted once
+the logic behind it is in reset. The released RTL and layout scripts stay as
+they are. The change is a patch to a copy of the RTL, and the layout change
+is a stage on the released routed top. The tiles are not touched.
+
+Edges under a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A handshake at register edge e is decided by the ready outputs in the core
+cycle before e, which must be valid 600 ps before e. ``rst_n`` falls in cycle
+r and arrives 300 ps after edge r. Let f be the first register edge after
+edge r.
+
+- Where edge r is not a register edge, f is r + 1. To refuse the handshake at
+  f, the outputs would have to follow ``rst_n`` within 680 - 300 - 600 - 20 =
+  -240 ps, so that handshake cannot be closed. A register-domain flop that
+  samples the ``rst_n`` pin at f has 680 - 300 - 40 = 340 ps, less the clock
+  derate, and holds the outputs low from f.
+- Where edge r is a register edge, f is r + 2. A core register loaded with
+  ``rst_n`` at edge r + 1 would leave 680 - 600 - 20 = 60 ps for its clock
+  to output and the gates, against a tree latency of about 350 ps behind the
+  reference, so it cannot refuse the handshake at r + 2 either. A path from
+  the pin would have two cycles here, but the same path starting in the other
+  phase corrupts the handshake at r + 1, so no exception on it would be true.
+
+So edge f is the earliest edge at which the ready outputs can fall, and the
+handshake at f is the one that stays open. Release 1.0 took ``rst_n`` through
+the east reset register (``rst_east_n``) and let the outputs fall one core
+cycle later, at the first register edge after edge r + 1. That is the same
+edge where r is a register edge, and r + 3 where it is not. The ECO adds
+``rst_n`` at the pin to the ready register's input and keeps
+``rst_east_n`` there, so the outputs rise at the same edge as before.
+
+Edges under a register reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``s_axi_aresetn`` gates the three ready outputs directly, so no handshake is
+taken at edge a, where release 1.0 took one and lost it. The pass from the pin
+to the outputs has 1,360 - 600 - 600 - 20 = 140 ps, less the derate on the
+two references, since the input delay counts from the late latency of the
+register nearest the mean arrival and the output delay from its early latency
+(5% of about 370 ps on each side). That leaves about 90 ps at SS, and hold
+needs about 25 ps at FF. The slave's own handshakes leave this gate out,
+because every register that they load is reset in that cycle (the held
+flags, ``bvalid``, ``rvalid`` and every register with a reset) or read only
+after a later handshake (the held address, data and strobes). The change then
+stays within the ready register and the three outputs.
+
+Stage and targets
+~~~~~~~~~~~~~~~~~
+
+The patched copy is synthesized with the release's script and settings. The
+registers and outputs whose cones differ are found by simulating each cone of
+both netlists on the same random values at its registers and ports, so that
+logic that synthesis merely rebuilt does not count as changed, and the
+equivalence proof of the ECO database against the patched RTL is the judge.
+The new cones are copied into the released database from their boundary
+nets, every released cell is locked, the dead drivers are swept, and only the
+new cells, the ready register, the three port buffers and the nets whose pins
+changed are repaired and routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - reason
+   * - cells added
+     - at most 40
+     - 13 cone cells, and buffers for the 250 um run of ``rst_n`` from the
+       north edge and for the pin-to-pin passes
+   * - cells removed
+     - at most 2
+     - the two gates that fed the ready register, left driving nothing
+   * - cells resized and moved
+     - at most 3 each
+     - the buffers of the three ready outputs, which take BUFx6f for the
+       pass from ``s_axi_aresetn`` and are legalized again. Every other
+       released cell is held in size and place
+   * - nets rerouted
+     - at most 60
+     - the new nets, and the released nets that gained or lost a pin
+
+No register is added, so the scan chains are unchanged. The ECO is signed
+off under its own configuration (``vxu_top_eco``), with the top's limits and
+a frozen comparison against the released layout.

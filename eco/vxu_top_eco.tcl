@@ -320,3 +320,15 @@ report_checks -through [get_pins -of_objects [get_cells eco_cell_*]] -path_delay
   -fields {fanout cap slew} -digits 1 >> $report
 report_checks -through [get_pins -of_objects [get_cells eco_cell_*]] -path_delay min -group_path_count 8 \
   -fields {fanout cap slew} -digits 1 >> $report
+
+# VERDICT
+# The stage fails on a router violation or a negative slack on the extracted ECO layout.
+if { [file size $::env(REPORTS_DIR)/6_0_eco_drc.rpt] > 0 } {
+  utl::error FLW 971 "The router left violations in $::env(REPORTS_DIR)/6_0_eco_drc.rpt."
+}
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+if { $setup < 0 || $hold < 0 } {
+  utl::error FLW 972 "The ECO layout misses timing: setup $setup ps, hold $hold ps."
+}
+utl::info FLW 973 "ECO layout: setup $setup ps, hold $hold ps."

@@ -95,6 +95,10 @@ tile_function_job=$!
 step tile_flow "$MAKE" --no-print-directory tile-ci
 step top_flow "$MAKE" --no-print-directory top-ci
 
+# ECO OF THE TOP
+# The register port ECO is a stage on the released routed top, so it follows the top's flow.
+after top_flow top_eco "$MAKE" --no-print-directory top-eco-final
+
 # FLOW CHECKS
 after tile_flow tile_flow_check "$MAKE" --no-print-directory tile-flow-check
 after top_flow top_flow_check "$MAKE" --no-print-directory top-flow-check
@@ -102,6 +106,7 @@ after top_flow top_flow_check "$MAKE" --no-print-directory top-flow-check
 # EQUIVALENCE
 after tile_flow tile_equiv "$MAKE" --no-print-directory tile-equiv
 after top_flow top_equiv "$MAKE" --no-print-directory top-equiv
+after top_eco top_eco_equiv "$MAKE" --no-print-directory top-eco-equiv
 
 # FUNCTION RESULTS
 wait "$function_job" "$tile_function_job"
@@ -119,9 +124,15 @@ for name in function mutants tile_function; do
   fi
 done
 
+# The ECO's bench runs on its patched copy once the other function runs are done, to keep the cores free.
+step top_eco_src "$MAKE" --no-print-directory top-eco-src
+signoff_step eco_function signoff run signoff/vxu_top_eco.toml --only lock,design,bench -j 4 \
+  --out build/signoff/ci_top_eco_function
+
 # SIMULATION
 step sim_two_pass tools/sim/two_pass.sh
 step sim_four_state tools/sim/four_state.sh
+step sim_four_state_eco "$MAKE" --no-print-directory top-eco-four-state
 after tile_flow tile_scan "$MAKE" --no-print-directory tile-scan
 after top_flow top_scan "$MAKE" --no-print-directory top-scan
 after tile_flow tile_faults "$MAKE" --no-print-directory tile-faults

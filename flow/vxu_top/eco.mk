@@ -68,7 +68,7 @@ $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO)/stamps/eco
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_0_released.sdc
 	$(call orfs,$(TOP_BACKEND),$(TOP_ECO)) RUN_SCRIPT=$(abspath eco/vxu_top_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_EDITS=$(abspath $(TOP_ECO)/edits/edits.tcl) run > $(TOP_ECO)/eco.log 2>&1 || { tail -20 $(TOP_ECO)/eco.log; exit 1; }
-	grep -E 'FLW-096[0-9]|^(tns|wns|worst slack)' $(TOP_ECO)/eco.log
+	grep -E "FLW-09(6[2-9]|7[0-3])" $(TOP_ECO)/eco.log
 	test -f $(TOP_ECO_RESULTS)/6_1_fill.sdc || { tail -20 $(TOP_ECO)/eco.log; exit 1; }
 
 # Final database, netlist, DEF and parasitics, and the GDS with the tiles merged in
@@ -85,3 +85,29 @@ $(TOP_ECO)/vxu_top_final.def: $(TOP_ECO_RESULTS)/6_final.odb
 $(TOP_ECO)/vxu_top.gds: $(TOP_ECO_RESULTS)/6_final.def $(TILE_GDS)
 	$(call orfs,$(TOP_BACKEND),$(TOP_ECO)) do-gds
 	cp $(TOP_ECO_RESULTS)/6_final.gds $@
+
+# SIGN-OFF OF THE ECO
+top-eco-signoff: $(TOP_ECO)/vxu_top_final.def $(TOP_ECO)/vxu_top.gds $(TOP_ECO)/stamps/src
+	nice signoff run $(TOP_ECO_SIGNOFF) --out $(BUILD)/signoff/vxu_top_eco
+
+# The project's own checks on the ECO layout, as on the released one
+.PHONY: top-eco-flat-timing top-eco-slvt-share top-eco-four-state top-eco-ir top-eco-checks
+
+top-eco-flat-timing:
+	LIBS_SS="$$($(call orfs_value,$(TOP_CONFIG),$(TOP),WC_NLDM_LIB_FILES))" \
+	LIBS_FF="$$($(call orfs_value,$(TOP_CONFIG),$(TOP),BC_NLDM_LIB_FILES))" \
+	TOP_RUN=$(BUILD)/signoff/vxu_top_eco TILE_RUN=$(BUILD)/signoff/vxu_tile OUT=$(BUILD)/flat/eco \
+	THREADS=$(FLAT_THREADS) scripts/flat_timing.sh
+
+top-eco-slvt-share: $(TOP_ECO)/vxu_top_final.def
+	LEFS="$(ASAP7_LEFS) $(TILE_VIEWS)/vxu_tile.lef" DEF=$< openroad -exit -no_splash -no_init -threads 1 scripts/slvt_share.tcl
+
+top-eco-four-state: $(TOP_ECO)/stamps/src
+	DESIGN=$(abspath designs/vxu_top_eco.json) BENCH_INCLUDE=$(abspath $(TOP_ECO_SRC)/tb) \
+	OUT=$(abspath $(BUILD)/sim/four_state_eco) tools/sim/four_state.sh
+
+top-eco-ir:
+	python3 scripts/ir_map.py --run $(BUILD)/signoff/vxu_top_eco --tile-run $(BUILD)/signoff/vxu_tile \
+	  --limits signoff/vxu_top.limits.toml --name vxu_top --images $(BUILD)/ir/eco
+
+top-eco-checks: top-eco-flat-timing top-eco-slvt-share top-eco-four-state top-eco-scan top-eco-ir top-eco-handoff
