@@ -295,3 +295,87 @@ count from a reference register, and when the delay stage is added.
 Whether the tiles' view arcs already carry the tile's derates, so that the
 top's own timing derates them twice, was not checked. Flat timing reads the
 tiles as netlists and derates once.
+
+The register port ECO
+---------------------
+
+The plan's section on the register port ECO, with the interface's new edges,
+was reviewed by one reviewer who had only the requirements, the plan and the
+interface. Findings E1 to E7 were worked out edge by edge. The reviewer found
+the fall and rise edges, the 340 ps and 140 ps budgets, the toggle pairs, a
+write held across a core reset and the overlapping resets sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A read of ``OPS_LO`` presented in the cycle before edge a is refused
+       at the port, but the slave's own handshake ignores the register reset
+       gate, and the ``OPS_HI`` copy could be loaded by it.
+     - medium
+     - None needed in the RTL. The copy has a register reset, so it is
+       cleared at edge a whatever the handshake does. The plan lists it with
+       the registers that a register reset clears, and the interface states
+       that ``OPS_HI`` takes its reset value at edge a.
+     - bench: reads of ``OPS_HI`` after a register reset
+   * - E2
+     - A response waits with ``bready`` high in the cycle before edge a. At
+       edge a ``bvalid`` and ``bready`` are both high, so a response
+       handshake happens, against "no handshake happens at edge a".
+     - medium
+     - The interface is narrowed to address and data handshakes, and states
+       that a waiting response completes at edge a when its ready is high
+       and is dropped otherwise. ``bvalid`` and ``rvalid`` stay registers,
+       because gating them adds two pin-to-pin passes for a case in which the
+       master is in reset too.
+     - bench: a waiting response at each register reset edge
+   * - E3
+     - The row for write channels presented while the ready outputs are low
+       promises that a held channel completes after the reset, but a
+       register reset clears the held flags.
+     - medium
+     - The row now holds for a core reset only, and the register reset's
+       rules say that a held channel is dropped at edge a. Release 1.0 does
+       the same.
+     - bench: a write with one channel accepted at each reset
+   * - E4
+     - The section named no bench change, so the released bench would check
+       the old edges, or the new ones would go untested.
+     - medium
+     - The ECO carries a bench patch beside its RTL patch. The patched bench
+       expects edge f and no address or data handshake at edge a, and the
+       released bench keeps release 1.0's edges.
+     - the ECO's bench runs in its sign-off
+   * - E5
+     - The budgets left out the 20 ps of clock-pin skew on paths between the
+       clocks (-240 ps should be -260 ps, 60 ps should be 40 ps), and argued
+       the second case from tree latency, which the port budgets already
+       count from.
+     - low
+     - The arithmetic and the reasoning are corrected. The conclusion, that
+       edge f is the earliest edge, stands.
+     - plan, section The register port ECO
+   * - E6
+     - The stage repairs the ready register, while the targets allowed no
+       released cell to be resized or moved.
+     - low
+     - The targets allow the three port buffers to be sized up and moved,
+       which the pass from ``s_axi_aresetn`` needs. The ready register is
+       free for repair and was not changed.
+     - ECO sign-off: frozen and goals
+   * - E7
+     - A register reset that covers edge f of a core reset refuses the
+       handshake that the core reset's rule accepts. A second core reset
+       that starts at q + 1 keeps the ready outputs low, against the rise
+       edge stated.
+     - low
+     - The interface now accepts the handshake at f only where the ready
+       output was high in cycle f - 1, and gives the rise as the first
+       register edge e with ``rst_n`` high in cycles e - 2 and e - 1.
+     - bench: both resets in each order

@@ -562,17 +562,24 @@ Core reset alone:
   default ``CTRL`` from cycle r + 2 and ``CTRL`` again from cycle q + 4.
 - The AXI ready outputs (``s_axi_awready``, ``s_axi_wready`` and
   ``s_axi_arready``) are low from edge f, the first register edge after edge
-  r (r + 1 or r + 2). A handshake at edge f is still accepted, and it is the
-  last one until the ready outputs rise again at the first register edge
-  after edge q + 1.
+  r (r + 1 or r + 2). A handshake at edge f is still accepted where the ready
+  output was high in cycle f - 1, and it is the last one until the ready
+  outputs rise again. They rise at the first register edge e with ``rst_n``
+  high in cycles e - 2 and e - 1, which is the first register edge after
+  edge q + 1.
 - An issue in cycle q is accepted and completes with the latency above, and
   its check flag is formed under ``CTRL``.
 
 Register reset alone:
 
 - The ready outputs are low in every cycle in which ``s_axi_aresetn`` is low,
-  so no handshake happens at edge a. From edge a until edge z every AXI output
-  is low, and the ready outputs can rise at edge z.
+  so no address or data handshake happens at edge a. ``bvalid`` and
+  ``rvalid`` are registers, so a response still waiting completes at edge a
+  if its ready input is high in the cycle before, and is dropped otherwise.
+  From edge a until edge z every AXI output is low, and the ready outputs can
+  rise at edge z.
+- A write channel accepted before edge a and still held is dropped, and the
+  ``OPS_HI`` copy takes its reset value at edge a.
 - ``CTRL`` and the ``INJECT`` fields take their reset values at edge a, and
   the core uses the default ``CTRL`` from cycle a + 4.
 - A pending injection is cancelled from cycle a.
@@ -644,7 +651,8 @@ and r, q, a and z are as in the section Resets.
    * - a clear, counter clear or arm written at edge x, and both resets
      - It acts only if both conditions above hold.
    * - a write or read whose handshake is at edge f of a core reset
-     - The write takes effect at edge f. Its ``CTRL`` and ``INJECT`` values
+     - A register reset that holds the ready outputs low in cycle f - 1
+       refuses it. Otherwise the write takes effect at edge f. Its ``CTRL`` and ``INJECT`` values
        are written, and a clear, counter clear or arm in it does not act,
        because ``rst_n`` is low in cycle f - 1. A read returns the
        registers as they were just before edge f.
@@ -652,9 +660,9 @@ and r, q, a and z are as in the section Resets.
      - The values are written at edge x wherever the later handshake is
        accepted, even where a clear or arm in the same write does not act.
    * - write channels presented while the AXI ready outputs are low
-     - No handshake happens. A write with one channel accepted before is
-       held, takes effect once the ready outputs rise again, and then acts
-       normally.
+     - No handshake happens. Under a core reset, a write with one channel
+       accepted before is held, takes effect once the ready outputs rise
+       again, and then acts normally. A register reset drops it.
    * - both resets together
      - Each has its own effects above. The AXI ready outputs rise at the
        later of the two edges given for each reset alone.

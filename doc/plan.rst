@@ -483,16 +483,18 @@ r and arrives 300 ps after edge r. Let f be the first register edge after
 edge r.
 
 - Where edge r is not a register edge, f is r + 1. To refuse the handshake at
-  f, the outputs would have to follow ``rst_n`` within 680 - 300 - 600 - 20 =
-  -240 ps, so that handshake cannot be closed. A register-domain flop that
-  samples the ``rst_n`` pin at f has 680 - 300 - 40 = 340 ps, less the clock
-  derate, and holds the outputs low from f.
+  f, the outputs would have to follow ``rst_n`` within 680 - 300 - 600 - 40 =
+  -260 ps (a path between the clocks carries 40 ps of uncertainty), so that
+  handshake cannot be closed. A register-domain flop that samples the
+  ``rst_n`` pin at f has 680 - 300 - 40 = 340 ps, less the clock derate, and
+  holds the outputs low from f.
 - Where edge r is a register edge, f is r + 2. A core register loaded with
-  ``rst_n`` at edge r + 1 would leave 680 - 600 - 20 = 60 ps for its clock
-  to output and the gates, against a tree latency of about 350 ps behind the
-  reference, so it cannot refuse the handshake at r + 2 either. A path from
-  the pin would have two cycles here, but the same path starting in the other
-  phase corrupts the handshake at r + 1, so no exception on it would be true.
+  ``rst_n`` at edge r + 1 would leave 680 - 600 - 40 = 40 ps for its clock to
+  output, the gates and the run to the pins, less about 36 ps of derate on
+  the two clock references, so it cannot refuse the handshake at r + 2
+  either. A path from the pin would have two cycles here, but the same path
+  starting in the other phase corrupts the handshake at r + 1, so no
+  exception on it would be true.
 
 So edge f is the earliest edge at which the ready outputs can fall, and the
 handshake at f is the one that stays open. Release 1.0 took ``rst_n`` through
@@ -505,17 +507,25 @@ edge where r is a register edge, and r + 3 where it is not. The ECO adds
 Edges under a register reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``s_axi_aresetn`` gates the three ready outputs directly, so no handshake is
-taken at edge a, where release 1.0 took one and lost it. The pass from the pin
-to the outputs has 1,360 - 600 - 600 - 20 = 140 ps, less the derate on the
-two references, since the input delay counts from the late latency of the
-register nearest the mean arrival and the output delay from its early latency
-(5% of about 370 ps on each side). That leaves about 90 ps at SS, and hold
-needs about 25 ps at FF. The slave's own handshakes leave this gate out,
-because every register that they load is reset in that cycle (the held
-flags, ``bvalid``, ``rvalid`` and every register with a reset) or read only
-after a later handshake (the held address, data and strobes). The change then
-stays within the ready register and the three outputs.
+``s_axi_aresetn`` gates the three ready outputs directly, so no address or
+data handshake is taken at edge a, where release 1.0 took one and lost it.
+The pass from the pin to the outputs has 1,360 - 600 - 600 - 20 = 140 ps in
+sign-off, which counts both port delays from the same reference register. The
+flow's constraints take the input delay from that register's late latency
+and the output delay from its early one (5% of about 370 ps on each side),
+which leaves about 90 ps at SS, and we close the pass to that. Hold needs
+about 25 ps at FF. The pass taps the pin's own net, ahead of the hold delay
+cells that the reset tree carries. The slave's own handshakes leave this gate
+out, because every register that they load is reset in that cycle (the held
+flags, ``bvalid``, ``rvalid``, the ``OPS_HI`` copy and every other register
+with a reset) or read only after a later handshake (the held address, data
+and strobes). The change then stays within the ready register and the three
+outputs.
+
+``bvalid`` and ``rvalid`` stay registers. A response that waits at edge a
+therefore still completes there when the master's ready input is high, and
+the interface states it. Gating them too would add two more pin-to-pin passes
+for a case in which the master is in reset as well.
 
 Stage and targets
 ~~~~~~~~~~~~~~~~~
