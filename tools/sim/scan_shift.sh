@@ -2,6 +2,8 @@
 set -u
 ROOT=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
 LEVEL=${1:-vxu_tile}
+shift
+PLUSARGS=("$@")
 BUILD=$ROOT/build
 CELL_MODELS=${CELL_MODELS:-$FLOW_HOME/platforms/asap7/verilog/stdcell}
 THREADS=${THREADS:-4}
@@ -29,7 +31,7 @@ case $LEVEL in
     ;;
 esac
 
-OUT=$BUILD/sim/scan_$LEVEL
+OUT=${SCAN_OUT:-$BUILD/sim/scan_$LEVEL}
 rm -rf "$OUT"
 mkdir -p "$OUT"
 
@@ -70,14 +72,15 @@ chains=$(wc -l < "$OUT/chains.hex")
 cd "$OUT"
 timeout 900 poppy sim -nospecify --threads "$THREADS" "${DUT_DEFINES[@]}" -G CHAINS="$chains" \
   "$ROOT/tools/sim/scan_shift_tb.sv" "${copies[@]}" "${models[@]}" "$CELL_MODELS/empty.v" \
-  --top scan_shift_tb +chains="$OUT/chains.hex" +seed="${SEED:-1}" > "$OUT/shift.log" 2>&1
+  --top scan_shift_tb +chains="$OUT/chains.hex" +seed="${SEED:-1}" "${PLUSARGS[@]}" > "$OUT/shift.log" 2>&1
 status=$?
-grep -E '^(PASS|FAIL) ' "$OUT/shift.log"
+grep -E '^(PASS|FAIL|capture:) ' "$OUT/shift.log"
 
 # VERDICT
-# A chain without its own PASS line fails, as does the whole run when the simulator fails.
-passed=$(grep -c '^PASS chain' "$OUT/shift.log")
-failed=$((chains - passed))
+# Each chain and the scan_en window count as one check. A check without its own PASS line fails, as does the whole
+# run when the simulator fails, which an assertion on scan_en makes it do.
+passed=$(grep -cE '^PASS (chain|scan_en)' "$OUT/shift.log")
+failed=$((chains + 1 - passed))
 if [[ $status -ne 0 ]]; then
   echo "simulator exit $status (log $OUT/shift.log)"
   tail -5 "$OUT/shift.log"
