@@ -1,11 +1,24 @@
 # HAND-OFF VIEWS
 HANDOFF         := $(BUILD)/handoff
 TILE_HANDOFF    := $(HANDOFF)/vxu_tile
-TOP_HANDOFF     := $(HANDOFF)/vxu_top
 HANDOFF_RULES   := $(ASAP7_DIR)/rcx_patterns.rules
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SCRIPT  := flow/common/write_handoff.tcl
 READ_SCRIPT     := scripts/read_views.tcl
+LEF_READ_SCRIPT := scripts/read_lef.tcl
+PHYSICAL_READ_SCRIPT := scripts/read_physical.tcl
+
+# Another database of the top, such as an ECO's, gets its own views and read-back from the same rules with these
+# set. Its logs, stamps and read-back reports go to the build folder of that database's flow.
+TOP_HANDOFF_DATABASE ?= $(TOP_RESULTS)/6_final.odb
+TOP_HANDOFF_NETLIST  ?= $(TOP_RESULTS)/6_final.v
+TOP_HANDOFF_GDS      ?= $(TOP)/vxu_top.gds
+TOP_HANDOFF          ?= $(HANDOFF)/vxu_top
+TOP_HANDOFF_WORK     ?= $(firstword $(subst /orfs/results/, ,$(TOP_HANDOFF_DATABASE)))
+
+ifeq ($(TOP_HANDOFF_WORK),$(TOP_HANDOFF_DATABASE))
+$(error $(TOP_HANDOFF_DATABASE) is in no flow's results folder, so TOP_HANDOFF_WORK must be given)
+endif
 
 # Views that a read-back session reads
 HANDOFF_TIMING_VIEWS := .v _SS.lib _TT.lib _FF.lib _SS.spef _TT.spef _FF.spef _func.sdc _shift.sdc
@@ -22,8 +35,10 @@ corner_libs = export LIBS_SS="$$($(call orfs_value,$(1),$(2),WC_NLDM_LIB_FILES))
 
 .PHONY: handoff tile-handoff top-handoff
 handoff: tile-handoff top-handoff
-tile-handoff: $(call handoff_views,$(TILE_HANDOFF),vxu_tile) $(TILE)/handoff/read_back.tsv
-top-handoff: $(call handoff_views,$(TOP_HANDOFF),vxu_top) $(TOP)/handoff/read_back.tsv
+tile-handoff: $(call handoff_views,$(TILE_HANDOFF),vxu_tile) $(TILE)/handoff/read_back.tsv \
+	$(TILE)/handoff/lef_read.txt $(TILE)/handoff/physical_read.txt
+top-handoff: $(call handoff_views,$(TOP_HANDOFF),vxu_top) $(TOP_HANDOFF_WORK)/handoff/read_back.tsv \
+	$(TOP_HANDOFF_WORK)/handoff/lef_read.txt $(TOP_HANDOFF_WORK)/handoff/physical_read.txt
 
 # $(call handoff_netlists,DATABASE,OUT,NAME,LOG)
 define handoff_netlists
@@ -78,6 +93,39 @@ for name in $(HANDOFF_CORNERS); do \
   done; \
 done; \
 if [ $$failed -gt 0 ]; then echo "FAIL read-back $(3): $$failed sessions"; exit 1; fi
+endef
+
+# $(call read_lef,DATABASE,LEF,LABEL) runs in the router, which alone reads the flow's database. The reports go to
+# the folder lef beside the target, which keeps the verdict.
+define read_lef
+rm -rf $(@D)/lef
+mkdir -p $(@D)/lef
+READ_LABEL="$(3)" READ_LEF=$(2) READ_REPORTS=$(@D)/lef DATABASE=$(1) \
+  $(call pnr_script,$(LEF_READ_SCRIPT),$(@D)/lef/read.log)
+grep -E '^PASS LEF read-back ' $(@D)/lef/read.log | tee $@
+endef
+
+# $(call read_physical,CONFIG,BUILD_DIR,DATABASE,VIEWS,NAME,FINAL_NETLIST[,BLOCK_VIEW_PREFIX])
+# The router lists the database's instances, and an OpenROAD session links the netlists against the kit's LEF and
+# slow Liberty, with the block's views where the level holds one. The reports go to the folder physical beside the
+# target, which keeps the verdict.
+define read_physical
+rm -rf $(@D)/physical
+mkdir -p $(@D)/physical
+READ_STEP=database READ_LABEL=$(5) READ_LISTING=$(@D)/physical/database.txt DATABASE=$(3) \
+  $(call pnr_script,$(PHYSICAL_READ_SCRIPT),$(@D)/physical/database.log)
+$(call corner_libs,$(1),$(2),$(7)); \
+READ_STEP=netlists READ_LABEL=$(5) READ_LISTING=$(@D)/physical/database.txt READ_DESIGN=$(5) \
+READ_REPORTS=$(@D)/physical READ_LEFS="$(ASAP7_LEFS) $(if $(7),$(7).lef)" READ_LIBS="$$LIBS_SS" \
+READ_PHYSICAL=$(4)/$(5)_physical.v READ_NETLIST=$(4)/$(5).v READ_FINAL=$(6) \
+openroad -exit -no_splash -no_init -threads $(FLOW_THREADS) $(PHYSICAL_READ_SCRIPT) > $(@D)/physical/read.log 2>&1; \
+status=$$?; \
+verdict="$$(grep -E '^(PASS|FAIL) physical netlist read-back ' $(@D)/physical/read.log | tail -n 1)"; \
+if [ $$status -ne 0 ] || [[ "$$verdict" != PASS* ]]; then \
+  echo "$${verdict:-FAIL physical netlist read-back $(5): exit $$status, see $(@D)/physical/read.log}"; \
+  exit 1; \
+fi; \
+echo "$$verdict" | tee $@
 endef
 
 # TILE
@@ -147,79 +195,121 @@ $(TILE)/handoff/read_back.tsv: $(TILE)/stamps/handoff_read
 	  READ_SDC=$(TOP_HANDOFF)/vxu_top_$$mode.sdc READ_BLOCK=vxu_tile,$(TILE_HANDOFF)/vxu_tile)
 	{ printf 'session\tsetup_ps\tsetup_tns_ps\thold_ps\thold_tns_ps\n'; cat $(TILE)/handoff/*/*/*/summary.tsv; } > $@
 
-# TOP
-TOP_DATABASE := $(TOP_RESULTS)/6_final.odb
+# LEF against the routed database
+TILE_LEF_READ_INPUTS = $(LEF_READ_SCRIPT) $(TILE_DATABASE) $(TILE_HANDOFF)/vxu_tile.lef
 
-$(TOP_HANDOFF)/vxu_top.gds: $(TOP)/vxu_top.gds
+$(TILE)/stamps/handoff_lef_read: $(TILE_LEF_READ_INPUTS) FORCE
+	@$(call content_stamp,$@,$(TILE_LEF_READ_INPUTS))
+
+$(TILE)/handoff/lef_read.txt: $(TILE)/stamps/handoff_lef_read
+	$(call read_lef,$(TILE_DATABASE),$(TILE_HANDOFF)/vxu_tile.lef,vxu_tile)
+
+# Physical netlist against the database and the plain netlist, and the plain netlist against the flow's final one
+TILE_FINAL_NETLIST := $(TILE_RESULTS)/6_final.v
+TILE_PHYSICAL_READ_INPUTS = $(PHYSICAL_READ_SCRIPT) $(TILE_DATABASE) $(TILE_FINAL_NETLIST) \
+	$(TILE_HANDOFF)/vxu_tile.v $(TILE_HANDOFF)/vxu_tile_physical.v
+
+$(TILE)/stamps/handoff_physical_read: $(TILE_PHYSICAL_READ_INPUTS) FORCE
+	@$(call content_stamp,$@,$(TILE_PHYSICAL_READ_INPUTS))
+
+$(TILE)/handoff/physical_read.txt: $(TILE)/stamps/handoff_physical_read
+	$(call read_physical,$(TILE_CONFIG),$(TILE),$(TILE_DATABASE),$(TILE_HANDOFF),vxu_tile,$(TILE_FINAL_NETLIST))
+
+# TOP
+$(TOP_HANDOFF)/vxu_top.gds: $(TOP_HANDOFF_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
 # Netlists
-TOP_NETLIST_INPUTS = $(TOP_DATABASE) $(HANDOFF_SCRIPT)
+TOP_NETLIST_INPUTS = $(TOP_HANDOFF_DATABASE) $(HANDOFF_SCRIPT)
 
-$(TOP)/stamps/handoff_netlist: $(TOP_NETLIST_INPUTS) FORCE
+$(TOP_HANDOFF_WORK)/stamps/handoff_netlist: $(TOP_NETLIST_INPUTS) FORCE
 	@$(call content_stamp,$@,$(TOP_NETLIST_INPUTS))
 
-$(TOP_HANDOFF)/vxu_top.v: $(TOP)/stamps/handoff_netlist
-	$(call handoff_netlists,$(TOP_DATABASE),$(@D),vxu_top,$(TOP)/handoff/netlist.log)
+$(TOP_HANDOFF)/vxu_top.v: $(TOP_HANDOFF_WORK)/stamps/handoff_netlist
+	$(call handoff_netlists,$(TOP_HANDOFF_DATABASE),$(@D),vxu_top,$(TOP_HANDOFF_WORK)/handoff/netlist.log)
 
 $(TOP_HANDOFF)/vxu_top_physical.v: $(TOP_HANDOFF)/vxu_top.v ;
 
 # Parasitics
-TOP_SPEF_INPUTS = $(TOP_DATABASE) $(HANDOFF_SCRIPT) $(HANDOFF_RULES)
+TOP_SPEF_INPUTS = $(TOP_HANDOFF_DATABASE) $(HANDOFF_SCRIPT) $(HANDOFF_RULES)
 
-$(TOP)/stamps/handoff_spef: $(TOP_SPEF_INPUTS) FORCE
+$(TOP_HANDOFF_WORK)/stamps/handoff_spef: $(TOP_SPEF_INPUTS) FORCE
 	@$(call content_stamp,$@,$(TOP_SPEF_INPUTS),$(HANDOFF_CORNERS))
 
-$(TOP_HANDOFF)/vxu_top_SS.spef: $(TOP)/stamps/handoff_spef
-	$(call handoff_parasitics,$(TOP_DATABASE),$(@D),vxu_top,$(TOP)/handoff)
+$(TOP_HANDOFF)/vxu_top_SS.spef: $(TOP_HANDOFF_WORK)/stamps/handoff_spef
+	$(call handoff_parasitics,$(TOP_HANDOFF_DATABASE),$(@D),vxu_top,$(TOP_HANDOFF_WORK)/handoff)
 
 $(TOP_HANDOFF)/vxu_top_TT.spef $(TOP_HANDOFF)/vxu_top_FF.spef: $(TOP_HANDOFF)/vxu_top_SS.spef ;
 
 # Constraints of each mode, as the chip reads them, with the tiles timed by the views that the top was built with
 TOP_TILE_LIBS = $(foreach corner,SS TT FF,$(TILE_VIEWS)/vxu_tile_$(corner).lib)
-TOP_SDC_INPUTS = $(TOP_DATABASE) $(HANDOFF_SCRIPT) constraints/vxu_top_func.sdc constraints/vxu_top_shift.sdc \
+TOP_SDC_INPUTS = $(TOP_HANDOFF_DATABASE) $(HANDOFF_SCRIPT) constraints/vxu_top_func.sdc constraints/vxu_top_shift.sdc \
 	$(foreach corner,SS TT FF,$(TOP_HANDOFF)/vxu_top_$(corner).spef) $(TOP_TILE_LIBS)
 
-$(TOP)/stamps/handoff_sdc: $(TOP_SDC_INPUTS) FORCE
+$(TOP_HANDOFF_WORK)/stamps/handoff_sdc: $(TOP_SDC_INPUTS) FORCE
 	@$(call content_stamp,$@,$(TOP_SDC_INPUTS),$(HANDOFF_CORNERS))
 
-$(TOP_HANDOFF)/vxu_top_func.sdc: $(TOP)/stamps/handoff_sdc
-	$(call handoff_constraints,$(TOP_CONFIG),$(TOP),$(TOP_DATABASE),$(@D),vxu_top,$(TOP)/handoff,$(TILE_VIEWS)/vxu_tile)
+$(TOP_HANDOFF)/vxu_top_func.sdc: $(TOP_HANDOFF_WORK)/stamps/handoff_sdc
+	$(call handoff_constraints,$(TOP_CONFIG),$(TOP),$(TOP_HANDOFF_DATABASE),$(@D),vxu_top,$(TOP_HANDOFF_WORK)/handoff,\
+	  $(TILE_VIEWS)/vxu_tile)
 
 $(TOP_HANDOFF)/vxu_top_shift.sdc: $(TOP_HANDOFF)/vxu_top_func.sdc ;
 
 # Timing models one corner a session, from the flow's constraints without the driving cells, and the abstract
-TOP_VIEW_INPUTS = $(TOP_DATABASE) constraints/vxu_top_flow.sdc flow/common/write_views.tcl $(TOP_TILE_LIBS) \
+TOP_VIEW_INPUTS = $(TOP_HANDOFF_DATABASE) constraints/vxu_top_flow.sdc flow/common/write_views.tcl $(TOP_TILE_LIBS) \
 	$(foreach corner,SS TT FF,$(TOP_HANDOFF)/vxu_top_$(corner).spef)
 
-$(TOP)/stamps/handoff_views: $(TOP_VIEW_INPUTS) FORCE
+$(TOP_HANDOFF_WORK)/stamps/handoff_views: $(TOP_VIEW_INPUTS) FORCE
 	@$(call content_stamp,$@,$(TOP_VIEW_INPUTS),$(HANDOFF_CORNERS))
 
-$(TOP_HANDOFF)/vxu_top.lef: $(TOP)/stamps/handoff_views
-	mkdir -p $(@D) $(TOP)/handoff
-	sed '/^set_driving_cell/d' constraints/vxu_top_flow.sdc > $(TOP)/handoff/vxu_top_views.sdc
+$(TOP_HANDOFF)/vxu_top.lef: $(TOP_HANDOFF_WORK)/stamps/handoff_views
+	mkdir -p $(@D) $(TOP_HANDOFF_WORK)/handoff
+	sed '/^set_driving_cell/d' constraints/vxu_top_flow.sdc > $(TOP_HANDOFF_WORK)/handoff/vxu_top_views.sdc
 	$(call corner_libs,$(TOP_CONFIG),$(TOP),$(TILE_VIEWS)/vxu_tile); \
 	for name in $(HANDOFF_CORNERS); do \
 	  libs=LIBS_$$name; \
-	  DATABASE=$(TOP_DATABASE) SPEF=$(@D)/vxu_top_$$name.spef SDC=$(TOP)/handoff/vxu_top_views.sdc \
+	  DATABASE=$(TOP_HANDOFF_DATABASE) SPEF=$(@D)/vxu_top_$$name.spef SDC=$(TOP_HANDOFF_WORK)/handoff/vxu_top_views.sdc \
 	  LIBS="$${!libs}" LIBERTY=$(@D)/vxu_top_$$name.lib LIBRARY=vxu_top_$$name \
-	  $(call pnr_script,flow/common/write_views.tcl,$(TOP)/handoff/lib_$$name.log); \
+	  $(call pnr_script,flow/common/write_views.tcl,$(TOP_HANDOFF_WORK)/handoff/lib_$$name.log); \
 	done
-	DATABASE=$(TOP_DATABASE) LEF=$@ $(call pnr_script,flow/common/write_views.tcl,$(TOP)/handoff/lef.log)
+	DATABASE=$(TOP_HANDOFF_DATABASE) LEF=$@ \
+	  $(call pnr_script,flow/common/write_views.tcl,$(TOP_HANDOFF_WORK)/handoff/lef.log)
 
 $(TOP_HANDOFF)/vxu_top_SS.lib $(TOP_HANDOFF)/vxu_top_TT.lib $(TOP_HANDOFF)/vxu_top_FF.lib: $(TOP_HANDOFF)/vxu_top.lef ;
 
 # Read-back of the top alone, with the tiles by their Liberty
 TOP_READ_INPUTS = $(READ_SCRIPT) $(addprefix $(TOP_HANDOFF)/vxu_top,$(HANDOFF_TIMING_VIEWS)) $(TOP_TILE_LIBS)
 
-$(TOP)/stamps/handoff_read: $(TOP_READ_INPUTS) FORCE
+$(TOP_HANDOFF_WORK)/stamps/handoff_read: $(TOP_READ_INPUTS) FORCE
 	@$(call content_stamp,$@,$(TOP_READ_INPUTS),$(HANDOFF_CORNERS))
 
-$(TOP)/handoff/read_back.tsv: $(TOP)/stamps/handoff_read
+$(TOP_HANDOFF_WORK)/handoff/read_back.tsv: $(TOP_HANDOFF_WORK)/stamps/handoff_read
 	rm -f $@
-	$(call read_back,$(TOP_CONFIG),$(TOP),vxu_top alone,$(TOP)/handoff/alone,\
+	$(call read_back,$(TOP_CONFIG),$(TOP),vxu_top alone,$(TOP_HANDOFF_WORK)/handoff/alone,\
 	  READ_DESIGN=vxu_top READ_NETLIST=$(TOP_HANDOFF)/vxu_top.v READ_SPEF=$(TOP_HANDOFF)/vxu_top_$$name.spef \
 	  READ_SDC=$(TOP_HANDOFF)/vxu_top_$$mode.sdc READ_OWN_LIB=$(TOP_HANDOFF)/vxu_top_$$name.lib \
 	  READ_BLOCK=vxu_tile,$(TILE_VIEWS)/vxu_tile)
-	{ printf 'session\tsetup_ps\tsetup_tns_ps\thold_ps\thold_tns_ps\n'; cat $(TOP)/handoff/alone/*/*/summary.tsv; } > $@
+	{ printf 'session\tsetup_ps\tsetup_tns_ps\thold_ps\thold_tns_ps\n'; \
+	  cat $(TOP_HANDOFF_WORK)/handoff/alone/*/*/summary.tsv; } > $@
+
+# LEF against the routed database
+TOP_LEF_READ_INPUTS = $(LEF_READ_SCRIPT) $(TOP_HANDOFF_DATABASE) $(TOP_HANDOFF)/vxu_top.lef
+
+$(TOP_HANDOFF_WORK)/stamps/handoff_lef_read: $(TOP_LEF_READ_INPUTS) FORCE
+	@$(call content_stamp,$@,$(TOP_LEF_READ_INPUTS))
+
+$(TOP_HANDOFF_WORK)/handoff/lef_read.txt: $(TOP_HANDOFF_WORK)/stamps/handoff_lef_read
+	$(call read_lef,$(TOP_HANDOFF_DATABASE),$(TOP_HANDOFF)/vxu_top.lef,vxu_top)
+
+# Physical netlist against the database and the plain netlist, and the plain netlist against the flow's final one,
+# with the tiles linked to the views that the top was built with
+TOP_PHYSICAL_READ_INPUTS = $(PHYSICAL_READ_SCRIPT) $(TOP_HANDOFF_DATABASE) $(TOP_HANDOFF_NETLIST) \
+	$(TOP_HANDOFF)/vxu_top.v $(TOP_HANDOFF)/vxu_top_physical.v $(TILE_VIEWS)/vxu_tile.lef $(TILE_VIEWS)/vxu_tile_SS.lib
+
+$(TOP_HANDOFF_WORK)/stamps/handoff_physical_read: $(TOP_PHYSICAL_READ_INPUTS) FORCE
+	@$(call content_stamp,$@,$(TOP_PHYSICAL_READ_INPUTS))
+
+$(TOP_HANDOFF_WORK)/handoff/physical_read.txt: $(TOP_HANDOFF_WORK)/stamps/handoff_physical_read
+	$(call read_physical,$(TOP_CONFIG),$(TOP),$(TOP_HANDOFF_DATABASE),$(TOP_HANDOFF),vxu_top,$(TOP_HANDOFF_NETLIST),\
+	  $(TILE_VIEWS)/vxu_tile)
