@@ -140,6 +140,38 @@ Runs
      - 0
      - 0
      - 3,103.6 um2 (74.7% with tiles)
+   * - top ECO, first stage: boundaries joined at the nearest buffer-tree net, no repair
+     - ECO stage, routed
+     - -97.8 ps
+     - not read
+     - +7.6 ps
+     - incremental, none
+     - 0
+     - not read
+   * - top ECO, repair on global-route estimates over the whole top
+     - ECO stage, routed
+     - -32.1 ps
+     - not read
+     - +7.6 ps
+     - incremental, none
+     - 0
+     - not read (506 buffers added, 1,586 nets touched)
+   * - top ECO, repair held to the changed cells and nets, ports driven by the cone
+     - ECO stage, routed; layout sign-off checks
+     - +5.7 ps (stage), +17.9 ps (sign-off)
+     - 0
+     - +4.5 ps (stage), +7.3 ps (sign-off)
+     - incremental, none
+     - 0
+     - 3,106.3 um2; failed port_buffers on two ready outputs
+   * - top ECO, port buffers kept and sized to BUFx6f
+     - ECO stage, routed; layout, timing and deck sign-off checks
+     - +3.5 ps (stage), +15.4 ps (sign-off)
+     - 0
+     - +5.5 ps (stage), +7.3 ps (sign-off)
+     - incremental, none
+     - 0
+     - 3,107.2 um2 (27 cells added, 2 removed, 3 resized)
 
 Slacks of the routed runs are sign-off's. The others are the flow's own at the
 stage reached. The records behind them are "Tile clock tree and the SLVT share", "Tile
@@ -147,6 +179,10 @@ global route at the keep-out", "First routed tile and its whole sign-off
 run", "Top clock tree", "Top issue control", "Routed top and its whole
 sign-off run", "Tile hot spot" and "Top clock balance". The runs A to L of
 the last record are in that record's own table. The top's DRC counts are the router's. Its cell area leaves out the
-tiles, and is the flow's with taps, except in the last three rows, which are
+tiles, and is the flow's with taps, except in the three rows above the ECO rows, which are
 sign-off's without them. The release rows are from the release run of
-commit ``00f8441``.
+commit ``00f8441``. The ECO rows give the stage's own slack on the
+released top's constraints, which count the port delays from the reference
+register's late and early latency, and sign-off's where a sign-off run read
+that layout (runs ``eco_try2`` and ``eco_try3``). They are recorded in "Top
+register port ECO".

@@ -91,7 +91,7 @@ top-eco-signoff: $(TOP_ECO)/vxu_top_final.def $(TOP_ECO)/vxu_top.gds $(TOP_ECO)/
 	nice signoff run $(TOP_ECO_SIGNOFF) --out $(BUILD)/signoff/vxu_top_eco
 
 # The project's own checks on the ECO layout, as on the released one
-.PHONY: top-eco-flat-timing top-eco-slvt-share top-eco-four-state top-eco-ir top-eco-checks
+.PHONY: top-eco-flat-timing top-eco-slvt-share top-eco-four-state top-eco-ir top-eco-checks top-eco-image
 
 top-eco-flat-timing:
 	LIBS_SS="$$($(call orfs_value,$(TOP_CONFIG),$(TOP),WC_NLDM_LIB_FILES))" \
@@ -111,3 +111,23 @@ top-eco-ir:
 	  --limits signoff/vxu_top.limits.toml --name vxu_top --images $(BUILD)/ir/eco
 
 top-eco-checks: top-eco-flat-timing top-eco-slvt-share top-eco-four-state top-eco-scan top-eco-ir top-eco-handoff
+
+# Picture of the ECO layout, as of the released one
+top-eco-image: $(TOP_ECO)/vxu_top_final.def flow/vxu_top/layout_image.tcl
+	LEFS="$(ASAP7_LEFS) $(TILE_VIEWS)/vxu_tile.lef" DEF=$< PNG=$(abspath $(TOP_ECO)/vxu_top_routed.png).full.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init -threads 1 flow/vxu_top/layout_image.tcl \
+	  > $(TOP_ECO)/image.log 2>&1
+	convert $(TOP_ECO)/vxu_top_routed.png.full.png -colors 64 PNG8:$(TOP_ECO)/vxu_top_routed.png
+
+# Scan shift of every chain of the ECO netlist. The ECO adds no register, so the chains are traced from the
+# released flow's stitching logs.
+.PHONY: top-eco-scan top-eco-handoff
+top-eco-scan: $(TOP_ECO)/vxu_top_final.def
+	TOP_NETLIST=$(abspath $(TOP_ECO)/vxu_top_final.v) SCAN_OUT=$(abspath $(BUILD)/sim/scan_vxu_top_eco) \
+	  tools/sim/scan_shift.sh vxu_top
+
+# Hand-off views of the ECO database, read back as the release's are
+top-eco-handoff: $(TOP_ECO)/vxu_top_final.def $(TOP_ECO)/vxu_top.gds
+	$(MAKE) --no-print-directory top-handoff TOP_HANDOFF_DATABASE=$(TOP_ECO_RESULTS)/6_final.odb \
+	  TOP_HANDOFF_NETLIST=$(TOP_ECO_RESULTS)/6_final.v TOP_HANDOFF_GDS=$(TOP_ECO)/vxu_top.gds \
+	  TOP_HANDOFF=$(HANDOFF)/vxu_top_eco
