@@ -79,7 +79,11 @@
       "+test=inject +seed=5",
       "+test=errors +seed=6",
       "+test=registers +seed=7",
-      "+test=resets +seed=8"
+      "+test=resets +seed=8",
+      "+test=meet +seed=9",
+      "+test=core_reset +seed=10",
+      "+test=axi_reset +seed=11",
+      "+test=both_resets +seed=12"
     ]
   },
   "spec": "doc/interface.rst",
