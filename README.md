@@ -18,15 +18,54 @@ The routed block (484 x 138 um): eight tiles of 106.92 x 53.46 um under the
 top's M7 wiring, the issue pins on the north edge and the result pins on the
 south edge.
 
+## Release 1.1, in progress
+
+Release 1.1 is a functional ECO of the register port under a core reset,
+made on the released top (plan, section The register port ECO). The RTL of
+release 1.0 stays as it is. The change is a patch in `eco/`, applied to a
+copy, and a stage on the released routed top (`make top-eco-final`) that
+synthesizes the copy, finds the changed registers and outputs by simulating
+each cone of both netlists, copies their 13 cells in, sweeps the dead drivers
+and places, repairs and routes only what changed. Its own sign-off
+configuration is `signoff/vxu_top_eco.toml`.
+
+- Under a core reset the AXI ready outputs now fall at the first register
+  edge after the reset's first cycle (edge f), one core cycle earlier than in
+  release 1.0, so no handshake is taken after edge f. The handshake at f
+  cannot be refused within the 300 ps reset and 600 ps AXI budgets (the plan
+  derives it), and stays open.
+- Under a register reset `s_axi_aresetn` gates the ready outputs, so no
+  address or data handshake is taken at the edge that resets the slave.
+
+Figures of the ECO layout so far, from the development runs of commit
+`0a2f525` (`signoff run --only logic,timing,layout,decks,levels,goals`, and
+flat timing on that run): every layout, timing and deck check passes, with
+setup +15.4 ps at SS (the new `rst_n` run), hold +7.3 ps at FF, IR drop
+1.35%, DRC and LVS clean, equivalence with the patched RTL proved, 27 cells
+added, 2 removed, 3 port buffers resized and 46 nets rerouted. Flat timing
+passes in both modes (+10.7 ps at SS). The scan shift of all 38 top chains,
+the four-state run, the SLVT share (9.1%) and the hand-off read-back pass on
+it.
+
+Not done yet, so release 1.1 is not signed off:
+- The bench patch for the ECO's new edges (`eco/vxu_top_tb.patch`) is not
+  written. The ECO's bench runs the release bench on the patched RTL, and its
+  failing runs are listed in `signoff/pending`.
+- No whole sign-off run of `vxu_top_eco` (bench, coverage, mutants and
+  `--record` included) and no `make signoff` from a clean checkout has run
+  on the ECO. The IR maps and timing excerpts of the ECO are not made.
+
 ## Release 1.0
 
 Release 1.0 is commit `00f8441`. One `make signoff` from a clean checkout
 of that commit, with `build/` empty, gave SIGNOFF PASS at `vxu_tile` and at
 `vxu_top`, and every project check of that target passed (the release record,
 `runs/release_1_0.rst`, its timing excerpts, `runs/release_1_0_timing.rst`,
-and the release note, `doc/release.rst`). Nothing is left in
-`signoff/pending`. The IR maps of the power virus, one per rail for the tile,
-the top and each of the eight tiles as placed, are in `doc/images/ir/`.
+and the release note, `doc/release.rst`). The IR maps of the power virus, one
+per rail for the tile, the top and each of the eight tiles as placed, are in
+`doc/images/ir/`. The sign-off figures below are that run's. Since then the
+top bench has new directed tests (below) and the hand-off read-back also reads
+the LEFs and the physical netlists.
 
 ## Targets and results
 
@@ -72,33 +111,42 @@ Closed:
   and budgets (`doc/plan.rst`), the review tables (`doc/design_review.rst`),
   the integration notes (`doc/integration.rst`) and the fault campaign notes
   (`doc/fault_campaign.rst`).
-- The RTL is frozen at commit `b6a16fa`; no RTL changed since.
+- The RTL is frozen at commit `b6a16fa` and locked. The ECO's RTL change is
+  a patch in `eco/`.
+- The bench tests every row of the interface's table of requests that meet
+  and each reset rule at its stated edge (runs `meet`, `core_reset`,
+  `axi_reset`, `both_resets`); all 12 runs pass on the release RTL, so the
+  new tests found no fault of release 1.0.
+- `scan_en`'s five-cycle multicycle in the flow's constraints has its
+  assertion in the scan shift simulation (a load, a capture and an unload),
+  seen to fail with `scan_en` moved 2 ns towards the clock edge.
+- The hand-off read-back also reads each level's LEF against its routed
+  database and the physical netlist, each seen to fail on a bad copy.
 
 Open, and weaknesses we know of:
 - A control mutant of the top's run survives (number 110, the tile checker's
   `tr_valid` held set in `g_tile[5]`). The top reads `out_err` only in cycles
   that carry a check, so no test at the top's ports can see it. The tile's
   own bench catches it on a patched copy.
-- Under a core reset, a register write can still be accepted up to the
-  second register edge after the first reset cycle. The interface states
-  this window exactly. A zero-lag ready would need a combinational path from
-  the core reset to the AXI outputs inside their 600 ps budget.
+- Release 1.1 is not signed off (see above): the ECO's bench patch, its
+  whole sign-off run and a clean `make signoff` are still to come.
+- In release 1.0, under a core reset, a register write can still be accepted
+  up to the second register edge after the first reset cycle (edge r + 3).
+  The ECO closes it down to edge f, the first register edge after edge r,
+  whose handshake no design can refuse within the 300 ps reset and 600 ps
+  AXI budgets.
+- Under a register reset a response that waits at edge a still completes
+  there when the master's ready is high, because `bvalid` and `rvalid` are
+  registers (review finding E2). The interface states it.
 - The functional constraints drop the setup check on the scan ports, with
-  the reason in the SDC and the scan_en = 0 equivalence proof behind it. The
-  flow's own constraints give `scan_en` a five-cycle multicycle in
-  functional mode (sign-off times it at 10 ns in shift mode), and that flow
-  exception has no proof or assertion of its own.
+  the reason in the SDC and the scan_en = 0 equivalence proof behind it.
 - The DRC deck samples windows (36 of 66 on the tile, 138 of 686 on the
   top). ASAP7 has no antenna or fill rules in the flow.
-- The bench does not test every outcome that the interface now states for
-  requests that meet: among them the edge at which a software clear takes
-  effect (the bench accepts reads up to three cycles late), a read and write
-  of an injection field in one cycle, an arm while another is pending with
-  ARM at 0, the exact edges under a register reset and under both resets,
-  and the results due in the first two reset cycles (the bench allows them).
-  The bench's model also applies the default `CTRL` after a register reset
-  two cycles before the RTL does; no check fails in that window, so it has
-  never shown.
+- The mutant figures of the new bench come from a run of an earlier state
+  of the new tests (every mutant caught but 110). The whole run of the final
+  state has not been made. Whether the model's early default `CTRL` after a
+  register reset was corrected has not been checked apart from the new
+  register reset run passing.
 - The tile's power map caps propagated activity at 0.5 a cycle, and it is
   not taken again after the clock buffers move (review findings C7 and C8).
   Sign-off judges the result on the simulated virus (0.28% drop).
@@ -109,9 +157,12 @@ Open, and weaknesses we know of:
   under mod 15, and 6.0% sit in the operand registers ahead of the residue
   generators. Both are properties of the frozen design (fault campaign
   notes).
-- The hand-off read-back times the netlists, SPEF and SDC. It does not read
-  the LEFs, the GDS or the physical netlist, and ASAP7's single set of
+- The hand-off read-back does not read the GDS, and ASAP7's single set of
   extraction rules makes the three SPEF files equal.
+- The ECO's stage measures its pin-to-pin pass from `s_axi_aresetn` against
+  the released constraints, which take about 50 ps more for clock derate
+  than sign-off does, so the stage reads +3.5 ps where sign-off reads
+  +53.9 ps. The stage fails on a negative slack of its own reading.
 - The locked `cells` limits (68,000 for the tile, 50,000 for the top) are
   twice the requirements' estimates. Synthesis gave 23,132 and 10,210 cells,
   so `TILES` stays at 8 and the block holds about 194,600 cells against the
