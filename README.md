@@ -186,7 +186,11 @@ sign-off command on each, the tile first, and then the project's own checks
 (flat timing with the clock balance, the SLVT share, the four-state and
 two-pass simulations, scan shift, fault sampling, IR maps, the hand-off
 views and the timing excerpts). It took 41 minutes from a clean
-checkout. Other targets: `make tile-final`,
+checkout. `make top-eco-final` builds the ECO of release 1.1 on the released top,
+`make top-eco-equiv` proves it, `make top-eco-signoff` runs its sign-off
+configuration and `make top-eco-checks` the project's own checks on it; the
+landing checks run the first two and the ECO's bench. Other targets:
+`make tile-final`,
 `make tile-gds`, `make top-final`, `make top-gds`, `make equiv`,
 `make flat-timing`. `make tile-handoff` and `make top-handoff` (both:
 `make handoff`) write each level's hand-off views to
