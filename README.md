@@ -178,8 +178,8 @@ lock, design, bench, mutant and coverage checks at both levels, the tile's
 and the top's flows through detailed routing, the flow checks, equivalence,
 `signoff --early`, the simulator scripts, the scan shift simulation of both
 levels and the tile's fault sampling, and ends on a `N passed, N failed`
-line. From a clean checkout, with an empty HOME, it took 17.5 minutes on this
-machine (commit `00f8441`).
+line. From a clean checkout, with an empty HOME, it took 19.5 minutes on this machine
+(commit `97a2e7c`, 20 passed, 0 failed).
 
 `make signoff` builds both levels from the sources to GDS, runs the
 sign-off command on each, the tile first, and then the project's own checks
