@@ -48,9 +48,9 @@ the four-state run, the SLVT share (9.1%) and the hand-off read-back pass on
 it.
 
 Not done yet, so release 1.1 is not signed off:
-- The bench patch for the ECO's new edges (`eco/vxu_top_tb.patch`) is not
-  written. The ECO's bench runs the release bench on the patched RTL, and its
-  failing runs are listed in `signoff/pending`.
+- The bench patch for the ECO's new edges (`eco/vxu_top_tb.patch`) passes
+  all 16 bench items on the patched RTL and fails on the release RTL exactly
+  at the moved ready edges, but has run only with `--only design,bench`.
 - No whole sign-off run of `vxu_top_eco` (bench, coverage, mutants and
   `--record` included) and no `make signoff` from a clean checkout has run
   on the ECO. The IR maps and timing excerpts of the ECO are not made.
@@ -128,8 +128,9 @@ Open, and weaknesses we know of:
   `tr_valid` held set in `g_tile[5]`). The top reads `out_err` only in cycles
   that carry a check, so no test at the top's ports can see it. The tile's
   own bench catches it on a patched copy.
-- Release 1.1 is not signed off (see above): the ECO's bench patch, its
-  whole sign-off run and a clean `make signoff` are still to come.
+- Release 1.1 is not signed off (see above): the ECO's whole sign-off run
+  with coverage, mutants and `--record`, and a clean `make signoff`, are
+  still to come.
 - In release 1.0, under a core reset, a register write can still be accepted
   up to the second register edge after the first reset cycle (edge r + 3).
   The ECO closes it down to edge f, the first register edge after edge r,
