@@ -27,3 +27,17 @@ vxu_top,setup_slack_ns,0.017677
 vxu_top,synth_cells,10210
 vxu_top,timed_endpoints,26050
 vxu_top,wire_length_um,305609
+vxu_top_eco,bench_cycles,20000
+vxu_top_eco,bench_ops_per_kcycle,1000
+vxu_top_eco,cell_area_um2,3107.23
+vxu_top_eco,core_area_um2,65605.8
+vxu_top_eco,die_area_um2,66945.8
+vxu_top_eco,excepted_endpoints,76
+vxu_top_eco,exceptions,3
+vxu_top_eco,hold_slack_ns,0.007274
+vxu_top_eco,period_ns,0.68
+vxu_top_eco,power_mw,155.404
+vxu_top_eco,setup_slack_ns,0.015358
+vxu_top_eco,synth_cells,10166
+vxu_top_eco,timed_endpoints,26050
+vxu_top_eco,wire_length_um,306143
