@@ -10,7 +10,7 @@ SIZES=("$@")
 if [[ ${#SIZES[@]} -eq 0 ]]; then
   SIZES=(4 6)
 fi
-TESTS=(schedule inject errors random registers resets workload)
+TESTS=(schedule inject errors random registers resets workload meet core_reset axi_reset both_resets)
 
 # The bench is told the tile count by +tiles and checks it against the ID register.
 passed=0
