@@ -91,7 +91,8 @@ top-eco-signoff: $(TOP_ECO)/vxu_top_final.def $(TOP_ECO)/vxu_top.gds $(TOP_ECO)/
 	nice signoff run $(TOP_ECO_SIGNOFF) --out $(BUILD)/signoff/vxu_top_eco
 
 # The project's own checks on the ECO layout, as on the released one
-.PHONY: top-eco-flat-timing top-eco-slvt-share top-eco-four-state top-eco-ir top-eco-checks top-eco-image
+.PHONY: top-eco-flat-timing top-eco-slvt-share top-eco-four-state top-eco-ir top-eco-checks top-eco-image \
+	top-eco-timing-excerpts
 
 top-eco-flat-timing:
 	LIBS_SS="$$($(call orfs_value,$(TOP_CONFIG),$(TOP),WC_NLDM_LIB_FILES))" \
@@ -110,7 +111,14 @@ top-eco-ir:
 	python3 scripts/ir_map.py --run $(BUILD)/signoff/vxu_top_eco --tile-run $(BUILD)/signoff/vxu_tile \
 	  --limits signoff/vxu_top.limits.toml --name vxu_top --images $(BUILD)/ir/eco
 
-top-eco-checks: top-eco-flat-timing top-eco-slvt-share top-eco-four-state top-eco-scan top-eco-ir top-eco-handoff
+# Short timing excerpts of the tile's run, the ECO's run and its flat timing, for the run records
+top-eco-timing-excerpts: top-eco-flat-timing
+	python3 scripts/timing_excerpts.py --tile-run $(BUILD)/signoff/vxu_tile --top-run $(BUILD)/signoff/vxu_top_eco \
+	  --top-name vxu_top_eco --flat $(BUILD)/flat/eco --title "Timing of the ECO's release run" \
+	  --commit "$$(git rev-parse --short HEAD)" --out $(BUILD)/signoff/timing_excerpts_eco.rst
+
+top-eco-checks: top-eco-flat-timing top-eco-slvt-share top-eco-four-state top-eco-scan top-eco-ir top-eco-handoff \
+	top-eco-timing-excerpts
 
 # Picture of the ECO layout, as of the released one
 top-eco-image: $(TOP_ECO)/vxu_top_final.def flow/vxu_top/layout_image.tcl
