@@ -172,6 +172,14 @@ Runs
      - incremental, none
      - 0
      - 3,107.2 um2 (27 cells added, 2 removed, 3 resized)
+   * - top ECO, release 1.1 run (``make signoff`` from a clean checkout of ``d292e07``)
+     - ECO stage, routed; whole sign-off run (SIGNOFF PASS)
+     - +15.4 ps
+     - 0
+     - +7.3 ps
+     - not reported by the incremental route
+     - 0
+     - 3,107.2 um2 (27 cells added, 2 removed, 3 resized)
 
 Slacks of the routed runs are sign-off's. The others are the flow's own at the
 stage reached. The records behind them are "Tile clock tree and the SLVT share", "Tile
@@ -185,4 +193,4 @@ commit ``00f8441``. The ECO rows give the stage's own slack on the
 released top's constraints, which count the port delays from the reference
 register's late and early latency, and sign-off's where a sign-off run read
 that layout (runs ``eco_try2`` and ``eco_try3``). They are recorded in "Top
-register port ECO".
+register port ECO", and the last of them in "Release 1.1 sign-off run".

@@ -105,3 +105,7 @@ the clock balance within its window.
 
 Not run on these layouts: the bench, coverage and mutants of the patched
 copy, which the whole run of the ECO configuration adds.
+
+The whole run of the ECO configuration, with the bench, coverage and mutants
+of the patched copy, came later, in the release run of release 1.1 (its own
+record, "Release 1.1 sign-off run"), which rebuilt the last row's layout to the same figures.
