@@ -1,3 +1,96 @@
+Release 1.1
+===========
+
+Release 1.1 is a functional ECO of the register port under a core reset,
+made on the routed top of release 1.0 (the plan, section The register port
+ECO). The RTL of release 1.0 stays locked and its scripts stay as they are,
+so ``make`` still rebuilds release 1.0. The RTL change and the bench change
+that follows it are patches in ``eco/``, applied to a copy, and the layout
+change is a scripted stage on the released routed top. The tiles are not
+touched.
+
+What is signed off
+------------------
+
+One ``make signoff`` from a clean checkout of commit ``d292e07``, with
+``build/`` empty, rebuilt release 1.0 and the ECO and ran the sign-off command
+and the project's own checks on both tops. It took 52 minutes and ended with
+exit 0 (run record ``Release 1.1 sign-off run``).
+
+.. code-block:: text
+
+   SIGNOFF PASS vxu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vxu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS vxu_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Flat timing with the clock balance, the SLVT share, the four-state run, the
+scan shift of all 38 top chains with the ``scan_en`` assertion, the IR maps
+and the hand-off views with their read-back passed on the ECO as on the
+released top.
+
+What changed
+------------
+
+- Under a core reset the AXI ready outputs fall at edge f, the first
+  register edge after edge r (r + 1 or r + 2). Release 1.0 let them fall one
+  core cycle later, so where r + 1 was a register edge a handshake was still
+  taken at edge r + 3, after the logic behind it was in reset. The ready
+  register now samples ``rst_n`` at the port as well as the east reset
+  register, so the outputs rise at the same edge as before.
+- Under a register reset ``s_axi_aresetn`` gates the three ready outputs, so
+  no address or data handshake is taken at edge a, where release 1.0 took
+  one and lost it.
+- The interface states both edges (section Resets, and the table of requests
+  that meet), and keeps the old ones in its section Release 1.0.
+- The ECO changed 4 points of the synthesized netlist (the ready register's
+  input and the three ready outputs), with 13 cells in their cones. In the
+  layout it added 27 cells, removed 2, resized and moved the 3 ready port
+  buffers (to BUFx6f) and rerouted 46 nets, against targets of 40, 2, 3, 3
+  and 60. No register was added, so the scan chains are unchanged.
+- The worst setup path at SS is the new ``rst_n`` run into the ready register
+  (+15.4 ps, against +17.7 ps on the issue decode of release 1.0); the new
+  pin-to-pin pass from ``s_axi_aresetn`` to the ready outputs has +53.9 ps.
+  Hold (+7.3 ps), IR drop (1.35%), power and the clock tree are as released.
+
+What the new tests found
+------------------------
+
+Directed runs test every row of the interface's table of requests that meet
+and each reset rule at its stated edge (``meet``, ``core_reset``,
+``axi_reset``, ``both_resets``). All 12 runs of the top's bench pass on the
+locked release 1.0 RTL, so they found no fault of the release RTL, and the
+release keeps SIGNOFF PASS. They found faults of the bench's model, which the
+specification decided: the default ``CTRL`` after a register reset applied
+from a + 2 instead of a + 4, a pending injection cancelled late under a
+register reset, an arm refused after a take at x - 2 was not modelled, results
+and flags due in cycles r and r + 1 were not required, and reads were checked
+against a 3-cycle window instead of their exact edge. The bench patch of the
+ECO moves the model's ready edges; on the release RTL it fails exactly at the
+moved edges, and it passes all 16 bench items on the patched RTL.
+
+What stays open
+---------------
+
+- The handshake at edge f of a core reset is still accepted. Where edge r is
+  not a register edge, refusing it would need the ready outputs to follow
+  ``rst_n`` within 680 - 300 - 600 - 40 = -260 ps. Where it is, a core
+  register loaded at r + 1 would leave 40 ps for its clock to output and the
+  run to the pins, less about 36 ps of clock derate. A write at f writes its
+  ``CTRL`` and ``INJECT`` values, and a clear or arm in it does not act.
+- Under a register reset a B or R response that waits at edge a still
+  completes there when the master's ready input is high, because ``bvalid``
+  and ``rvalid`` are registers (review finding E2). The interface states it.
+- The released top's control mutant 110 still survives in its own run
+  (95%, 19 of 20); the ECO configuration's draw does not hold it.
+- The ECO stage reads the released constraints, which take about 50 ps more
+  for clock derate on the ``s_axi_aresetn`` pass than sign-off: the stage
+  reads +3.5 ps where sign-off reads +53.9 ps.
+- Some stated outcomes cannot be seen at the ports and are tested only
+  through what follows them (the default ``CTRL`` during a core reset,
+  whether a clear acts under reset, an arm with r <= x + 6), the order of
+  the log across several slices is not tested, and the resets are tested at
+  their minimum length and never back to back, with fixed seeds.
+
 Release 1.0
 ===========
 
