@@ -18,16 +18,23 @@ The routed block (484 x 138 um): eight tiles of 106.92 x 53.46 um under the
 top's M7 wiring, the issue pins on the north edge and the result pins on the
 south edge.
 
-## Release 1.1, in progress
+## Release 1.1
 
 Release 1.1 is a functional ECO of the register port under a core reset,
-made on the released top (plan, section The register port ECO). The RTL of
-release 1.0 stays as it is. The change is a patch in `eco/`, applied to a
-copy, and a stage on the released routed top (`make top-eco-final`) that
-synthesizes the copy, finds the changed registers and outputs by simulating
-each cone of both netlists, copies their 13 cells in, sweeps the dead drivers
-and places, repairs and routes only what changed. Its own sign-off
-configuration is `signoff/vxu_top_eco.toml`.
+made on the routed top of release 1.0 (the plan, section The register port
+ECO; the release note, section Release 1.1). It is signed off: one `make signoff` from a
+clean checkout of commit `d292e07`, with `build/` empty, rebuilt release 1.0
+and the ECO and gave SIGNOFF PASS at `vxu_tile`, `vxu_top` and
+`vxu_top_eco`, and every project check passed on both tops (52 minutes; run
+record "Release 1.1 sign-off run" and its excerpts "Timing of the ECO's
+release run", in `runs/`).
+
+The RTL of release 1.0 stays locked. The change is a patch in `eco/`,
+applied to a copy, and a stage on the released routed top
+(`make top-eco-final`) that synthesizes the copy, finds the changed registers
+and outputs by simulating each cone of both netlists, copies their 13 cells
+in, sweeps the dead drivers and places, repairs and routes only what
+changed. Its own sign-off configuration is `signoff/vxu_top_eco.toml`.
 
 - Under a core reset the AXI ready outputs now fall at the first register
   edge after the reset's first cycle (edge f), one core cycle earlier than in
@@ -36,24 +43,17 @@ configuration is `signoff/vxu_top_eco.toml`.
   derives it), and stays open.
 - Under a register reset `s_axi_aresetn` gates the ready outputs, so no
   address or data handshake is taken at the edge that resets the slave.
+- The ECO added 27 cells, removed 2, resized and moved the 3 ready port
+  buffers and rerouted 46 nets (targets 40, 2, 3, 3 and 60).
+- The new directed tests pass on the locked release RTL, so they found no
+  fault of release 1.0; they found faults of the bench's model, fixed as the
+  specification decides (release note).
 
-Figures of the ECO layout so far, from the development runs of commit
-`0a2f525` (`signoff run --only logic,timing,layout,decks,levels,goals`, and
-flat timing on that run): every layout, timing and deck check passes, with
-setup +15.4 ps at SS (the new `rst_n` run), hold +7.3 ps at FF, IR drop
-1.35%, DRC and LVS clean, equivalence with the patched RTL proved, 27 cells
-added, 2 removed, 3 port buffers resized and 46 nets rerouted. Flat timing
-passes in both modes (+10.7 ps at SS). The scan shift of all 38 top chains,
-the four-state run, the SLVT share (9.1%) and the hand-off read-back pass on
-it.
+![Routed top after the ECO](doc/images/vxu_top_eco_routed.png)
 
-Not done yet, so release 1.1 is not signed off:
-- The bench patch for the ECO's new edges (`eco/vxu_top_tb.patch`) passes
-  all 16 bench items on the patched RTL and fails on the release RTL exactly
-  at the moved ready edges, but has run only with `--only design,bench`.
-- No whole sign-off run of `vxu_top_eco` (bench, coverage, mutants and
-  `--record` included) and no `make signoff` from a clean checkout has run
-  on the ECO. The IR maps and timing excerpts of the ECO are not made.
+The ECO layout (from the DEF of the release 1.1 run, made afterwards by
+`make top-eco-image`). Its 27 cells are too small to see at this scale; the
+IR maps of the ECO are in `doc/images/ir/eco/`.
 
 ## Release 1.0
 
@@ -63,50 +63,55 @@ of that commit, with `build/` empty, gave SIGNOFF PASS at `vxu_tile` and at
 `runs/release_1_0.rst`, its timing excerpts, `runs/release_1_0_timing.rst`,
 and the release note, `doc/release.rst`). The IR maps of the power virus, one
 per rail for the tile, the top and each of the eight tiles as placed, are in
-`doc/images/ir/`. The sign-off figures below are that run's. Since then the
-top bench has new directed tests (below) and the hand-off read-back also reads
-the LEFs and the physical netlists.
+`doc/images/ir/`. The release 1.1 run rebuilt it to the same figures.
 
 ## Targets and results
 
-Every figure is from that release run, on commit `00f8441`, unless the last
-column names another run.
+The tile and top columns are release 1.0, from its release run on commit
+`00f8441`; the release 1.1 run on commit `d292e07` rebuilt them to the same
+figures. The ECO column is the top of release 1.1, from that run. The last
+column names the check or target that made each figure.
 
-| target | limit | tile | top | run |
-|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | `make signoff` |
-| setup slack, func, SS with 5% OCV | >= 0 | +10.7 ps | +17.7 ps | sign-off |
-| hold slack, func, FF | >= 0 | +9.0 ps | +7.3 ps | sign-off |
-| setup at SS / hold at FF, shift | >= 0 | +7,641.6 / +9.0 ps | +6,489.5 / +7.3 ps | sign-off |
-| flat timing of the block, func: setup at SS / hold at FF | >= 0 | | +10.7 / +7.3 ps | `make flat-timing` |
-| flat timing of the block, shift: setup at SS / hold at FF | >= 0 | | +6,488.1 / +7.3 ps | `make flat-timing` |
-| top's registers against the block's mean, SS / FF | port registers within 34 ps | | -0.8 / -3.6 ps, worst port register 10.1 / 11.7 ps | `make flat-timing` (clock balance) |
-| port registers from the level's mean clock arrival | <= 34 ps | 8.6 ps | 9.3 ps | sign-off |
-| clock-pin slew at TT | <= 60 ps | 26.2 ps | 28.5 ps | sign-off |
-| SLVT share of cells | <= 32% | 29.1% | 9.1% | `make slvt-share` |
-| static IR drop at the virus power, own level | tile 0.6%, top 1.8% | 0.28% | 1.35% | sign-off |
-| static IR drop, tile and top, 1.25 x virus power | 3% | | 2.04% at the worst tile (VSS, `g_tile[4]`) | `make top-ir` |
-| power-virus power, SS | | 16.7 mW | 155.4 mW with the tiles | sign-off |
-| router and deck DRC violations | 0 | 0 | 0 | sign-off |
-| global-route overflow before detailed routing | 0 | 0 | 0 | the flow |
-| hold buffers in the top | | | 5,849 (10,283 before the clock balance) | the flow |
-| results per 1,000 cycles, power virus | 1,000 | 1,000 | 1,000 | bench |
-| power-virus length | < 50,000 cycles | 20,000 | 20,000 | bench |
-| latency, add-class / long | <= 5 / 7 cycles | | 4 / 6 (8 tiles), 5 / 7 (4 and 6 tiles) | bench, `tools/sim/two_pass.sh` |
-| mutants caught | 85% all, 70% control | 100%, 100% | 100%, 95% | sign-off |
-| RTL line and branch coverage | >= 90% | 100%, 100% | 99.6%, 98.5% | sign-off |
-| scan chains shifted | every chain | 4 of 4 | 38 of 38 | `make tile-scan`, `make top-scan` |
-| checker coverage of result-corrupting stuck-at faults | measured | 87.48% (86.8 to 88.1% at three sigma) | | `make tile-faults` |
-| outline | goal | 5,715.9 um2 | 66,945.8 um2 | sign-off |
-| cells | about 300,000 in all | 23,132 synthesized, 26,395 placed | 10,210 synthesized, 26,003 placed, 194,663 with the tiles | sign-off |
+| target | limit | tile | top, release 1.0 | top, release 1.1 (ECO) | run |
+|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | `make signoff` |
+| setup slack, func, SS with 5% OCV | >= 0 | +10.7 ps | +17.7 ps | +15.4 ps (`rst_n` to the ready register) | sign-off |
+| hold slack, func, FF | >= 0 | +9.0 ps | +7.3 ps | +7.3 ps | sign-off |
+| setup at SS / hold at FF, shift | >= 0 | +7,641.6 / +9.0 ps | +6,489.5 / +7.3 ps | +5,893.9 / +7.3 ps | sign-off |
+| pin-to-pin pass `s_axi_aresetn` to the ready outputs, SS | >= 0 | | | +53.9 ps | sign-off |
+| flat timing of the block, func: setup at SS / hold at FF | >= 0 | | +10.7 / +7.3 ps | +10.7 / +7.3 ps | `make flat-timing`, `make top-eco-flat-timing` |
+| flat timing of the block, shift: setup at SS / hold at FF | >= 0 | | +6,488.1 / +7.3 ps | +5,893.9 / +7.3 ps | as above |
+| top's registers against the block's mean, SS / FF | port registers within 34 ps | | -0.8 / -3.6 ps, worst port register 10.1 / 11.7 ps | -0.8 / -3.6 ps, worst port register 10.0 / 11.7 ps | as above (clock balance) |
+| port registers from the level's mean clock arrival | <= 34 ps | 8.6 ps | 9.3 ps | 9.2 ps | sign-off |
+| clock-pin slew at TT | <= 60 ps | 26.2 ps | 28.5 ps | 28.5 ps | sign-off |
+| SLVT share of cells | <= 32% | 29.1% | 9.1% | 9.1% | `make slvt-share`, `make top-eco-slvt-share` |
+| static IR drop at the virus power, own level | tile 0.6%, top 1.8% | 0.28% | 1.35% | 1.35% | sign-off |
+| static IR drop, tile and top, 1.25 x virus power | 3% | | 2.04% at the worst tile (VSS, `g_tile[4]`) | 2.04% at the worst tile (VSS, `g_tile[4]`) | `make top-ir`, `make top-eco-ir` |
+| power-virus power, SS | | 16.7 mW | 155.4 mW with the tiles | 155.4 mW with the tiles | sign-off |
+| router and deck DRC violations | 0 | 0 | 0 | 0 | sign-off |
+| global-route overflow before detailed routing | 0 | 0 | 0 | not reported by the stage's incremental route; router DRC 0 | the flow, the ECO stage |
+| hold buffers in the top | | | 5,849 (10,283 before the clock balance) | 1 added | the flow, the ECO stage |
+| ECO: cells added, removed, resized, moved; nets rerouted | 40, 2, 3, 3; 60 (the plan's targets) | | | 27, 2, 3, 3; 46 | sign-off (`frozen`, goals) |
+| equivalence with the RTL | proved | proved | proved | proved (patched RTL) | sign-off, `make top-eco-equiv` |
+| results per 1,000 cycles, power virus | 1,000 | 1,000 | 1,000 | 1,000 | bench |
+| power-virus length | < 50,000 cycles | 20,000 | 20,000 | 20,000 | bench |
+| latency, add-class / long | <= 5 / 7 cycles | | 4 / 6 (8 tiles), 5 / 7 (4 and 6 tiles) | 4 / 6 | bench, `tools/sim/two_pass.sh` |
+| mutants caught | 85% all, 70% control | 100%, 100% | 100%, 95% | 100%, 100% (own draw) | sign-off |
+| RTL line and branch coverage | >= 90% | 100%, 100% | 99.6%, 98.5% | 99.6%, 98.5% | sign-off |
+| scan chains shifted | every chain | 4 of 4 | 38 of 38 | 38 of 38 | `make tile-scan`, `make top-scan`, `make top-eco-scan` |
+| checker coverage of result-corrupting stuck-at faults | measured | 87.48% (86.8 to 88.1% at three sigma) | | | `make tile-faults` |
+| outline | goal | 5,715.9 um2 | 66,945.8 um2 | 66,945.8 um2 | sign-off |
+| cells | about 300,000 in all | 23,132 synthesized, 26,395 placed | 10,210 synthesized, 26,003 placed, 194,663 with the tiles | 10,166 synthesized, 26,028 placed, 194,619 with the tiles | sign-off |
 
 ## What is closed and what is open
 
 Closed:
-- Both levels are signed off (SIGNOFF PASS), with flat timing, the clock
-  balance across the hierarchy, the scan shift of every chain, the
-  four-state run, the SLVT share, the fault campaign, the IR maps and the
-  hand-off views' read-back passing.
+- Release 1.1: the tile, the released top and the ECO top are signed off
+  (SIGNOFF PASS at all three in one `make signoff` from a clean checkout of
+  `d292e07`), with flat timing, the clock balance across the hierarchy, the
+  scan shift of every chain with the `scan_en` assertion, the four-state
+  run, the SLVT share, the fault campaign, the IR maps and the hand-off
+  views' read-back passing on both tops.
 - The specification (`doc/interface.rst`), the plan with its derived sizes
   and budgets (`doc/plan.rst`), the review tables (`doc/design_review.rst`),
   the integration notes (`doc/integration.rst`) and the fault campaign notes
@@ -116,7 +121,10 @@ Closed:
 - The bench tests every row of the interface's table of requests that meet
   and each reset rule at its stated edge (runs `meet`, `core_reset`,
   `axi_reset`, `both_resets`); all 12 runs pass on the release RTL, so the
-  new tests found no fault of release 1.0.
+  new tests found no fault of release 1.0. The two-pass runs at four and six
+  tiles include them (22 passed). The bench's model takes the core's `CTRL`
+  from the register's trace four cycles late (`core_ctrl` in the bench), so
+  the default after a register reset applies from cycle a + 4 as specified.
 - `scan_en`'s five-cycle multicycle in the flow's constraints has its
   assertion in the scan shift simulation (a load, a capture and an unload),
   seen to fail with `scan_en` moved 2 ns towards the clock edge.
@@ -128,9 +136,9 @@ Open, and weaknesses we know of:
   `tr_valid` held set in `g_tile[5]`). The top reads `out_err` only in cycles
   that carry a check, so no test at the top's ports can see it. The tile's
   own bench catches it on a patched copy.
-- Release 1.1 is not signed off (see above): the ECO's whole sign-off run
-  with coverage, mutants and `--record`, and a clean `make signoff`, are
-  still to come.
+- The ECO configuration's draw of mutants differs from the released top's
+  (each is drawn from its own RTL), so its 100% control figure does not
+  mean that mutant 110 is caught.
 - In release 1.0, under a core reset, a register write can still be accepted
   up to the second register edge after the first reset cycle (edge r + 3).
   The ECO closes it down to edge f, the first register edge after edge r,
@@ -143,11 +151,15 @@ Open, and weaknesses we know of:
   the reason in the SDC and the scan_en = 0 equivalence proof behind it.
 - The DRC deck samples windows (36 of 66 on the tile, 138 of 686 on the
   top). ASAP7 has no antenna or fill rules in the flow.
-- The mutant figures of the new bench come from a run of an earlier state
-  of the new tests (every mutant caught but 110). The whole run of the final
-  state has not been made. Whether the model's early default `CTRL` after a
-  register reset was corrected has not been checked apart from the new
-  register reset run passing.
+- Some outcomes that the interface states cannot be seen at the ports and
+  are tested only through what follows them (the default `CTRL` during a
+  core reset, whether a clear acts under reset, an arm with r <= x + 6). The
+  order of the log across several slices is not tested. The resets are
+  tested at their minimum length and never back to back, with fixed seeds.
+  Arming right after a cancelled injection at r + 2 or r + 3 meets two rows
+  of the interface's table that disagree; the bench follows the RTL there.
+- The ECO's layout picture is not made by `make signoff`; it was made by
+  `make top-eco-image` from the same DEF after the release 1.1 run.
 - The tile's power map caps propagated activity at 0.5 a cycle, and it is
   not taken again after the clock buffers move (review findings C7 and C8).
   Sign-off judges the result on the simulated virus (0.28% drop).
@@ -182,12 +194,13 @@ levels and the tile's fault sampling, and ends on a `N passed, N failed`
 line. From a clean checkout, with an empty HOME, it took 19.5 minutes on this machine
 (commit `97a2e7c`, 20 passed, 0 failed).
 
-`make signoff` builds both levels from the sources to GDS, runs the
-sign-off command on each, the tile first, and then the project's own checks
-(flat timing with the clock balance, the SLVT share, the four-state and
-two-pass simulations, scan shift, fault sampling, IR maps, the hand-off
-views and the timing excerpts). It took 41 minutes from a clean
-checkout. `make top-eco-final` builds the ECO of release 1.1 on the released top,
+`make signoff` builds both levels from the sources to GDS and the ECO of
+release 1.1 on the released top, runs the sign-off command on the tile, the
+top and the ECO, and then the project's own checks on both tops (flat
+timing with the clock balance, the SLVT share, the four-state and two-pass
+simulations, scan shift, fault sampling, IR maps, the hand-off views and the
+timing excerpts). It took 52 minutes from a clean checkout (commit
+`d292e07`). `make top-eco-final` builds the ECO on the released top,
 `make top-eco-equiv` proves it, `make top-eco-signoff` runs its sign-off
 configuration and `make top-eco-checks` the project's own checks on it; the
 landing checks run the first two and the ECO's bench. Other targets:
