@@ -191,8 +191,8 @@ lock, design, bench, mutant and coverage checks at both levels, the tile's
 and the top's flows through detailed routing, the flow checks, equivalence,
 `signoff --early`, the simulator scripts, the scan shift simulation of both
 levels and the tile's fault sampling, and ends on a `N passed, N failed`
-line. From a clean checkout, with an empty HOME, it took 19.5 minutes on this machine
-(commit `97a2e7c`, 20 passed, 0 failed).
+line. From a clean checkout, with an empty HOME, it took 18.6 minutes on this machine
+(commit `ed746aa`, 20 passed, 0 failed).
 
 `make signoff` builds both levels from the sources to GDS and the ECO of
 release 1.1 on the released top, runs the sign-off command on the tile, the
