@@ -637,13 +637,22 @@ and r, q, a and z are as in the section Resets.
      - The rules of the section Scheduling rules decide, in the order given
        there. Two results never meet at the result stage or in a tile.
    * - an arming write at edge x and an injection armed earlier
-     - The write is refused whole if the earlier injection has not been
-       taken, or was taken by an operation issued in cycle x - 2 or later.
-       Otherwise it arms.
+     - The write is refused whole while the earlier injection is pending at
+       edge x, which is when a read accepted at edge x returns ``ARM`` at 1.
+       This holds close to a reset as well, where the rows below say that
+       the values are written. The injection is no longer pending once an
+       operation issued in cycle x - 3 or earlier has taken it, or from
+       edge r + 2 of a core reset, which cancels it. A write that is not
+       refused writes its fields and arms, unless a reset stops the arm as
+       the rows below state.
    * - a clear, counter clear or arm written at edge x, and a core reset
      - It acts only if ``rst_n`` is high in cycles x - 2 to x + 3. An arm
        that acts can be taken by an operation issued in cycles x + 4 to
-       r - 1.
+       r - 1. Where an injection is pending when the reset starts, an arm
+       at edge f is therefore refused whole if f is r + 1, and writes its
+       fields without arming if f is r + 2. No write takes effect after
+       edge f until the ready outputs rise, and an arm that takes effect
+       then acts normally.
    * - a clear, counter clear or arm written at edge x, and a register reset
      - It acts only if edges x + 2 and x + 4 sample ``s_axi_aresetn`` high.
        An arm that acts can be taken by an operation issued in cycles x + 4
