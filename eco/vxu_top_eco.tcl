@@ -224,8 +224,21 @@ proc clear_touched_wires { block before } {
   return $touched
 }
 
+# The incremental route prints its congestion table only with -verbose. The table's total counts the tracks over
+# capacity, but not the gcell edges that carry them.
+proc end_route_session { stage } {
+  tee -variable routing_log {global_route -end_incremental -verbose}
+  if { ![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $routing_log -> tracks] } {
+    utl::warn FLW 975 "The global route after $stage printed no congestion table, so its overflow is not known."
+  } elseif { $tracks == 0 } {
+    utl::info FLW 974 "Global route overflow after $stage: 0 tracks on 0 gcell edges."
+  } else {
+    utl::info FLW 974 "Global route overflow after $stage: $tracks tracks, on a number of gcell edges that the route does not give."
+  }
+}
+
 clear_touched_wires $block $before
-global_route -end_incremental
+end_route_session "the edits"
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 estimate_parasitics -global_routing
 report_checks -through [get_pins -of_objects [get_cells eco_cell_*]] -path_delay max -group_path_count 8 \
@@ -289,7 +302,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-global_route -end_incremental
+end_route_session "the ECO"
 estimate_parasitics -global_routing
 report_checks -through [get_pins -of_objects [get_cells eco_cell_*]] -path_delay max -group_path_count 8 \
   -fields {fanout cap slew} -digits 1 >> $report
