@@ -57,3 +57,9 @@ TOP_ECO_EQUIV_FILES  = $(shell python3 -c 'import json, sys; print(" ".join(json
 .PHONY: top-eco-equiv
 top-eco-equiv: $(TOP_ECO)/vxu_top_final.def $(TOP_ECO)/synth/vxu_top.v
 	$(call prove,$(TOP_CONFIG),$(TOP_ECO),vxu_top,$(TOP_ECO_EQUIV_FILES),$(TOP_ECO_RESULTS)/6_final.odb,clk s_axi_aclk,vxu_tile)
+
+# RESPIN OF THE TOP
+# The respin is proved against the same patched RTL, with the same synthesis stages as hints.
+.PHONY: respin-equiv
+respin-equiv: $(RESPIN)/vxu_top_final.def $(RESPIN)/synth/vxu_top.v
+	$(call prove,$(RESPIN_CONFIG),$(RESPIN),vxu_top,$(TOP_ECO_EQUIV_FILES),$(RESPIN_RESULTS)/6_final.odb,clk s_axi_aclk,vxu_tile)

@@ -7,6 +7,15 @@ FLOW_HOME    ?= /opt/orfs/flow
 FLOW_THREADS ?= 6
 ASAP7_DIR    := $(FLOW_HOME)/platforms/asap7
 
+# ROUTER OPTIONS
+# Options of laypnr beyond OpenROAD's own, which the layout settings and hooks read from these variables.
+# ROUTER_CTS_SKEW_ARGS: clock_tree_synthesis -latency_as_skew builds a latency set on register clock pins as skew, and
+# removes it from the constraints.
+# ROUTER_HOLD_ARGS: repair_timing -hold_missed_only pads only the ends under the hold margin, where the default also
+# pads ends that meet it, to keep slack in hand.
+export ROUTER_CTS_SKEW_ARGS := -latency_as_skew
+export ROUTER_HOLD_ARGS := -hold_missed_only
+
 # STAGE INPUTS
 # $(call content_stamp,STAMP,FILES[,SETTINGS]): rewrites STAMP only when the content of FILES or the SETTINGS words
 # changed, so that a stage depending on STAMP restarts from what its inputs hold, never from their dates.
