@@ -99,14 +99,20 @@ step top_flow "$MAKE" --no-print-directory top-ci
 # The register port ECO is a stage on the released routed top, so it follows the top's flow.
 after top_flow top_eco "$MAKE" --no-print-directory top-eco-final
 
+# RESPIN OF THE TOP
+# The respin starts from the ECO's synthesis of the patched RTL and runs at full size to the final database.
+after tile_flow respin_flow "$MAKE" --no-print-directory respin-ci
+
 # FLOW CHECKS
 after tile_flow tile_flow_check "$MAKE" --no-print-directory tile-flow-check
 after top_flow top_flow_check "$MAKE" --no-print-directory top-flow-check
+after respin_flow respin_flow_check "$MAKE" --no-print-directory respin-flow-check
 
 # EQUIVALENCE
 after tile_flow tile_equiv "$MAKE" --no-print-directory tile-equiv
 after top_flow top_equiv "$MAKE" --no-print-directory top-equiv
 after top_eco top_eco_equiv "$MAKE" --no-print-directory top-eco-equiv
+after respin_flow respin_equiv "$MAKE" --no-print-directory respin-equiv
 
 # FUNCTION RESULTS
 wait "$function_job" "$tile_function_job"
@@ -128,6 +134,8 @@ done
 step top_eco_src "$MAKE" --no-print-directory top-eco-src
 signoff_step eco_function signoff run signoff/vxu_top_eco.toml --only lock,design,bench -j 4 \
   --out build/signoff/ci_top_eco_function
+signoff_step respin_function signoff run signoff/vxu_top_respin.toml --only lock,design,bench -j 4 \
+  --out build/signoff/ci_respin_function
 
 # SIMULATION
 step sim_two_pass tools/sim/two_pass.sh

@@ -1,0 +1,30 @@
+include = ["signoff/vxu_top.limits.toml", "signoff/vxu_top.sources.toml", "signoff/vxu_top.shared.toml"]
+design = "designs/vxu_top_respin.json"
+
+[files]
+synth = "build/vxu_top_respin/synth/vxu_top.v"
+def = "build/vxu_top_respin/vxu_top_final.def"
+gds = "build/vxu_top_respin/vxu_top.gds"
+
+# RELEASED OUTLINE
+# The respin is a full build of the top: placement and clock tree are new. Its ports, their pins and order and the
+# outline stay those of the released top, so that the block drops into the same place in the core.
+[frozen]
+start = "build/vxu_top/vxu_top_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "respin of the top in the released outline, with the released pins"
+
+# RESPIN TARGETS
+# The plan derives these bounds, section The respin's clock and repair plan. The released top placed 26,003 cells
+# and drew 155.4 mW with its tiles under the power virus at SS.
+[[goal]]
+figure = "placed_cells"
+max = 23000
+
+[[goal]]
+figure = "power_mw"
+max = 155.4
+
+[[goal]]
+figure = "top_power_mw"            # the block less its eight tiles
+value = "power_mw - macro_power_mw"
