@@ -379,3 +379,78 @@ write held across a core reset and the overlapping resets sound.
        output was high in cycle f - 1, and gives the rise as the first
        register edge e with ``rst_n`` high in cycles e - 2 and e - 1.
      - bench: both resets in each order
+
+The respin's clock and repair plan
+----------------------------------
+
+The plan's section on the respin's clock and repair plan was reviewed by one
+reviewer who had no part in it, with the requirements, the plan, the released
+top's sign-off run and a respin layout built to the plan (the issue stage
+20 ps early, delay cells at the operand inputs), timed on the flow's own
+parasitics. Findings P1 to P5 were worked out on concrete paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The hold table charged 5% on each side of a 225.6 ps tree (22.6 ps).
+       The timer's early and late arrivals also differ by their slews: in
+       the released top at FF the reference register arrives 15.0 ps before
+       its mean latency and a capture register 15.4 ps after its own, so
+       30.4 ps. Each bit needs 33 to 49 ps, not 25 to 41.
+     - medium
+     - The table takes the term from the timer, and the need is derived
+       again. It explains why a single HB4 at the port did not cover most
+       bits without the early branch.
+     - plan, section The respin's clock and repair plan; run record of the
+       respin
+   * - P2
+     - 53 operand bits ended under the 8 ps hold margin after detailed
+       routing (worst ``iss_src_a[394]``, 4.97 ps at FF), with over 170 ps
+       of setup slack, although the sizing behind global routing left none
+       under it.
+     - medium
+     - The delay cells behind global routing aim 4 ps over the margin in
+       place of 2.
+     - sign-off hold slack of the respin
+   * - P3
+     - The plan said that the reference register becomes the latest S
+       register. At SS the timer picks an issue control register at the
+       mean, with every S register 3 to 15 ps before it, and at FF an S
+       register at the mean, with 208 S registers up to 2.3 ps after it.
+     - low
+     - The text gives the measured offsets.
+     - plan
+   * - P4
+     - The 277 ps quoted for the issue stage to the farthest tile was one
+       bit. The tightest operand path to a tile had 88.3 ps at SS in the
+       released top, and the control copies, which are not on the early
+       branch, had 59.2 ps.
+     - low
+     - The plan quotes both and says that the control copies gain nothing.
+     - sign-off setup slack of the respin
+   * - P5
+     - The placed-cell target was derived as the released top less its hold
+       buffers plus 2,900, which is 23,054 and over the 23,000 target.
+     - low
+     - The derivation is corrected: the cell target leaves room for 2,846
+       hold cells and binds slightly first. The targets stand as set.
+     - respin sign-off goals and the hold-cell check
+
+The reviewer found no fault in these cases, on the layout built to the
+plan: hold at FF on the shortest operand path (positive, worst 4.97 ps
+before P2's fix), setup from the issue stage to the tiles at SS (worst
+104.1 ps) and its hold side at FF (worst 32.5 ps), the top's own window
+(-14.2 to +15.5 ps around the mean at SS, -14.9 to +13.2 ps at FF), the flat
+window from the tiles' views (issue stage 8.7 to 20.7 ps before the flat
+mean at SS, everything inside 34 ps), shift mode at FF across the early and
+the other registers in one chain (worst 10.9 ps), the crossings between the
+clocks (worst hold 11.2 ps, worst setup 55.6 ps), and the claim that listing
+the issue stage under ``[[timing.offset]]`` would not help. The typical
+corner, shift mode at SS, power and IR drop were not part of the review.

@@ -565,3 +565,142 @@ changed are repaired and routed.
 No register is added, so the scan chains are unchanged. The ECO is signed
 off under its own configuration (``vxu_top_eco``), with the top's limits and
 a frozen comparison against the released layout.
+
+The respin's clock and repair plan
+----------------------------------
+
+Release 1.2 builds the top again from the release 1.1 RTL (the ECO's
+patched copy), in the released outline, with the released pins and tile
+places, as the top that a respin would tape out. It is a level of its own
+(``vxu_top_respin``) beside the released top and the ECO. What changes is the
+clock tree and the repair behind it, because the released top carries 5,849
+hold buffers, 22% of its 26,003 placed cells, and 4,983 of them serve the
+2,048 operand inputs.
+
+Hold at the operand inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An operand bit enters at a port buffer and is captured by an issue-stage
+register (S) in the north band. Its minimum input delay is 0, counted from
+the register nearest the mean clock arrival of the top's own registers. The
+timer takes that reference register at its early arrival and the capture
+register at its late arrival, and gives the pair no credit for the clock
+path that they share. Early and late arrivals differ by more than the 5%
+derates alone, because the early and late slews along the tree differ too.
+In the released top (release 1.1 sign-off run, FF) the reference register
+arrives 15.0 ps before its mean latency of 225.6 ps and a capture register
+15.4 ps after its own, so a bit at FF needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - ps at FF
+   * - early arrival of the reference and late arrival of the capture register
+     - 30.4
+   * - hold uncertainty
+     - 8
+   * - the flop's hold time
+     - about 6
+   * - the capture register's offset from the reference register
+     - -8 to +8
+   * - the repair's hold margin
+     - 8
+   * - less the port and a plain port buffer
+     - about -12
+
+Each bit therefore needs 33 to 49 ps more than a plain buffer gives, and
+the released repair met it with two or three small cells per bit. It also
+padded ends that already met its margin, to keep slack in hand, which is
+why its count reached 5,849 rather than about 2,000.
+
+Remedies
+~~~~~~~~
+
+- **An early branch for the issue stage.** The issue stage holds 2,048 of
+  the top's 3,708 core registers, so moving it early moves the mean, and the
+  reference register, with it: on the released latencies, S moved 20, 40 or
+  60 ps early at SS moves the mean 11, 22 or 33 ps. What S gains is its
+  offset from the reference, which the table above charges at up to 8 ps:
+  with S 20 ps early, the reference register at SS becomes an issue
+  control register at the mean, with every S register 3 to 15 ps before it,
+  and at FF an S register at the mean, with no S register more than 2.3 ps
+  after it (respin layout, the flow's own extraction). Past 20 ps the gain
+  stops, because the mean follows, and at 60 ps the other port registers (R
+  and the issue control) lie 39 ps from the mean, outside the 34 ps window.
+  Listing S under ``[[timing.offset]]`` would not help, because the listed
+  registers still count in the mean, and the other port registers leave the
+  window first. The branch is used at 20 ps, where the other port registers
+  stay within 17 ps of the mean on the released latencies. In flat timing
+  the mean is the tiles', and S lies 9 to 21 ps before it at SS, inside the
+  window.
+- **A shallower tree.** The derate term is a tenth of the latency, so 10 ps
+  less latency at FF is worth 1 ps of hold. The latency is the tiles' own
+  tree (92 ps at FF) plus the trunk down the channels to their clock pins,
+  and the top's registers must meet the tiles'. Removing the delay stage at
+  the tiles' clock pins (about 12 ps at FF) would gain about 1 ps. Not used.
+- **Delay cells sized to the input path.** Every operand input already
+  has a port buffer, so that buffer becomes the smallest delay cell that
+  covers the bit's need (HB4 gives about 40 ps at FF, a BUFx2 about 12),
+  with no cell added. Where the largest is not enough, one more delay cell,
+  sized the same way, goes behind it. Both are held from the repair, which
+  would otherwise size them back into fast buffers. The issue control
+  inputs (valid, opcode, width) feed the decode, whose setup is short, and
+  are left to the repair.
+- **Repair policy.** Setup is repaired first, the delay cells are sized on
+  what it leaves, and setup and hold are then repaired together. Hold
+  repair pads only the ends under its 8 ps margin, under the flow's default
+  cap on buffers. Behind global routing the tree's buffers are held, since
+  setup repair there resized about 50 of them and moved S against its
+  reference, and the delay cells are sized again on the routes'
+  parasitics. The HB cells are barred from the repair's own choice, because
+  setup repair took HB1 as a buffer on long wires and repair behind global
+  routing then needed about 900 slew buffers behind them.
+
+Setup cost
+~~~~~~~~~~
+
+The delay cells cost setup only on the path from the operand port to S,
+which at SS has about 250 ps of slack without them: HB4 takes about 105 ps
+there, and a second HB1 about 35. The sizing step stops short of a size that
+leaves less than the repair's 15 ps setup margin. The early branch takes its
+20 ps from the same path, and gives them to the paths from S to T0. In the
+released top the tightest of these at SS was 88.3 ps, from the operand
+register ``u_issue.g_slice[1].a[57]`` to tile 1, a south-row tile reached
+under the M7 run. The control copies (``u_issue.column_*``) are not on the
+early branch and gain nothing: their tightest path, ``column_op[0]`` to tile
+1, had 59.2 ps. The hold side of the operand paths loses the 20 ps, and the
+tile's input pins have their own minimum delay behind them. The early branch
+moves the mean at which the tiles' clock pins are balanced (plan section
+Clocks), so the tiles and the result stage end up about 10 ps after the mean
+at SS, which the 34 ps window covers.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - reason
+   * - hold buffers in the top
+     - at most 2,900 [5,849]
+     - about half of the released count: one delay cell behind the port
+       buffer on every operand bit (2,048) and the other ends of the
+       released top (about 850: outputs, result stage, register port)
+   * - placed cells
+     - at most 23,000 [26,003]
+     - the released top less its hold buffers (20,154) leaves room for
+       2,846 hold cells, so this target binds slightly before the one above
+   * - power under the virus at SS
+     - at most 155.4 mW [155.4 mW]
+     - fewer cells on the operand nets, which all toggle under the virus.
+       The top's own share (block less its eight tiles) was 21.6 mW
+
+The hold buffers counted are the repair's and the second delay cells. A
+port buffer sized as a delay cell is no added cell and is not counted, but
+the count of each size is reported with the layout. Placed cells and power
+are goals of the respin's sign-off configuration. The sign-off command has
+no figure for hold buffers, so the project's own check counts them on the
+final netlist and fails above 2,900.
