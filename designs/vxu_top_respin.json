@@ -83,8 +83,7 @@
       "+test=meet +seed=9",
       "+test=core_reset +seed=10",
       "+test=axi_reset +seed=11",
-      "+test=both_resets +seed=12",
-      "+test=cancelled_arm +seed=13"
+      "+test=both_resets +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -41,3 +41,18 @@ vxu_top_eco,setup_slack_ns,0.015358
 vxu_top_eco,synth_cells,10166
 vxu_top_eco,timed_endpoints,26050
 vxu_top_eco,wire_length_um,306143
+vxu_top_respin,bench_cycles,20000
+vxu_top_respin,bench_ops_per_kcycle,1000
+vxu_top_respin,cell_area_um2,2837.63
+vxu_top_respin,core_area_um2,65605.8
+vxu_top_respin,die_area_um2,66945.8
+vxu_top_respin,excepted_endpoints,76
+vxu_top_respin,exceptions,3
+vxu_top_respin,hold_slack_ns,9.7e-05
+vxu_top_respin,period_ns,0.68
+vxu_top_respin,power_mw,154.751
+vxu_top_respin,setup_slack_ns,0.0163
+vxu_top_respin,synth_cells,10166
+vxu_top_respin,timed_endpoints,26050
+vxu_top_respin,top_power_mw,20.9341
+vxu_top_respin,wire_length_um,302490

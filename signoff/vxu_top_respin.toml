@@ -28,3 +28,12 @@ max = 155.4
 [[goal]]
 figure = "top_power_mw"            # the block less its eight tiles
 value = "power_mw - macro_power_mw"
+
+# DIRECTED TEST
+# The bench holds twelve runs, its most. The directed test of an arm that meets a core reset with an injection
+# pending runs as a bench of its own, on the same patched copy.
+[[extra_bench]]
+top = "vxu_tb"
+files = ["build/vxu_top_eco/src/model/vxu_model_pkg.sv", "build/vxu_top_eco/src/tb/vxu_tb.sv"]
+inc = ["build/vxu_top_eco/src/tb"]
+plusargs = ["+test=cancelled_arm +seed=13"]
