@@ -14,17 +14,23 @@ class Failure(Exception):
 
 
 # REPORTS
-# The first path of a setup or hold report: its start, end, clock group and slack.
+# The path with the least slack in a setup or hold report, which lists the worst paths of each clock group in turn:
+# its start, end and slack.
 def worst_path(path):
     if not path.is_file():
         raise Failure(f"missing {path}")
-    text = path.read_text()
-    start = re.search(r"^Startpoint: (\S+)", text, re.M)
-    end = re.search(r"^Endpoint: (\S+)", text, re.M)
-    slack = re.search(r"^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)", text, re.M)
-    if not (start and end and slack):
+    paths = []
+    for block in path.read_text().split("Startpoint: ")[1:]:
+        start = re.match(r"(\S+)", block)
+        end = re.search(r"^Endpoint: (\S+)", block, re.M)
+        slack = re.search(r"^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)", block, re.M)
+        if not (start and end and slack):
+            raise Failure(f"a path in {path} without start, end or slack")
+        paths.append((float(slack.group(1)), start.group(1), end.group(1)))
+    if not paths:
         raise Failure(f"no path in {path}")
-    return start.group(1), end.group(1), float(slack.group(1))
+    slack, start, end = min(paths)
+    return start, end, slack
 
 
 def to_ps(value, unit_ns):
