@@ -512,3 +512,15 @@ run read every view back in all 18 sessions (both modes, SS, TT and FF, the
 tile alone, the tile inside the top and the top alone). The slack of each
 level and of the flat block in both modes, with the worst paths, stands in
 the timing record of the release.
+
+The respin of release 1.2 (``vxu_top_respin``) has the released top's
+outline, ports, pins and pin order, which its sign-off holds frozen against
+the released layout, so it takes the released top's place in the core
+without change. Its views come from ``make respin-handoff`` into
+``build/handoff/vxu_top_respin/`` under the same names and are read back in
+the same sessions. Two things differ at its ports, both inside the budgets
+above: its operand inputs enter through delay cells (HB4 for most bits), so
+a bit's input pin capacitance is the delay cell's, and its issue-stage
+registers sit about 20 ps ahead of its other registers. Its mean clock
+arrival, from which its port budgets count, is 369.1 ps at SS and 224.3 ps
+at FF (released top: 370.1 and 225.6 ps).

@@ -1,3 +1,149 @@
+Release 1.2
+===========
+
+Release 1.2 is the respin of the top: the next full build of ``vxu_top``,
+the one a respin would tape out. It is built from the release 1.1 RTL (the
+locked RTL with the ECO's patch, synthesized as the ECO is) in the released
+outline, with the released pins and tile places, and signed off as a level
+of its own (``vxu_top_respin``). The released top and the ECO stay as they
+are, and ``make signoff`` still rebuilds and signs off both. No function
+changes.
+
+What is signed off
+------------------
+
+One ``make signoff`` from a clean checkout of commit ``5e4100c``, with
+``build/`` empty, rebuilt the tile, the released top, the ECO and the respin,
+and ran the sign-off command and the project's own checks on all three tops.
+It took 84 minutes and ended with exit 0 (run record ``Release 1.2
+sign-off run``).
+
+.. code-block:: text
+
+   SIGNOFF PASS vxu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vxu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS vxu_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS vxu_top_respin: 31 passed; not applicable: antenna, rebuilt, faults
+   PASS hold cells: 767, target at most 2900
+
+All four levels end SIGNOFF PASS, so release 1.2 is signed off. Flat timing
+with the clock balance, the SLVT share, the four-state and two-pass runs,
+the scan shift of every chain, the IR maps, equivalence, the hand-off
+views' read-back and the hold-cell count passed on the respin in the same
+run, as the checks of the released top and the ECO did on theirs. The
+released top and the ECO reproduced the release 1.1 run's figures.
+
+What changed in the clock and repair plan
+-----------------------------------------
+
+The plan's section on the respin derives the hold need at the operand
+inputs: 33 to 49 ps at FF for each of the 2,048 bits against a reference
+register whose clock path earns no credit against the capture register's.
+The released repair met it with two or three small cells per bit and padded
+ends that already met its margin. The respin changes four things:
+
+- The operand registers are built 20 ps early. They move the mean and the
+  reference register with them, so what they gain is their own spread
+  against the reference, which was enough to take most bits off a second
+  delay cell.
+- Each operand port buffer becomes the smallest delay cell that covers its
+  bit's need, and a second delay cell goes behind it only where the largest
+  is not enough (413 bits). They are sized again on the global routes.
+- Repair pads only the ends under its hold margin, under the flow's default
+  cap on buffers, with setup repaired before the delay cells are sized. The
+  tree's buffers are held behind global routing, and the repaired netlist is
+  routed again in full before detailed routing.
+- The three ready output buffers take BUFx6f for the pin-to-pin pass from
+  ``s_axi_aresetn``, as in the ECO.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - released top (``00f8441``)
+     - respin
+   * - hold buffers in the top (repair's, and second delay cells)
+     - at most 2,900
+     - 5,849
+     - 767 (354 and 413)
+   * - placed cells of the top
+     - at most 23,000
+     - 26,003
+     - 21,346
+   * - power under the virus at SS, block
+     - at most 155.4 mW
+     - 155.4 mW
+     - 154.8 mW
+   * - the top's own share (block less eight tiles)
+     - given
+     - 21.6 mW
+     - 20.9 mW
+   * - setup, func at SS
+     - >= 0
+     - +17.7 ps
+     - +16.3 ps (``iss_valid`` to the operand clock gates)
+   * - hold, func at FF
+     - >= 0
+     - +7.3 ps
+     - +0.1 ps (the clear crossing from the register domain)
+   * - pin-to-pin pass ``s_axi_aresetn`` to the ready outputs, SS
+     - >= 0
+     - (release 1.1: +53.9 ps)
+     - +48.2 ps
+   * - flat timing, func: setup at SS / hold at FF
+     - >= 0
+     - +10.7 / +7.3 ps
+     - +7.4 / +0.1 ps
+   * - top's registers against the block's mean, SS / FF
+     - port registers within 34 ps
+     - worst port register 10.1 / 11.7 ps
+     - worst port register 23.0 / 23.6 ps
+   * - static IR drop, own level / worst tile total at 1.25 x virus power
+     - 1.8% / 3%
+     - 1.35% / 2.04%
+     - 1.34% / 2.03%
+   * - SLVT share
+     - at most 32%
+     - 9.1%
+     - 9.3%
+
+What stays open
+---------------
+
+- Hold at FF has +0.1 ps on the clear crossing from the register domain
+  (``u_regs.clear_status`` to ``u_clear_cross.stage1``). The register clock's buffer chain is balanced to the
+  core registers' mean, which the early operand stage moves, so the
+  register domain runs about 8 ps ahead of the crossings' core ends at FF.
+  Balancing the chain to the registers off the early branch instead (run J
+  of the run record) cost the ``s_axi_aresetn`` pass its setup in the
+  flow and missed hold elsewhere, so it was not taken.
+- The flow's own reading of the ``s_axi_aresetn`` pass is within 1 ps of 0
+  (+0.9 ps), where sign-off reads +48.2 ps, the same pessimism that the
+  ECO's stage showed.
+- The sign-off command has no figure for hold buffers, so their target is a
+  check of the project's own (``make respin-hold-cells``).
+- Everything that stays open for release 1.1 stays open for the respin
+  (README), except the two interface rows on arming after a cancelled
+  injection, which now state one outcome (below).
+
+The interface's rows on arming
+------------------------------
+
+The interface specification now gives one outcome for an arming write that
+meets a core reset while an injection is pending. The write is refused
+whole while a read at its edge still returns ``ARM`` at 1, which is the case
+for an arm at edge r + 1. From edge r + 2 the reset has cancelled the
+injection, so an arm there writes its fields but does not arm. An arm
+presented later waits for the ready outputs to rise and then arms normally.
+Release 1.1 already behaves this way, so this is no fault of the release
+RTL. The directed test ``cancelled_arm`` checks edges r + 1 to r + 4; it
+runs in the respin's sign-off as a bench of its own (the bench holds twelve
+runs at most) and in the two-pass runs at four and six tiles.
+
 Release 1.1
 ===========
 

@@ -180,6 +180,22 @@ Runs
      - not reported by the incremental route
      - 0
      - 3,107.2 um2 (27 cells added, 2 removed, 3 resized)
+   * - top respin, run G (delay cells, repair of missed ends only)
+     - GDS, whole sign-off (all checks but the record)
+     - +17.3 ps
+     - 0
+     - +4.5 ps
+     - 3 tracks on 3 edges
+     - 0
+     - 2,886.9 um2 (22,135 cells, 1,662 hold buffers and second delay cells)
+   * - top respin, run I (operand stage 20 ps early, full route after repair)
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +16.3 ps
+     - 0
+     - +0.1 ps
+     - none
+     - 0
+     - 2,837.6 um2 (21,346 cells, 767 hold buffers and second delay cells)
 
 Slacks of the routed runs are sign-off's. The others are the flow's own at the
 stage reached. The records behind them are "Tile clock tree and the SLVT share", "Tile
@@ -193,4 +209,5 @@ commit ``00f8441``. The ECO rows give the stage's own slack on the
 released top's constraints, which count the port delays from the reference
 register's late and early latency, and sign-off's where a sign-off run read
 that layout (runs ``eco_try2`` and ``eco_try3``). They are recorded in "Top
-register port ECO", and the last of them in "Release 1.1 sign-off run".
+register port ECO", and the last of them in "Release 1.1 sign-off run". The respin rows are in
+"Respin of the top", whose own table holds runs A to J; their cell area is sign-off's without taps.

@@ -12,11 +12,35 @@ The datapath is eight identical hardened 128-bit tiles (`vxu_tile`) in two
 rows of four, under a top (`vxu_top`) that stages operands and results and
 holds the registers.
 
-![Routed top with its eight tiles](doc/images/vxu_top_routed.png)
+![Routed top of release 1.2 with its eight tiles](doc/images/vxu_top_respin_routed.png)
 
-The routed block (484 x 138 um): eight tiles of 106.92 x 53.46 um under the
-top's M7 wiring, the issue pins on the north edge and the result pins on the
-south edge.
+The routed block of release 1.2 (484 x 138 um): eight tiles of 106.92 x
+53.46 um under the top's M7 wiring, the issue pins on the north edge, the
+result pins on the south edge and the register port on the east edge.
+
+## Release 1.2
+
+Release 1.2 is the respin of the top: the next full build of `vxu_top`, the
+one a respin would tape out, from the release 1.1 RTL, in the released
+outline and with the released pins and tile places (the plan, section The
+respin's clock and repair plan; the release note, section Release 1.2). It
+is a level of its own, `vxu_top_respin`, with its own sign-off
+configuration. It is signed off: one `make signoff` from a clean checkout of
+commit `5e4100c`, with `build/` empty, gave SIGNOFF PASS at `vxu_tile`,
+`vxu_top`, `vxu_top_eco` and `vxu_top_respin`, and every project check
+passed on the three tops (84 minutes; run record "Release 1.2 sign-off
+run").
+
+- The released top's 5,849 hold buffers served mostly the 2,048 operand
+  inputs, which need 33 to 49 ps at FF against a reference register whose
+  clock path earns no credit against theirs. The respin builds the operand
+  registers 20 ps early, makes each operand port buffer a delay cell sized
+  to its bit, adds a second delay cell only where needed, and has repair pad
+  only the ends under its margin.
+- Hold buffers 5,849 to 767, placed cells 26,003 to 21,346, power under the
+  virus 155.4 to 154.8 mW (the top's own share 21.6 to 20.9 mW).
+- Its thinnest margin is hold at FF on the clear crossing from the register
+  domain, +0.1 ps (below, open).
 
 ## Release 1.1
 
@@ -49,11 +73,11 @@ changed. Its own sign-off configuration is `signoff/vxu_top_eco.toml`.
   fault of release 1.0; they found faults of the bench's model, fixed as the
   specification decides (release note).
 
-![Routed top after the ECO](doc/images/vxu_top_eco_routed.png)
-
-The ECO layout (from the DEF of the release 1.1 run, made afterwards by
-`make top-eco-image`). Its 27 cells are too small to see at this scale; the
-IR maps of the ECO are in `doc/images/ir/eco/`.
+The ECO's layout picture is `doc/images/vxu_top_eco_routed.png` (from the
+DEF of the release 1.1 run; `make signoff` now makes it as
+`make top-eco-image`). Its 27 cells are too small to see at that scale; the
+IR maps of the ECO are in `doc/images/ir/eco/`. The release 1.2 run rebuilt
+the ECO to the same figures.
 
 ## Release 1.0
 
@@ -63,55 +87,72 @@ of that commit, with `build/` empty, gave SIGNOFF PASS at `vxu_tile` and at
 `runs/release_1_0.rst`, its timing excerpts, `runs/release_1_0_timing.rst`,
 and the release note, `doc/release.rst`). The IR maps of the power virus, one
 per rail for the tile, the top and each of the eight tiles as placed, are in
-`doc/images/ir/`. The release 1.1 run rebuilt it to the same figures.
+`doc/images/ir/`. The release 1.1 and 1.2 runs rebuilt it to the same
+figures.
 
 ## Targets and results
 
 The tile and top columns are release 1.0, from its release run on commit
-`00f8441`; the release 1.1 run on commit `d292e07` rebuilt them to the same
-figures. The ECO column is the top of release 1.1, from that run. The last
-column names the check or target that made each figure.
+`00f8441`; the release 1.1 and 1.2 runs rebuilt them to the same figures.
+The ECO column is the top of release 1.1, from its run on commit `d292e07`.
+The respin column is the top of release 1.2, from its run on commit
+`5e4100c`. The last column names the check or target that made each figure.
 
-| target | limit | tile | top, release 1.0 | top, release 1.1 (ECO) | run |
-|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | `make signoff` |
-| setup slack, func, SS with 5% OCV | >= 0 | +10.7 ps | +17.7 ps | +15.4 ps (`rst_n` to the ready register) | sign-off |
-| hold slack, func, FF | >= 0 | +9.0 ps | +7.3 ps | +7.3 ps | sign-off |
-| setup at SS / hold at FF, shift | >= 0 | +7,641.6 / +9.0 ps | +6,489.5 / +7.3 ps | +5,893.9 / +7.3 ps | sign-off |
-| pin-to-pin pass `s_axi_aresetn` to the ready outputs, SS | >= 0 | | | +53.9 ps | sign-off |
-| flat timing of the block, func: setup at SS / hold at FF | >= 0 | | +10.7 / +7.3 ps | +10.7 / +7.3 ps | `make flat-timing`, `make top-eco-flat-timing` |
-| flat timing of the block, shift: setup at SS / hold at FF | >= 0 | | +6,488.1 / +7.3 ps | +5,893.9 / +7.3 ps | as above |
-| top's registers against the block's mean, SS / FF | port registers within 34 ps | | -0.8 / -3.6 ps, worst port register 10.1 / 11.7 ps | -0.8 / -3.6 ps, worst port register 10.0 / 11.7 ps | as above (clock balance) |
-| port registers from the level's mean clock arrival | <= 34 ps | 8.6 ps | 9.3 ps | 9.2 ps | sign-off |
-| clock-pin slew at TT | <= 60 ps | 26.2 ps | 28.5 ps | 28.5 ps | sign-off |
-| SLVT share of cells | <= 32% | 29.1% | 9.1% | 9.1% | `make slvt-share`, `make top-eco-slvt-share` |
-| static IR drop at the virus power, own level | tile 0.6%, top 1.8% | 0.28% | 1.35% | 1.35% | sign-off |
-| static IR drop, tile and top, 1.25 x virus power | 3% | | 2.04% at the worst tile (VSS, `g_tile[4]`) | 2.04% at the worst tile (VSS, `g_tile[4]`) | `make top-ir`, `make top-eco-ir` |
-| power-virus power, SS | | 16.7 mW | 155.4 mW with the tiles | 155.4 mW with the tiles | sign-off |
-| router and deck DRC violations | 0 | 0 | 0 | 0 | sign-off |
-| global-route overflow before detailed routing | 0 | 0 | 0 | not reported by the stage's incremental route; router DRC 0 | the flow, the ECO stage |
-| hold buffers in the top | | | 5,849 (10,283 before the clock balance) | 1 added | the flow, the ECO stage |
-| ECO: cells added, removed, resized, moved; nets rerouted | 40, 2, 3, 3; 60 (the plan's targets) | | | 27, 2, 3, 3; 46 | sign-off (`frozen`, goals) |
-| equivalence with the RTL | proved | proved | proved | proved (patched RTL) | sign-off, `make top-eco-equiv` |
-| results per 1,000 cycles, power virus | 1,000 | 1,000 | 1,000 | 1,000 | bench |
-| power-virus length | < 50,000 cycles | 20,000 | 20,000 | 20,000 | bench |
-| latency, add-class / long | <= 5 / 7 cycles | | 4 / 6 (8 tiles), 5 / 7 (4 and 6 tiles) | 4 / 6 | bench, `tools/sim/two_pass.sh` |
-| mutants caught | 85% all, 70% control | 100%, 100% | 100%, 95% | 100%, 100% (own draw) | sign-off |
-| RTL line and branch coverage | >= 90% | 100%, 100% | 99.6%, 98.5% | 99.6%, 98.5% | sign-off |
-| scan chains shifted | every chain | 4 of 4 | 38 of 38 | 38 of 38 | `make tile-scan`, `make top-scan`, `make top-eco-scan` |
-| checker coverage of result-corrupting stuck-at faults | measured | 87.48% (86.8 to 88.1% at three sigma) | | | `make tile-faults` |
-| outline | goal | 5,715.9 um2 | 66,945.8 um2 | 66,945.8 um2 | sign-off |
-| cells | about 300,000 in all | 23,132 synthesized, 26,395 placed | 10,210 synthesized, 26,003 placed, 194,663 with the tiles | 10,166 synthesized, 26,028 placed, 194,619 with the tiles | sign-off |
+| target | limit | tile | top, release 1.0 | top, release 1.1 (ECO) | top, release 1.2 (respin) | run |
+|---|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | `make signoff` |
+| setup slack, func, SS with 5% OCV | >= 0 | +10.7 ps | +17.7 ps | +15.4 ps (`rst_n` to the ready register) | +16.3 ps (`iss_valid` to the operand clock gates) | sign-off |
+| hold slack, func, FF | >= 0 | +9.0 ps | +7.3 ps | +7.3 ps | +0.1 ps (clear crossing from the register domain) | sign-off |
+| setup at SS / hold at FF, shift | >= 0 | +7,641.6 / +9.0 ps | +6,489.5 / +7.3 ps | +5,893.9 / +7.3 ps | +5,888.2 / +0.1 ps | sign-off |
+| pin-to-pin pass `s_axi_aresetn` to the ready outputs, SS | >= 0 | | | +53.9 ps | +48.2 ps | sign-off |
+| flat timing of the block, func: setup at SS / hold at FF | >= 0 | | +10.7 / +7.3 ps | +10.7 / +7.3 ps | +7.4 / +0.1 ps | `make flat-timing`, `make top-eco-flat-timing`, `make respin-flat-timing` |
+| flat timing of the block, shift: setup at SS / hold at FF | >= 0 | | +6,488.1 / +7.3 ps | +5,893.9 / +7.3 ps | +5,888.2 / +0.1 ps | as above |
+| top's registers against the block's mean, SS / FF | port registers within 34 ps | | -0.8 / -3.6 ps, worst port register 10.1 / 11.7 ps | -0.8 / -3.6 ps, worst port register 10.0 / 11.7 ps | -7.0 / -8.0 ps, worst port register 23.0 / 23.6 ps | as above (clock balance) |
+| port registers from the level's mean clock arrival | <= 34 ps | 8.6 ps | 9.3 ps | 9.2 ps | 18.8 ps | sign-off |
+| clock-pin slew at TT | <= 60 ps | 26.2 ps | 28.5 ps | 28.5 ps | 33.7 ps | sign-off |
+| SLVT share of cells | <= 32% | 29.1% | 9.1% | 9.1% | 9.3% | `make slvt-share`, `make top-eco-slvt-share`, `make respin-slvt-share` |
+| static IR drop at the virus power, own level | tile 0.6%, top 1.8% | 0.28% | 1.35% | 1.35% | 1.34% | sign-off |
+| static IR drop, tile and top, 1.25 x virus power | 3% | | 2.04% at the worst tile (VSS, `g_tile[4]`) | 2.04% at the worst tile (VSS, `g_tile[4]`) | 2.03% at the worst tile (VSS, `g_tile[4]`) | `make top-ir`, `make top-eco-ir`, `make respin-ir` |
+| power-virus power, SS | | 16.7 mW | 155.4 mW with the tiles | 155.4 mW with the tiles | 154.8 mW with the tiles (155.4 mW at most; the top 20.9 mW, released 21.6 mW) | sign-off |
+| router and deck DRC violations | 0 | 0 | 0 | 0 | 0 | sign-off |
+| global-route overflow before detailed routing | 0 | 0 | 0 | 0 (the stage's incremental route, reported since release 1.2) | 0 (after a full route of the repaired netlist) | the flow, the ECO stage |
+| hold buffers in the top | | | 5,849 (10,283 before the clock balance) | 1 added | 767 (at most 2,900): 354 from repair, 413 second delay cells | the flow, the ECO stage, `make respin-hold-cells` |
+| ECO: cells added, removed, resized, moved; nets rerouted | 40, 2, 3, 3; 60 (the plan's targets) | | | 27, 2, 3, 3; 46 | | sign-off (`frozen`, goals) |
+| equivalence with the RTL | proved | proved | proved | proved (patched RTL) | proved (patched RTL) | sign-off, `make top-eco-equiv`, `make respin-equiv` |
+| results per 1,000 cycles, power virus | 1,000 | 1,000 | 1,000 | 1,000 | 1,000 | bench |
+| power-virus length | < 50,000 cycles | 20,000 | 20,000 | 20,000 | 20,000 | bench |
+| latency, add-class / long | <= 5 / 7 cycles | | 4 / 6 (8 tiles), 5 / 7 (4 and 6 tiles) | 4 / 6 | 4 / 6 | bench, `tools/sim/two_pass.sh` |
+| mutants caught | 85% all, 70% control | 100%, 100% | 100%, 95% | 100%, 100% (own draw) | 100%, 100% (own draw) | sign-off |
+| RTL line and branch coverage | >= 90% | 100%, 100% | 99.6%, 98.5% | 99.6%, 98.5% | 99.6%, 98.5% | sign-off |
+| scan chains shifted | every chain | 4 of 4 | 38 of 38 | 38 of 38 | 38 of 38 | `make tile-scan`, `make top-scan`, `make top-eco-scan`, `make respin-scan` |
+| checker coverage of result-corrupting stuck-at faults | measured | 87.48% (86.8 to 88.1% at three sigma) | | | | `make tile-faults` |
+| outline | goal | 5,715.9 um2 | 66,945.8 um2 | 66,945.8 um2 | 66,945.8 um2 (released outline and pins, frozen) | sign-off |
+| cells | about 300,000 in all | 23,132 synthesized, 26,395 placed | 10,210 synthesized, 26,003 placed, 194,663 with the tiles | 10,166 synthesized, 26,028 placed, 194,619 with the tiles | 10,166 synthesized, 21,346 placed (at most 23,000), 194,619 with the tiles | sign-off |
 
 ## What is closed and what is open
 
 Closed:
-- Release 1.1: the tile, the released top and the ECO top are signed off
-  (SIGNOFF PASS at all three in one `make signoff` from a clean checkout of
-  `d292e07`), with flat timing, the clock balance across the hierarchy, the
-  scan shift of every chain with the `scan_en` assertion, the four-state
-  run, the SLVT share, the fault campaign, the IR maps and the hand-off
-  views' read-back passing on both tops.
+- Release 1.2: the tile, the released top, the ECO top and the respin are
+  signed off (SIGNOFF PASS at all four in one `make signoff` from a clean
+  checkout of `5e4100c`), with flat timing, the clock balance across the
+  hierarchy, the scan shift of every chain with the `scan_en` assertion,
+  the four-state and two-pass runs, the SLVT share, the fault campaign, the
+  IR maps, equivalence and the hand-off views' read-back passing on the
+  three tops, and the respin's hold-buffer count under its target.
+- The respin's three targets: 767 hold buffers (at most 2,900), 21,346
+  placed cells (at most 23,000) and 154.8 mW (at most 155.4 mW). Placed
+  cells and power are goals of its sign-off configuration. Hold buffers
+  have no figure in the sign-off command, so `make respin-hold-cells` counts
+  them on the final netlist (seen to fail with a bound of 100).
+- The respin's clock plan was reviewed by a reviewer who had no part in it
+  (findings P1 to P5 in `doc/design_review.rst`, all fixed).
+- The interface's two rows on arming after an injection cancelled by a core
+  reset now state one outcome, which the release 1.1 RTL gives. The
+  directed test `cancelled_arm` checks it at edges r + 1 to r + 4, in the
+  respin's sign-off (as a bench of its own, since the bench holds twelve
+  runs at most) and in its two-pass runs (24 passed).
+- The ECO stage reports its global-route overflow (0), and `make signoff`
+  makes the layout pictures of the ECO and the respin.
 - The specification (`doc/interface.rst`), the plan with its derived sizes
   and budgets (`doc/plan.rst`), the review tables (`doc/design_review.rst`),
   the integration notes (`doc/integration.rst`) and the fault campaign notes
@@ -132,6 +173,19 @@ Closed:
   database and the physical netlist, each seen to fail on a bad copy.
 
 Open, and weaknesses we know of:
+- The respin's hold at FF has +0.1 ps on the clear crossing from the
+  register domain (`u_regs.clear_status` to `u_clear_cross.stage1`). The
+  register clock is balanced to the core registers' mean, which the early
+  operand stage moves 11 ps, so the register domain runs about 8 ps ahead of
+  the crossings' core ends at FF. Balancing it to the registers off the
+  early branch missed hold elsewhere (run J in "Respin of the top"). Flat
+  hold at FF is +0.1 ps on the same path.
+- The flow's own timing reads the `s_axi_aresetn` pass of the respin at
+  +0.9 ps where sign-off reads +48.2 ps, the pessimism that the ECO's stage
+  showed as well.
+- The respin's targets lie far above its figures (767 of 2,900 hold
+  buffers), so they would not catch a regression of several hundred
+  cells; the run record gives the figures to compare with.
 - A control mutant of the top's run survives (number 110, the tile checker's
   `tr_valid` held set in `g_tile[5]`). The top reads `out_err` only in cycles
   that carry a check, so no test at the top's ports can see it. The tile's
@@ -156,10 +210,9 @@ Open, and weaknesses we know of:
   core reset, whether a clear acts under reset, an arm with r <= x + 6). The
   order of the log across several slices is not tested. The resets are
   tested at their minimum length and never back to back, with fixed seeds.
-  Arming right after a cancelled injection at r + 2 or r + 3 meets two rows
-  of the interface's table that disagree; the bench follows the RTL there.
-- The ECO's layout picture is not made by `make signoff`; it was made by
-  `make top-eco-image` from the same DEF after the release 1.1 run.
+- The directed test `cancelled_arm` does not run in the landing checks,
+  whose bench check runs the design's twelve runs only; it runs in the
+  respin's whole sign-off (coverage and mutants) and its two-pass runs.
 - The tile's power map caps propagated activity at 0.5 a cycle, and it is
   not taken again after the clock buffers move (review findings C7 and C8).
   Sign-off judges the result on the simulated virus (0.28% drop).
@@ -187,32 +240,39 @@ Open, and weaknesses we know of:
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-lock, design, bench, mutant and coverage checks at both levels, the tile's
-and the top's flows through detailed routing, the flow checks, equivalence,
-`signoff --early`, the simulator scripts, the scan shift simulation of both
-levels and the tile's fault sampling, and ends on a `N passed, N failed`
-line. From a clean checkout, with an empty HOME, it took 18.6 minutes on this machine
-(commit `ed746aa`, 20 passed, 0 failed).
+lock, design, bench, mutant and coverage checks at both levels, the tile's,
+the top's and the respin's flows at full size through detailed routing, the
+flow checks, equivalence, `signoff --early`, the lock, design and bench
+checks of the ECO's and the respin's configurations, the simulator scripts,
+the scan shift simulation of both levels and the tile's fault sampling, and
+ends on a `N passed, N failed` line. From a clean checkout, with an empty
+HOME, it took 21.0 minutes on this machine (commit `5e4100c`, 24 passed,
+0 failed). The respin's steps (its flow at full size with `signoff
+--early`, its flow check, equivalence, and its lock, design and bench
+checks) took 4.1 minutes of it.
 
-`make signoff` builds both levels from the sources to GDS and the ECO of
-release 1.1 on the released top, runs the sign-off command on the tile, the
-top and the ECO, and then the project's own checks on both tops (flat
-timing with the clock balance, the SLVT share, the four-state and two-pass
-simulations, scan shift, fault sampling, IR maps, the hand-off views and the
-timing excerpts). It took 52 minutes from a clean checkout (commit
-`d292e07`). `make top-eco-final` builds the ECO on the released top,
+`make signoff` builds both levels from the sources to GDS, the ECO of
+release 1.1 on the released top and the respin of release 1.2, runs the
+sign-off command on the tile, the top, the ECO and the respin, and then the
+project's own checks on the three tops (flat timing with the clock balance,
+the SLVT share, the four-state and two-pass simulations, scan shift, fault
+sampling, IR maps, the hand-off views, equivalence and the respin's
+hold-buffer count, the timing excerpts and the layout pictures). It took
+84 minutes from a clean checkout (commit `5e4100c`).
+`make respin-final` builds the respin, `make respin-signoff` runs its
+sign-off configuration and `make respin-checks` the project's own checks on
+it. `make top-eco-final` builds the ECO on the released top,
 `make top-eco-equiv` proves it, `make top-eco-signoff` runs its sign-off
-configuration and `make top-eco-checks` the project's own checks on it; the
-landing checks run the first two and the ECO's bench. Other targets:
-`make tile-final`,
-`make tile-gds`, `make top-final`, `make top-gds`, `make equiv`,
-`make flat-timing`. `make tile-handoff` and `make top-handoff` (both:
-`make handoff`) write each level's hand-off views to
-`build/handoff/vxu_tile/` and `build/handoff/vxu_top/` (GDS, LEF, Liberty at
-SS, TT and FF, the netlist with and without physical cells, SPEF per corner
-and the SDC of each mode) and read them back in timing sessions of the
-parent level, failing on a link error, a net without parasitics or an
-unconstrained port or endpoint. Build results go to `build/`.
+configuration and `make top-eco-checks` the project's own checks on it.
+Other targets: `make tile-final`, `make tile-gds`, `make top-final`,
+`make top-gds`, `make equiv`, `make flat-timing`. `make tile-handoff` and
+`make top-handoff` (both: `make handoff`) write each level's hand-off views
+to `build/handoff/vxu_tile/` and `build/handoff/vxu_top/` (GDS, LEF, Liberty
+at SS, TT and FF, the netlist with and without physical cells, SPEF per
+corner and the SDC of each mode) and read them back in timing sessions of
+the parent level, failing on a link error, a net without parasitics or an
+unconstrained port or endpoint; `make respin-handoff` does the same for the
+respin in `build/handoff/vxu_top_respin/`. Build results go to `build/`.
 
 The project needs the machine's installed tools: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD
