@@ -656,6 +656,18 @@ Remedies
   parasitics. The HB cells are barred from the repair's own choice, because
   setup repair took HB1 as a buffer on long wires and repair behind global
   routing then needed about 900 slew buffers behind them.
+- **Routing and the register port.** The incremental routes behind repair
+  left a few gcell edges one track over at the east band's west edge, where
+  the first global route had none, so the repaired netlist is routed again
+  in full before detailed routing. The three ready output buffers take
+  BUFx6f for the pin-to-pin pass from ``s_axi_aresetn``, as in the release
+  1.1 ECO, since repair leaves port buffers as placed.
+- **The register clock and the tiles.** Their delay stages are balanced to
+  the mean of all the top's core registers, as released. That mean now lies
+  about 11 ps before the registers off the early branch, so the register
+  domain runs a few ps ahead of the crossings' core ends. Balancing to the
+  registers off the early branch instead lengthened the register clock by
+  one buffer, which the ``s_axi_aresetn`` pass could not take.
 
 Setup cost
 ~~~~~~~~~~

@@ -180,7 +180,7 @@ Runs
      - not reported by the incremental route
      - 0
      - 3,107.2 um2 (27 cells added, 2 removed, 3 resized)
-   * - top respin, run G (delay cells, repair of missed ends only)
+   * - top respin, run I (delay cells, repair of missed ends only)
      - GDS, whole sign-off (all checks but the record)
      - +17.3 ps
      - 0
@@ -188,7 +188,7 @@ Runs
      - 3 tracks on 3 edges
      - 0
      - 2,886.9 um2 (22,135 cells, 1,662 hold buffers and second delay cells)
-   * - top respin, run I (operand stage 20 ps early, full route after repair)
+   * - top respin, run K (operand stage 20 ps early, full route after repair)
      - GDS, whole sign-off (SIGNOFF PASS)
      - +16.3 ps
      - 0
@@ -210,4 +210,4 @@ released top's constraints, which count the port delays from the reference
 register's late and early latency, and sign-off's where a sign-off run read
 that layout (runs ``eco_try2`` and ``eco_try3``). They are recorded in "Top
 register port ECO", and the last of them in "Release 1.1 sign-off run". The respin rows are in
-"Respin of the top", whose own table holds runs A to J; their cell area is sign-off's without taps.
+"Respin of the top", whose own table holds runs A to L; their cell area is sign-off's without taps.

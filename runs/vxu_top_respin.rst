@@ -16,41 +16,45 @@ What the layouts showed
 - An operand bit at FF needs 33 to 49 ps more than a plain port buffer gives
   (plan, section The respin's clock and repair plan). The released repair
   built that from two or three small cells per bit.
-- Run A made each operand port buffer the smallest HB cell that met hold. HB4
-  was the largest and gave about 30 ps over a BUFx2, so 1,711 bits still
+- Run A made each operand port buffer the smallest HB cell that met hold.
+  HB4 was the largest and gave about 30 ps over a BUFx2, so 1,711 bits still
   missed, and the repair added 1,929 hold buffers behind the tree and 1,932
   behind global routing.
 - In run B each bit that still missed got a second delay cell (1,622). Setup
   repair then took HB1 as an ordinary buffer on long wires, 939 times, and
   repair behind global routing put slew buffers behind most of them: 2,695
   buffers on 2,546 nets, against 1,967 in the released top.
-- With the HB cells barred from the repair's own choice (run C), the repair
-  turned the delay cells back into fast buffers (``BUFx6f``) for setup slack
-  that these paths do not need, and padded the paths again with 1,390 hold
-  buffers behind global routing. Held from the repair (run D), they stayed.
-- Behind global routing, 1,400 hold buffers were still added (run D), while
-  no operand path was under the repair's 8 ps margin just before it.
-  Two causes were found on one path, ``iss_src_a[408]`` to
-  ``u_issue.g_slice[3].a[24]``, which stood at 13.0 ps and still got a
-  buffer: setup repair resized about 50 of the tree's buffers (BUFx12 from 90
-  to 67, BUFx4 from 72 to 118) and moved S against its reference, and hold
-  repair by default also pads ends that meet its margin, to keep slack in
-  hand. Run E holds the tree behind global routing, repairs setup before the
-  delay cells are sized on the routes, and has hold repair pad only the ends
-  under its margin.
-- Run E's hold repair, run alone after setup, downsized the ready output
+- With the HB cells barred from the repair's own choice (run C), setup
+  repair turned the delay cells back into fast buffers (``BUFx6f``) for
+  setup slack that these paths do not need, and hold repair padded the same
+  paths again: 1,214 hold buffers behind global routing, 1,140 of them on
+  the operand paths. Held from the repair (run D), the delay cells stayed,
+  but 1,390 hold buffers were still added behind global routing.
+- One path of run D, ``iss_src_a[408]`` to ``u_issue.g_slice[3].a[24]``,
+  stood at 13.0 ps just before the repair, over its 8 ps margin, and still
+  got a buffer. Two causes were found. Setup repair resized about 50 of the
+  tree's buffers (BUFx12 from 90 to 67, BUFx4 from 72 to 118), which moved
+  S against its reference. Run E holds the tree behind global routing and
+  repairs setup before the delay cells are sized on the routes, and still
+  added about 1,400 buffers. Hold repair by default also pads ends that meet
+  its margin, to keep slack in hand; run F repairing hold alone after setup
+  added as many. Run G has hold repair pad only the ends under its margin.
+- Run G's hold repair, run alone after setup, downsized the ready output
   buffers on the pin-to-pin pass from ``s_axi_aresetn``: -31.8 ps at global
-  route. Setup and hold repaired together (run F) left -1.1 ps. The issue
+  route. Setup and hold repaired together (run H) left -1.05 ps. The issue
   control inputs feed the decode, and a second delay cell on ``iss_op[2]``
-  cost -6.7 ps after routing, so they are left to the repair (run G).
-- Run G passed every sign-off check but the record (below). Its global route
-  ended with three gcell edges one track over at the east band's west edge,
-  after the incremental routes behind repair, where the first route had
-  none. The router left no DRC.
-- With the operand registers built 20 ps early (run H), the reference
-  register is no longer later than most of them, and 1,018 of the 1,294
+  cost -6.7 ps after routing, so they are left to the repair (run I).
+- Run I passed every sign-off check but the record, which had no row for the
+  respin yet. Its global route ended with three gcell edges one track over
+  at the east band's west edge, after the incremental routes behind repair,
+  where the first route had none. The router left no DRC.
+- The same repair policy without delay cells, and with the HB cells free as
+  released, gave 2,737 hold buffers and 24,079 cells: the policy alone
+  misses both targets.
+- With the operand registers built 20 ps early (run J), the reference
+  register is no longer later than most of them, and 1,018 of run I's 1,294
   second delay cells went away. Its global route ended with no overflow.
-- Run I sizes the three ready output buffers to BUFx6f, as the release 1.1
+- Run K sizes the three ready output buffers to BUFx6f, as the release 1.1
   ECO did, aims the delay cells behind global routing 4 ps over the margin
   (review finding P2), and routes the repaired netlist again in full, which
   ended the three-edge overflow that the incremental routes had left again.
@@ -58,15 +62,15 @@ What the layouts showed
   the clear crossing from the register domain (``u_regs.clear_status[2]``
   to ``u_clear_cross.stage1[2]``, +0.1 ps), because the register clock's
   buffer chain is balanced to the core registers' mean, which the early
-  operand stage moves 11 ps earlier, so the register domain now runs about
-  8 ps ahead of the crossings' core ends at FF.
-- Run J balanced the register clock and the tiles to the mean of the core
+  operand stage moves, so the register domain now runs about 8 ps ahead of
+  the crossings' core ends at FF.
+- Run L balanced the register clock and the tiles to the mean of the core
   registers off the early branch instead. That took one more buffer into the
   register clock's chain, and the pin-to-pin pass from ``s_axi_aresetn`` to
   ``s_axi_arready``, whose budget shrinks with the register clock's latency,
   fell to -1.05 ps in the flow's own timing, and sign-off found hold at FF
   at -2.5 ps from ``u_reset.register_active`` to ``u_inject_cross.stage4``.
-  The respin keeps run I.
+  The respin keeps run K.
 
 Runs
 ----
@@ -100,70 +104,82 @@ Runs
      - not read
    * - C
      - B, with the HB cells barred from the repair
-     - 3,430 (1,140 behind global routing on the operand paths)
-     - 23,551 at global route
+     - 3,368 (1,628 second cells, 526 and 1,214)
+     - not counted
      - not read
      - not read
    * - D
      - C, with the delay cells held from the repair
-     - 3,495 (1,511 behind global routing)
-     - 24,077 at global route
+     - 3,475 (1,628 second cells, 457 and 1,390)
+     - not counted
      - not read
      - not read
    * - E
-     - D, tree held behind global routing, setup first, hold repair of missed ends only
+     - D, tree held behind global routing, setup repaired before the delay cells are sized
+     - 3,430
+     - 23,551 at global route
+     - not read
+     - not read
+   * - F
+     - E, hold repaired alone after the delay cells
+     - 3,495
+     - 24,077 at global route
+     - not read
+     - not read
+   * - G
+     - F, hold repair pads only the ends under its margin
      - 1,612
      - 22,187 at global route
      - -31.8 ps / not read (global route)
      - not read
-   * - F
-     - E, setup and hold repaired together after the delay cells
+   * - H
+     - G, setup and hold repaired together after the delay cells
      - 1,681
      - 21,830 at global route
      - -1.05 ps / not read (global route)
      - 1 track on 1 edge
-   * - G
-     - F, issue control inputs left to the repair
+   * - I
+     - H, issue control inputs left to the repair
      - 1,662 (1,294 second cells, 368)
      - 22,135
      - +17.3 / +4.5 ps (sign-off)
      - 3 tracks on 3 edges; router DRC 0
-   * - G without delay cells
-     - G's repair and tree settings, HB cells free as released, no delay cells
+   * - I without delay cells
+     - I's repair and tree settings, HB cells free as released, no delay cells
      - 2,737
      - 24,079 at global route
      - -6.45 ps / not read (global route)
      - none
-   * - H
-     - G, operand registers 20 ps early
-     - 630 (276 second cells)
+   * - J
+     - I, operand registers 20 ps early
+     - 630 (276 second cells, 354)
      - 21,217 at global route
-     - -0.16 ps / +1.33 ps (flow, routed)
+     - -0.16 / +1.33 ps (flow, routed)
      - none
-   * - I
-     - H, ready output buffers sized, delay cells aimed 4 ps over the margin, full route after repair
+   * - K
+     - J, ready output buffers sized, delay cells aimed 4 ps over the margin, full route after repair
      - 767 (413 second cells, 354)
-     - 21,354
+     - 21,346
      - +16.3 / +0.1 ps (sign-off)
      - none; router DRC 0
-   * - J
-     - I, tiles and register clock balanced to the mean of the core registers off the early branch
+   * - L
+     - K, tiles and register clock balanced to the mean of the core registers off the early branch
      - 729
      - not counted
      - -1.05 ps (flow, routed); sign-off hold -2.5 ps
      - none
 
 Slacks marked sign-off are the sign-off command's; the others are the
-flow's own at the stage named. The run without delay cells shows what the
-repair policy alone gives: 2,737 hold buffers and 24,079 cells, over both
-targets. Run G's sign-off run (all checks but the record passed, the record
-failing only because the respin had no row yet) drew 154.8 mW under the
-virus, 21.0 mW of it in the top.
+flow's own at the stage named. Run I's sign-off run (all checks but the
+record passed) drew 154.8 mW under the virus, 21.0 mW of it in the top, and
+run K's 154.75 mW, 20.93 mW of it in the top, against 155.40 and 21.58 mW
+for the released top.
 
 Not checked
 -----------
 
 - One draw of the placement per setting.
-- Runs A to F and H were not signed off, and the runs' flat timing was not
-  taken; the sign-off of run I and its flat timing are in the release
+- Runs A to H, J and L were not signed off whole, and their flat timing was
+  not taken. Run L's sign-off figure is from a run of the timing checks
+  alone. The sign-off of run K and its flat timing are in the release
   record.

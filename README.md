@@ -178,7 +178,7 @@ Open, and weaknesses we know of:
   register clock is balanced to the core registers' mean, which the early
   operand stage moves 11 ps, so the register domain runs about 8 ps ahead of
   the crossings' core ends at FF. Balancing it to the registers off the
-  early branch missed hold elsewhere (run J in "Respin of the top"). Flat
+  early branch missed hold elsewhere (run L in "Respin of the top"). Flat
   hold at FF is +0.1 ps on the same path.
 - The flow's own timing reads the `s_axi_aresetn` pass of the respin at
   +0.9 ps where sign-off reads +48.2 ps, the pessimism that the ECO's stage
