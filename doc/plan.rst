@@ -665,7 +665,7 @@ Remedies
 - **The register clock and the tiles.** Their delay stages are balanced to
   the mean of all the top's core registers, as released. That mean now lies
   about 11 ps before the registers off the early branch, so the register
-  domain runs a few ps ahead of the crossings' core ends. Balancing to the
+  domain runs about 17 ps ahead of the crossings' core ends at FF (flow parasitics). Balancing to the
   registers off the early branch instead lengthened the register clock by
   one buffer, which the ``s_axi_aresetn`` pass could not take.
 

@@ -117,7 +117,7 @@ What stays open
 - Hold at FF has +0.1 ps on the clear crossing from the register domain
   (``u_regs.clear_status`` to ``u_clear_cross.stage1``). The register clock's buffer chain is balanced to the
   core registers' mean, which the early operand stage moves, so the
-  register domain runs about 8 ps ahead of the crossings' core ends at FF.
+  register domain runs about 17 ps ahead of the crossings' core ends at FF.
   Balancing the chain to the registers off the early branch instead (run L
   of the run record) cost the ``s_axi_aresetn`` pass its setup in the
   flow and missed hold elsewhere, so it was not taken.

@@ -62,7 +62,7 @@ What the layouts showed
   the clear crossing from the register domain (``u_regs.clear_status[2]``
   to ``u_clear_cross.stage1[2]``, +0.1 ps), because the register clock's
   buffer chain is balanced to the core registers' mean, which the early
-  operand stage moves, so the register domain now runs about 8 ps ahead of
+  operand stage moves, so the register domain now runs about 17 ps ahead of
   the crossings' core ends at FF.
 - Run L balanced the register clock and the tiles to the mean of the core
   registers off the early branch instead. That took one more buffer into the

@@ -176,7 +176,7 @@ Open, and weaknesses we know of:
 - The respin's hold at FF has +0.1 ps on the clear crossing from the
   register domain (`u_regs.clear_status` to `u_clear_cross.stage1`). The
   register clock is balanced to the core registers' mean, which the early
-  operand stage moves 11 ps, so the register domain runs about 8 ps ahead of
+  operand stage moves 11 ps, so the register domain runs about 17 ps ahead of
   the crossings' core ends at FF. Balancing it to the registers off the
   early branch missed hold elsewhere (run L in "Respin of the top"). Flat
   hold at FF is +0.1 ps on the same path.
