@@ -246,10 +246,10 @@ flow checks, equivalence, `signoff --early`, the lock, design and bench
 checks of the ECO's and the respin's configurations, the simulator scripts,
 the scan shift simulation of both levels and the tile's fault sampling, and
 ends on a `N passed, N failed` line. From a clean checkout, with an empty
-HOME, it took 21.0 minutes on this machine (commit `5e4100c`, 24 passed,
+HOME, it took 20.2 minutes on this machine (commit `f7d08a9`, 24 passed,
 0 failed). The respin's steps (its flow at full size with `signoff
 --early`, its flow check, equivalence, and its lock, design and bench
-checks) took 4.1 minutes of it.
+checks) took 3.5 minutes of it.
 
 `make signoff` builds both levels from the sources to GDS, the ECO of
 release 1.1 on the released top and the respin of release 1.2, runs the
