@@ -176,6 +176,7 @@ tile-ci: tile-check tile-early tile-final
 -include flow/vxu_top/rules.mk
 -include flow/vxu_top/eco.mk
 -include flow/vxu_top_respin/rules.mk
+-include flow/vxu_top4/rules.mk
 -include flow/handoff.mk
 
 # CHECKS
@@ -223,8 +224,9 @@ ci:
 	scripts/ci.sh
 
 # SIGN-OFF
-# Both levels from their sources to GDS, the ECO of the top on the released top and the respin of the top, the
-# sign-off command on each, the tile first, then the project's own checks on the three tops and their pictures.
+# Both levels from their sources to GDS, the ECO of the top on the released top, the respin of the top and the
+# four-tile derivative, the sign-off command on each, the tile first, then the project's own checks on the four tops
+# and their pictures.
 # The project's own checks all run, whichever fails, and the target fails if one did.
 .PHONY: signoff timing-excerpts
 signoff:
@@ -232,8 +234,9 @@ signoff:
 	$(MAKE) top-signoff
 	$(MAKE) top-eco-signoff
 	$(MAKE) respin-signoff
+	$(MAKE) top4-signoff
 	$(MAKE) -k flat-timing slvt-share four-state two-pass tile-scan top-scan tile-faults tile-ir top-ir handoff \
-	  timing-excerpts top-eco-checks top-eco-image respin-checks
+	  timing-excerpts top-eco-checks top-eco-image respin-checks top4-checks
 
 # Four-state run from reset, and the two-pass runs with four and six tiles
 .PHONY: four-state two-pass

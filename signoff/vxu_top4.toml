@@ -1,0 +1,32 @@
+include = ["signoff/vxu_top4.limits.toml", "signoff/vxu_top4.sources.toml", "signoff/vxu_top.shared.toml"]
+design = "designs/vxu_top4.json"
+
+[files]
+synth = "build/vxu_top4/synth/vxu_top.v"
+def = "build/vxu_top4/vxu_top_final.def"
+gds = "build/vxu_top4/vxu_top.gds"
+
+# The bump sources are written from the floorplan's straps (make top4-sources) and committed.
+[[rebuilt]]
+committed = "signoff/vxu_top4.sources.toml"
+built = "build/vxu_top4/vxu_top4.sources.toml"
+
+# DERIVATIVE TARGETS
+# The plan derives the outline, section The four-tile derivative: four tiles in one row with the released channels
+# and bands.
+[[goal]]
+figure = "die_area_um2"            # 484.272 x 75.6 um
+max = 36611
+
+[[goal]]
+figure = "top_power_mw"            # the block less its four tiles
+value = "power_mw - macro_power_mw"
+
+# DIRECTED TEST
+# The bench holds twelve runs, its most. The directed test of an arm that meets a core reset with an injection
+# pending runs as a bench of its own, on the same patched copy.
+[[extra_bench]]
+top = "vxu_tb"
+files = ["build/vxu_top4/src/model/vxu_model_pkg.sv", "build/vxu_top4/src/tb/vxu_tb.sv"]
+inc = ["build/vxu_top4/src/tb"]
+plusargs = ["+test=cancelled_arm +seed=13 +tiles=4", "+test=inject +seed=43 +tiles=4"]
