@@ -63,3 +63,11 @@ top-eco-equiv: $(TOP_ECO)/vxu_top_final.def $(TOP_ECO)/synth/vxu_top.v
 .PHONY: respin-equiv
 respin-equiv: $(RESPIN)/vxu_top_final.def $(RESPIN)/synth/vxu_top.v
 	$(call prove,$(RESPIN_CONFIG),$(RESPIN),vxu_top,$(TOP_ECO_EQUIV_FILES),$(RESPIN_RESULTS)/6_final.odb,clk s_axi_aclk,vxu_tile)
+
+# FOUR-TILE DERIVATIVE
+# The derivative is proved against its own patched copy, with its synthesis stages as hints.
+TOP4_EQUIV_FILES     = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/vxu_top4.json 2>/dev/null)
+
+.PHONY: top4-equiv
+top4-equiv: $(TOP4)/vxu_top_final.def $(TOP4_NETLIST)
+	$(call prove,$(TOP4_CONFIG),$(TOP4),vxu_top,$(TOP4_EQUIV_FILES),$(TOP4_RESULTS)/6_final.odb,clk s_axi_aclk,vxu_tile)

@@ -27,7 +27,7 @@ LEVEL=$(3) STAGE=$(4) DEF=$(2)/$(3)_$(4).def LEFS="$(5)" SDC=$(6) MACRO_ORIENTAT
   exit $$status
 endef
 
-.PHONY: tile-flow-check top-flow-check respin-flow-check
+.PHONY: tile-flow-check top-flow-check respin-flow-check top4-flow-check
 
 tile-flow-check: $(TILE)/vxu_tile_$(TILE_STAGE).def
 	$(call check_flow,$(TILE_CONFIG),$(TILE),vxu_tile,$(TILE_STAGE),$(ASAP7_LEFS),constraints/vxu_tile_flow.sdc,R0)
@@ -37,3 +37,6 @@ top-flow-check: $(TOP)/vxu_top_$(TOP_STAGE).def
 
 respin-flow-check: $(RESPIN)/vxu_top_final.def
 	$(call check_flow,$(RESPIN_CONFIG),$(RESPIN),vxu_top,final,$(ASAP7_LEFS) $(TILE_VIEWS)/vxu_tile.lef,constraints/vxu_top_flow.sdc,R0)
+
+top4-flow-check: $(TOP4)/vxu_top_final.def
+	$(call check_flow,$(TOP4_CONFIG),$(TOP4),vxu_top,final,$(TOP4_LEFS),constraints/vxu_top4_flow.sdc,R0)

@@ -12,7 +12,8 @@ passed=0
 failed=0
 for test in registers schedule; do
   log=$OUT/$test.log
-  if run_bench "$log" -f "$OUT/files.f" -I "${BENCH_INCLUDE:-$ROOT/tb}" --top vxu_tb --seed 1 "+test=$test" +seed=21; then
+  if run_bench "$log" -f "$OUT/files.f" -I "${BENCH_INCLUDE:-$ROOT/tb}" --top vxu_tb --seed 1 "+test=$test" +seed=21 \
+      ${BENCH_PLUSARGS:-}; then
     echo "PASS $test"
     passed=$((passed + 1))
   else
