@@ -103,16 +103,22 @@ after top_flow top_eco "$MAKE" --no-print-directory top-eco-final
 # The respin starts from the ECO's synthesis of the patched RTL and runs at full size to the final database.
 after tile_flow respin_flow "$MAKE" --no-print-directory respin-ci
 
+# FOUR-TILE DERIVATIVE
+# The derivative synthesizes its own patched copy and runs at full size to the final database.
+after tile_flow top4_flow "$MAKE" --no-print-directory top4-ci
+
 # FLOW CHECKS
 after tile_flow tile_flow_check "$MAKE" --no-print-directory tile-flow-check
 after top_flow top_flow_check "$MAKE" --no-print-directory top-flow-check
 after respin_flow respin_flow_check "$MAKE" --no-print-directory respin-flow-check
+after top4_flow top4_flow_check "$MAKE" --no-print-directory top4-flow-check
 
 # EQUIVALENCE
 after tile_flow tile_equiv "$MAKE" --no-print-directory tile-equiv
 after top_flow top_equiv "$MAKE" --no-print-directory top-equiv
 after top_eco top_eco_equiv "$MAKE" --no-print-directory top-eco-equiv
 after respin_flow respin_equiv "$MAKE" --no-print-directory respin-equiv
+after top4_flow top4_equiv "$MAKE" --no-print-directory top4-equiv
 
 # FUNCTION RESULTS
 wait "$function_job" "$tile_function_job"
@@ -136,6 +142,9 @@ signoff_step eco_function signoff run signoff/vxu_top_eco.toml --only lock,desig
   --out build/signoff/ci_top_eco_function
 signoff_step respin_function signoff run signoff/vxu_top_respin.toml --only lock,design,bench -j 4 \
   --out build/signoff/ci_respin_function
+step top4_src "$MAKE" --no-print-directory top4-src
+signoff_step top4_function signoff run signoff/vxu_top4.toml --only lock,design,bench -j 4 \
+  --out build/signoff/ci_top4_function
 
 # SIMULATION
 step sim_two_pass tools/sim/two_pass.sh
