@@ -454,3 +454,100 @@ the other registers in one chain (worst 10.9 ps), the crossings between the
 clocks (worst hold 11.2 ps, worst setup 55.6 ps), and the claim that listing
 the issue stage under ``[[timing.offset]]`` would not help. The typical
 corner, shift mode at SS, power and IR drop were not part of the review.
+
+The four-tile derivative
+------------------------
+
+The plan's section on the four-tile derivative was reviewed by one reviewer
+who had no part in it, with the requirements, the plan, the patched RTL at
+four tiles, its trial synthesis, the respin's sign-off run and two trial
+layouts built to the plan (the first exactly as planned, the second with
+SLVT gates on the operand stage), timed on the flow's own parasitics, with
+IR drop from a copy of the sign-off's grid analysis. Findings D1 to D6 were
+worked out on concrete paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - At four tiles the operand stage's gate enable is ``iss_valid &
+       ~track_valid[0]``, so an AND2 (24.3 ps) sits on the port path, and
+       the gates' clock leads the reference register by 214.4 ps (202.5 in
+       the respin). ``iss_valid`` to ``u_issue.g_slice[7].u_gate.u_icg/ENA``
+       missed by 12.7 ps in the flow on the first layout, and repair gave
+       up. The budget table had no row for it.
+     - high
+     - The gates take the SLVT cell (enable setup about 23 ps shorter); the
+       path is in the budget table. An RTL change was not needed.
+     - flow setup after global route; sign-off setup at SS
+   * - D2
+     - The select path from ``column_second[0]`` to tile 0's operand pins
+       takes 370 to 379 ps in the top, through six buffers and the
+       multiplexer, against the 300 ps of the budget. It meets (+91 to +107
+       ps) only because the tile's own path from the pin to T0 is short.
+     - medium
+     - The budget is restated as about 380 ps in the top and 260 ps in the
+       tile; the top's sign-off on the tile's view and flat timing judge
+       it. No register is added.
+     - flat timing into the tiles at SS
+   * - D3
+     - The tiles' registers sat 41.6 ps apart at SS (tile 2's pin behind an
+       extra buffer of the tree builder on its lane), and the operand
+       registers of slices 0 and 1 23 ps before those of slices 4 and 5.
+       The earliest operand register came 31.7 ps before the flat mean and
+       tile 2's port registers about 34.4 ps after it. Shift hold at FF was
+       +1.63 ps on a scan link across lanes.
+     - medium
+     - Each tile hangs alone on its lane, the top's sinks on one tap and one
+       tree, and each tile gets its own delay stages onto the top's mean.
+       The first layout's sign-off and flat timing confirmed the fault (a
+       port register of tile 2 35.1 ps from the flat mean, hold -0.7 ps at
+       FF on five scan links), see the derivative's run record.
+     - flat clock balance at SS and FF; sign-off hold at FF
+   * - D4
+     - The crossings' core ends lay only 0.9 and 3.0 ps after the mean of
+       all core registers, not 9 ps, and at FF the register domain still ran
+       8 ps ahead of them (``u_regs.clear_log`` to
+       ``u_clear_cross.stage1[5]`` +8.2 ps). The ``OPS_HI`` copy is one
+       gate deep, so the core-to-register direction has a short path too
+       (11.8 ps of hold).
+     - low
+     - The plan states the measured offsets and that both directions need
+       hold. The release reports the hold at FF in both directions.
+     - sign-off hold at FF between the clocks
+   * - D5
+     - The plan said that the core's instance needs no edit, but
+       ``scan_in`` and ``scan_out`` shrink from 38 to 22 bits and ``ID``
+       reads ``0x5658_0140``.
+     - low
+     - Stated in the plan and the integration notes.
+     - hand-off views read back
+   * - D6
+     - Wrong figures: 256 multiplexers per tile, not 512 per pair of
+       slices; 10,166 cells in the release 1.1 top, not 10,170; and the die's
+       corners lie 65.1 um from the nearest bump of a net, not within 36 um.
+     - low
+     - Corrected. The bump distance does not change the IR estimate.
+     - plan; sign-off IR
+
+The reviewer found no fault in these cases: setup at SS from the operand
+stage to the tiles on either pass (at least +214.7 ps) and its hold at FF
+(at least +32.1 ps); operand input hold at FF on the first layout (every
+bit at or over 8 ps); the two passes at the result stage (tile to hold
+register setup +217 ps and hold +8.7 ps, tile to R setup +277 ps and hold
++20 ps, hold register to R hold +13.2 ps without a hold cell, latency 5 and
+7 cycles, 500 results per 1,000 cycles); IR drop (top 1.21% VDD and 1.23%
+VSS, end tiles no worse than inner ones, 3.6 mV under the east band); pin
+pitch (0.209 um on the north edge, 0.617 and 0.724 um on the east edge);
+global routing without overflow; crossing setup at SS (+63 ps or more both
+ways); shift hold at FF from the operand registers to the others in one
+chain (+11.1 ps); and the outline (484.272 x 75.6 um = 36,611 um2). The
+reviewer did not cover sign-off extraction, the typical corner, flat timing
+with the tiles' netlists, power from the virus's own activity, DRC, LVS,
+equivalence or the bench.

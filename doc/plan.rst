@@ -716,3 +716,278 @@ the count of each size is reported with the layout. Placed cells and power
 are goals of the respin's sign-off configuration. The sign-off command has
 no figure for hold buffers, so the project's own check counts them on the
 final netlist and fails above 2,900.
+
+The four-tile derivative
+------------------------
+
+Release 1.3 adds ``vxu_top4``, the block built with ``TILES = 4`` for a core
+that needs half the throughput. It has the same ports, the same hardened
+tile and the release 1.1 RTL, in one row of four tiles in its own outline,
+and is a level of its own beside the released builds. Each tile takes two
+slices, 2t in the first pass and 2t + 1 in the second, so an operation takes
+two passes, issues every other cycle and adds one cycle of latency (the
+interface document gives the scheduler's rules). The only RTL change is the
+default of ``TILES``, set to 4 by a patch to the patched copy that the ECO
+and the respin synthesize, because the sign-off bench instantiates the top
+without parameters. The module keeps its name, ``vxu_top``, and its ports
+but for scan: ``scan_in`` and ``scan_out`` are 22 bits wide (four chains a
+tile and the top's six) in place of 38, and ``ID`` reads ``0x5658_0140``. The
+core's instance therefore changes only in those two port widths.
+
+What the top holds
+~~~~~~~~~~~~~~~~~~
+
+The trial synthesis of the patched copy (settings as released) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ``TILES = 8`` (release 1.1)
+     - ``TILES = 4``
+   * - cells, tiles excluded
+     - 10,166
+     - 10,528
+   * - registers
+     - 3,826
+     - 4,484
+   * - area, tiles excluded
+     - 1,585 um2
+     - 1,885 um2
+   * - operand stage (S, all eight slices)
+     - 2,048 registers
+     - 2,048 registers, and 256 multiplexers per tile
+   * - result stage (R, RC) and hold register
+     - 1,219 registers
+     - 1,859 registers (the hold register takes 512 data, 64 parity and 64
+       check-lane bits of the first pass)
+
+The operand stage keeps all eight slices, because the second pass reads
+slice 2t + 1 from S a cycle after the first pass read slice 2t. Each tile's
+operand inputs come from a multiplexer that the column's second-pass
+register selects. The result stage gains the hold register, which keeps the
+first pass's slices and joins them with the second pass at R.
+
+Outline and bands
+~~~~~~~~~~~~~~~~~
+
+The columns are the released ones: four tiles of 106.92 x 53.46 um on a
+115.344 um pitch (8.424 um channels), a 9.72 um west band for the clock
+lane of column 0 and the scan pins, and the 19.44 um east band for the
+register domain. The die is 484.272 um wide, as released.
+
+The bands were sized from the respin's placed cells, which lie 1,157 um2 in
+the north band (24% of it), 807 um2 in the south band (18%), 595 um2 in the
+channels and 278 um2 in the east band (respin release run, 21,346 cells).
+The derivative's north band holds the same operand stage above the same
+columns, with the 1,024 operand multiplexers added (about 200 um2). Its
+south band adds the hold register (640 scan flops and their multiplexers,
+about 300 um2). The channel between the rows, which held the buffers of the
+runs over the other row, is gone. Scaled by the respin's growth from
+synthesis to placement (1.8 times), the derivative places about 3,400 um2,
+and the bands fill to about 29% (north) and 25% (south). The bands are set
+by the pins and their routing rather than by cell area: each column's 512
+operand and 288 result pins enter exactly as released, so both bands keep
+the released 9.72 um (36 rows). That gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - core inset
+     - 1.08 um
+   * - tile origins
+     - x = 10.8 + 115.344 c um, y = 10.8 um (on the 0.432 and 2.16 um grid)
+   * - die
+     - 484.272 x 75.6 um = 36,611 um2 (55% of the eight-tile top)
+   * - free area for the top's cells
+     - about 12,500 um2, of which the placed cells fill about 27%
+
+The die area is a goal of the level's sign-off configuration, at most
+36,611 um2.
+
+Pin map
+~~~~~~~
+
+Tile t takes slices 2t and 2t + 1, which are exactly the slices that the
+released top puts above and below column t. The operand pins above tile t
+therefore carry the four operand bits of one bit position (``a`` and ``b``
+of both slices) together, in bit order across the tile, and the result
+pins below it the two slices' data bits of each lane followed by their two
+parity bits. The north and south edges keep the released pin pitch and
+x positions, so no operand or result crosses a tile. The control pins stand
+in the channel between tiles 1 and 2 as released. The register interface
+spreads over the shorter east edge (101 pins on 67 um, a pitch of 0.67 um on
+M4), with ``s_axi_aclk`` at its middle. The 22 scan chains (four a tile and
+the top's six) and ``scan_en`` sit on the west edge beside the row.
+
+Clock trunk
+~~~~~~~~~~~
+
+``clk`` enters at the middle of the north edge. A root buffer in the north
+band, midway between the outer lanes, drives two branch buffers, each midway
+between its two lanes, and each branch two lane buffers. The lane buffer of
+tile t stands in the channel west of it (the west band for tile 0), level
+with the tile's clock pin at the middle of its west edge, and drives that
+pin alone. The root also drives one tap for the top's own sinks in the
+channel at the middle of the row, and the tree builder balances every sink
+of the top in one tree below it. The trunk and the lanes are held from the
+tree builder.
+
+The released trunk hung the top's sinks on the four lanes as well, by their
+nearest lane. In one row that gave lanes of 1, 15, 118 and 415 sinks, which
+the tree builder balanced lane by lane: the first layout had its tiles'
+registers 41.6 ps apart at SS (tile 2's pin went behind an extra buffer)
+and the operand registers of slices 0 and 1 23 ps before those of slices 4
+and 5, so flat timing put a port register of tile 2 35.1 ps from the mean,
+outside the 34 ps window.
+
+Once the tree is built, delay stages (``BUFx12f``) ahead of each tile's
+clock pin bring that tile's registers, the lane's arrival plus the mean
+latency of its view, onto the top's mean at SS within half a stage, tile by
+tile. Where the tiles come later than the top, a delay chain at the top's
+tap brings the top onto the tiles instead.
+
+The clock and repair steps are otherwise the respin's: the operand
+registers are built 20 ps early, each operand port buffer becomes the delay
+cell that its hold needs with a second one only where needed, the tree is
+held behind global routing, and hold repair pads only the ends under its
+margin.
+
+The operand stage's eight clock gates take their enable from ``iss_valid``
+through an AND with the second-pass flag (``iss_valid & ~track_valid[0]``),
+which the eight-tile top does not have. A gate's clock arrives ahead of its
+registers by the gate and its two buffer levels, about 135 ps, and the
+operand registers are 20 ps early, so the enable path has about 80 ps after
+the 300 ps input delay, the gate's setup and the uncertainty. The outer
+gates lie over 110 um from the issue pins. With the kit's RVT gate (setup
+about 58 ps at SS) the first layout missed by 12.7 ps in the flow. The
+gates take the SLVT cell (setup about 35 ps), which met with 8 ps in the
+flow.
+
+Register clock balance point
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 and the respin balance the register domain's delay chain onto
+the mean arrival of all the top's core registers at SS. The core registers
+that meet the register domain are never on the early branch: they are the
+error collection, the counters, the log, the status and the toggle and
+level crossings' first stages. In the respin the register domain ran about
+17 ps ahead of the crossings' core ends at FF, and the clear crossing held
+only +0.1 ps at sign-off.
+
+The paths from the register domain to the core are register to register
+(toggle and level crossings), short and hold-critical. Most paths from the
+core to the register domain pass the read multiplexer, but the ``OPS_HI``
+copy is one gate deep, so both directions need hold. The derivative
+balances the register domain onto the mean arrival of the crossings' own
+core ends at SS, found by query as the 314 core registers with a timed path
+to or from an ``axi_clk`` register. The operand stage holds 46% of the core
+registers here, so we expected that mean about 9 ps after the mean of all
+core registers. On the layouts it lay 0.9 to 9.0 ps after it, the more the
+deeper the top's tree. The hold margins of both directions at FF are
+reported with the release.
+
+The cost of a later register clock falls on the pin-to-pin pass from
+``s_axi_aresetn`` to the three ready outputs, whose input and output delays
+both count from the register domain's reference register. In the respin
+the flow read that pass at +0.9 ps and sign-off at +48.2 ps. The router's
+timer takes the reference's late latency for the input delay and its early
+latency for the output delay, with no credit for the clock path that they
+share, where sign-off's timer takes the late latency at both ends. The
+difference is the reference's spread between early and late latency (47 ps
+at SS in the respin). With the register clock later, the flow read the pass
+at -16 ps, and repair, which leaves port buffers as placed, stopped on it and
+left other ends unrepaired. The derivative's flow constraints read the
+block's own and give that spread back on the ready outputs' setup and hold
+budgets, measured on the reference at every loaded corner, so that the flow
+reads the pass as sign-off does. Their other paths start at registers with
+over 400 ps of slack. Sign-off reads the block's constraints unchanged.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the released top's: rails and M5, M6 straps in the bands and
+channels, M7 straps joining the tiles' M6 pins, and interleaved VDD and VSS
+straps 1.8 um wide on a 6.0 um pitch on M8 and M9. Bumps of 16 um on the
+50 um grid, centred on the die, alternate VDD and VSS in both directions.
+The 75.6 um height holds two rows, at y = 12.8 and 62.8 um, and the width
+ten columns, from x = 17.136 um, so the last column stands over the east
+band. Each bump feeds its own net where its M8 and M9 straps cross inside
+the footprint.
+
+The four tiles and the top draw about 67 + 23 = 90 mW under the virus at SS
+(the respin's tiles drew 16.7 mW each, and the top's share grows with the
+hold register), 143 mA over ten VDD bumps, or 14.3 mA a bump against 16.4
+in the eight-tile top. The power density is about 6% higher, because the
+row gap is gone, and the bumps stand on the same grid. We estimate the top's own drop at about
+1.4% (1.34% in the respin, limit 1.8%) and a tile's total at about 2.1%
+(limit 2.4% at the virus power). The end tiles have bumps on both sides in
+x only at their inner half, but their current also flows in M8 from the
+inner columns, so we expect them within 0.1% of the inner tiles. The die's
+corners lie 65 um from the nearest bump of a net, as at the corners of the
+eight-tile die.
+
+Timing budgets of the two passes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - note
+   * - issue ports to S
+     - input delay 300 ps, as released
+     - S loads only on a first-pass cycle, so it holds both slices
+   * - S to T0, first pass
+     - 300 ps in the top
+     - S of slice 2t, the multiplexer and the short drop to tile t's pins
+       below; no run over another tile
+   * - S to T0, second pass
+     - 300 ps in the top
+     - the same path from slice 2t + 1
+   * - ``iss_valid`` to the operand stage's clock gates
+     - 680 - 300 ps less the gate's setup and its clock's lead
+     - about 80 ps with the SLVT gate, see Clock trunk
+   * - multiplexer select to T0
+     - about 380 ps in the top, 260 ps in the tile
+     - the column's second-pass register drives 1,024 selects over two tiles
+       (230 um) through six buffers. The tile's own sign-off still takes its
+       inputs at 300 ps, so this split is judged by the top's sign-off on the
+       tile's view and by flat timing
+   * - TR to R, second pass
+     - 300 ps in the top
+     - slice 2t + 1 from tile t straight to R below it
+   * - TR to the hold register, first pass
+     - 300 ps in the top
+     - slice 2t into the hold register below tile t
+   * - hold register to R
+     - one cycle, in the south band
+     - a short register-to-register path: hold at FF is the concern, and
+       the repair covers it
+   * - TC to RC, both passes
+     - 320 ps in the top, as released
+     - the flags of four tiles, with the first pass's lanes held
+   * - R and RC to the result ports
+     - output delay 340 ps, as released
+     -
+
+Latency is one cycle more than released at every class (an add-class
+result 5 cycles after its issue, multiply and sum-across 7), exactly the
+limits of the requirements, so no stage can be added in the derivative. The workload at four tiles delivers 500 results per
+1,000 cycles, the level's throughput goal.
+
+Targets and checks
+~~~~~~~~~~~~~~~~~~
+
+``vxu_top4`` has its own sign-off configuration (the top's limits with the
+throughput bar at 500 and without the eight-tile outline), with the die
+area goal above, its own bench run at four tiles with the workload, and the
+same project checks as the other tops: flat timing with the tiles, SLVT
+share, the four-state run, scan shift through all 22 chains, IR maps of
+every tile, equivalence with the patched RTL, hand-off views read back,
+the layout picture and timing excerpts of both modes. We report the top's
+synthesized and placed cells, hold buffers, power and the top's own share,
+the outline, and the hold at FF on the crossings between the clocks.
