@@ -26,3 +26,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built && [llength $axi_out
   set_output_delay {*}$axi_outside -min $spread $ready_ports
   puts [format "ready outputs: %.1f ps of reference spread given back" $spread]
 }
+
+# CROSSINGS BETWEEN THE CLOCKS
+# The two clocks enter on separate pins and trees, so their registers share no clock path, and the flow's reading of
+# the short crossing paths came out up to 8 ps above sign-off's at FF (respin: +8 ps in the flow, +0.1 ps at
+# sign-off on u_clear_cross.stage1; derivative: -0.5 ps at sign-off). The flow's repair pads them to 10 ps more hold
+# than the block's constraints ask. Sign-off times them with the block's 28 ps.
+set_clock_uncertainty -hold 38 -from [get_clocks core_clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -hold 38 -from [get_clocks axi_clk] -to [get_clocks core_clk]

@@ -22,9 +22,10 @@ max = 36611
 figure = "top_power_mw"            # the block less its four tiles
 value = "power_mw - macro_power_mw"
 
-# DIRECTED TEST
+# MORE RUNS
 # The bench holds twelve runs, its most. The directed test of an arm that meets a core reset with an injection
-# pending runs as a bench of its own, on the same patched copy.
+# pending runs as a bench of its own, on the same patched copy, with an injection run whose draw flips bit 4 of a
+# byte in tile 2's slices, which the bench's own injection run misses at four tiles.
 [[extra_bench]]
 top = "vxu_tb"
 files = ["build/vxu_top4/src/model/vxu_model_pkg.sv", "build/vxu_top4/src/tb/vxu_tb.sv"]

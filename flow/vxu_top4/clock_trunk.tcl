@@ -104,7 +104,18 @@ set top_tap [clock_buffer clock_top BUFx16f_ASAP7_75t_L $root $middle_x [expr {$
 # at SS, because the outer tiles' gates lie over 110 um from the issue pins and hang straight from their lane.
 set issue_x [expr {[lindex [dict get $tile_origin $half] 0] - $channel_x / 2}]
 set to_nm [expr {1000.0 / [ord::microns_to_dbu 1]}]
+proc gate_overlaps {inst boxes} {
+  set box [$inst getBBox]
+  foreach other $boxes {
+    if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set gates 0
+set gate_sites {}
 foreach cell [get_fanout -from [get_ports iss_valid] -flat -only_cells] {
   set inst [$block findInst [get_full_name $cell]]
   if {$inst eq "NULL" || ![string match ICG* [[$inst getMaster] getName]]} continue
@@ -118,7 +129,17 @@ foreach cell [get_fanout -from [get_ports iss_valid] -flat -only_cells] {
   set x_max [expr {[tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]] * $to_nm}]
   set y_min [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
   set y_max [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
-  place_on_row $inst [expr {min(max($issue_x, $x_min), $x_max)}] [expr {($y_min + $y_max) / 2 * $to_nm}]
+  # The two slices of a tile share their registers' span, so their gates would land on one site: the second goes one
+  # row further north.
+  set gate_x [expr {min(max($issue_x, $x_min), $x_max)}]
+  set gate_y [expr {($y_min + $y_max) / 2 * $to_nm}]
+  place_on_row $inst $gate_x $gate_y
+  while {[gate_overlaps $inst $gate_sites]} {
+    set gate_y [expr {$gate_y + [[[lindex [$block getRows] 0] getBBox] dy] * $to_nm}]
+    $inst setPlacementStatus PLACED
+    place_on_row $inst $gate_x $gate_y
+  }
+  lappend gate_sites [$inst getBBox]
   set fast_gate [[ord::get_db] findMaster [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] _ASAP7_75t_SL]]
   if {$fast_gate eq "NULL"} {
     error "no SLVT cell for [$inst getName]"
