@@ -156,7 +156,7 @@ top4-ci: top4-early top4-final
 # CHECKS OF THE DERIVATIVE
 # The project's own checks, as on the other tops, at four tiles
 .PHONY: top4-flat-timing top4-slvt-share top4-four-state top4-scan top4-ir top4-handoff top4-hold-cells
-.PHONY: top4-timing-excerpts top4-checks
+.PHONY: top4-timing-excerpts top4-crossings top4-checks
 
 top4-flat-timing:
 	LIBS_SS="$$($(call orfs_value,$(TOP_CONFIG),$(TOP),WC_NLDM_LIB_FILES))" \
@@ -184,6 +184,22 @@ top4-handoff: $(TOP4)/vxu_top_final.def $(TOP4)/vxu_top.gds
 	  TOP_HANDOFF_NETLIST=$(TOP4_RESULTS)/6_final.v TOP_HANDOFF_GDS=$(TOP4)/vxu_top.gds \
 	  TOP_HANDOFF=$(HANDOFF)/vxu_top4
 
+# Margins on the crossings between the register domain and the core, both directions, hold and setup, at SS and FF,
+# from the sign-off run's netlist and parasitics with the tile's views
+top4-crossings:
+	mkdir -p $(BUILD)/crossings/top4
+	LIBS_SS="$$($(call orfs_value,$(TOP_CONFIG),$(TOP),WC_NLDM_LIB_FILES))"; \
+	LIBS_FF="$$($(call orfs_value,$(TOP_CONFIG),$(TOP),BC_NLDM_LIB_FILES))"; \
+	for name in SS FF; do \
+	  libs=LIBS_$$name; \
+	  CROSS_CORNER=$$name CROSS_MIN_PS=0 CROSS_LIBS="$${!libs}" CROSS_TILE_VIEW=$(TILE_VIEWS)/vxu_tile_$$name.lib \
+	  CROSS_NETLIST=$(BUILD)/signoff/vxu_top4/layout/final.v CROSS_SPEF=$(BUILD)/signoff/vxu_top4/parasitics/$$name.spef \
+	  CROSS_SDC=constraints/vxu_top_func.sdc \
+	  sta -no_splash -no_init -threads 2 -exit scripts/crossing_margin.tcl > $(BUILD)/crossings/top4/$$name.log 2>&1; \
+	  status=$$?; sed -n '1,5p' $(BUILD)/crossings/top4/$$name.log; grep -E '^(PASS|FAIL) crossings' $(BUILD)/crossings/top4/$$name.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
 # Hold buffers of the derivative, held to the respin's bound, with the respin's count beside them
 top4-hold-cells: $(TOP4)/vxu_top_final.def
 	python3 scripts/hold_cells.py --netlist $(TOP4)/vxu_top_final.v --max 2900 --released $(RESPIN)/vxu_top_final.v
@@ -194,4 +210,4 @@ top4-timing-excerpts: top4-flat-timing
 	  --commit "$$(git rev-parse --short HEAD)" --out $(BUILD)/signoff/timing_excerpts_top4.rst
 
 top4-checks: top4-flat-timing top4-slvt-share top4-four-state top4-scan top4-ir top4-handoff top4-hold-cells \
-	top4-equiv top4-timing-excerpts top4-image
+	top4-crossings top4-equiv top4-timing-excerpts top4-image
