@@ -519,7 +519,11 @@ worked out on concrete paths.
        (11.8 ps of hold).
      - low
      - The plan states the measured offsets and that both directions need
-       hold. The release reports the hold at FF in both directions.
+       hold. The release reports the hold at FF in both directions. The
+       layouts then missed by 0.5 ps at sign-off on the clear crossing
+       (run D of the derivative's run record), so the flow adds 10 ps of
+       hold between the clocks and repairs hold to 12 ps (the plan, section
+       Hold repair margin).
      - sign-off hold at FF between the clocks
    * - D5
      - The plan said that the core's instance needs no edit, but

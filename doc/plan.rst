@@ -905,6 +905,23 @@ budgets, measured on the reference at every loaded corner, so that the flow
 reads the pass as sign-off does. Their other paths start at registers with
 over 400 ps of slack. Sign-off reads the block's constraints unchanged.
 
+Hold repair margin
+~~~~~~~~~~~~~~~~~~
+
+The respin repairs hold to 8 ps. On three layouts of the derivative the
+flow read its shortest ends 6 to 9 ps above sign-off's reading at FF, each
+time on a different short path (five scan links into the hold register, the
+clear crossing from the register domain, an issue control input), and each
+missed at sign-off by under 1 ps. The two timers' parasitics and the
+tree's insertion differ by a few ps on such short paths, and the crossings
+have no common clock path to take it back. The derivative's flow therefore
+repairs hold to 12 ps, and adds 10 ps of hold uncertainty between the two
+clocks, so that the crossings carry about 22 ps more than the block's
+constraints ask. Both are the flow's alone: sign-off reads the block's
+constraints, with 28 ps of uncertainty between the clocks. The margin costs
+hold cells on the operand and issue inputs (2,732 against 1,092 at 8 ps),
+under the respin's bound of 2,900, which ``make top4-hold-cells`` applies.
+
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
