@@ -524,3 +524,108 @@ a bit's input pin capacitance is the delay cell's, and its issue-stage
 registers sit about 20 ps ahead of its other registers. Its mean clock
 arrival, from which its port budgets count, is 369.1 ps at SS and 224.3 ps
 at FF (released top: 370.1 and 225.6 ps).
+
+The four-tile derivative
+------------------------
+
+Release 1.3 adds ``vxu_top4``, the block at ``TILES = 4`` for a core that
+needs half the throughput. It is the release 1.1 RTL with four tiles in one
+row, in its own outline of 484.272 x 75.6 um (36,611 um2). Its module and
+cell name stay ``vxu_top``, as in the RTL, so a chip that holds both the
+eight-tile and the four-tile block must rename one of them in its netlist
+and views. Its views come from ``make top4-handoff`` into
+``build/handoff/vxu_top4/``, under the names of the table above with
+``NAME`` = ``vxu_top``, and are read back in the same sessions as the other
+tops', with four ``g_tile[t].u_tile`` instances.
+
+Ports
+~~~~~
+
+The ports are the eight-tile block's, with two differences:
+
+- ``scan_in`` and ``scan_out`` are 22 bits wide: bits 0 to 15 are the tiles'
+  chains, four a tile in tile order (``4t`` to ``4t + 3``, as in the table
+  of Test), bits 16 to 20 the top's core chains of 873 flops each, and bit
+  21 the register domain's chain of 119 flops on ``axi_clk`` (stitching of
+  the release 1.3 layout).
+- ``ID`` reads ``0x5658_0140`` (four tiles).
+
+The port budgets, drivers and loads are those of the table in Port budgets.
+They count from the mean clock arrival at the block's registers, which on
+the release 1.3 layout is 342.6 ps at SS and 208.4 ps at FF for
+``core_clk`` and 346.0 and 203.2 ps for ``axi_clk`` (sign-off of the
+release run). Its operand inputs enter through delay cells, as in the
+respin, and its issue-stage registers sit about 20 ps ahead of the others.
+
+Pin map
+~~~~~~~
+
+Tile ``t`` (``g_tile[t]``, t = 0 to 3) has its origin at x = 10.8 +
+115.344 t um, y = 10.8 um, and takes slices 2t and 2t + 1, one a pass.
+Its pins are placed over it, at the eight-tile block's x positions for
+those two slices:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge, layer
+     - order
+   * - ``iss_src_a``, ``iss_src_b`` of slices 2t and 2t + 1 (512 pins)
+     - north, M5, spread evenly over tile t's width (x = 10.8 + 115.344 t
+       to 117.72 + 115.344 t um, a pitch of 0.209 um)
+     - from the west, for each bit 0 to 127 of the slice: ``a`` and ``b``
+       of slice 2t, then ``a`` and ``b`` of slice 2t + 1
+   * - ``res_data`` and ``res_par`` of slices 2t and 2t + 1 (288 pins)
+     - south, M5, spread evenly over tile t's width
+     - from the west, for each byte lane 0 to 15: its eight bits, each bit
+       of slice 2t then of slice 2t + 1, then the lane's parity bit of both
+       slices
+   * - ``rst_n``, ``iss_valid``, ``iss_width[0:2]``, ``clk``,
+       ``iss_op[0:4]``
+     - north, M5, in the channel between tiles 1 and 2
+     - in that order from the west
+   * - ``res_valid``, ``res_chk_valid``, ``res_chk_err``
+     - south, M5, in the same channel
+     - in that order from the west
+   * - ``err_irq``, ``s_axi_aresetn`` and the write channels
+     - east, M4, from 4 um above the south corner to the middle less 0.5 um
+     - ``err_irq``, ``s_axi_aresetn``, AW, W, B
+   * - ``s_axi_aclk``
+     - east, M4, at the middle of the edge
+     -
+   * - the read channels
+     - east, M4, from the middle plus 0.5 um to 4 um below the north corner
+     - AR, R
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - west, M4, along the tiles' height
+     - the tiles' chains (in, out of each) from the south, then
+       ``scan_en``, then the top's chains
+
+The supply is the eight-tile block's grid and bumps on the smaller die: two
+rows of bumps, at y = 12.8 and 62.8 um, and ten columns from x = 17.136 um
+on the 50 um grid, VDD and VSS alternating in both directions, with the top
+straps on M8 and M9 and the block's signals at M7 and below.
+
+Issue rule for the scheduler
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each operation takes two passes through the tiles, so the derivative
+accepts one issue every other cycle. The rules are those of the interface
+specification, section Scheduling rules, at fewer than eight tiles:
+
+- Issue at most every other cycle. An issue in the cycle after an accepted
+  issue is dropped and logged as ``DROPPED``. The rule counts from accepted
+  issues only.
+- An add-class operation issued 2 or 3 cycles after an accepted long
+  operation (multiply or sum-across) is dropped and logged as
+  ``COLLISION``. Issue it 4 or more cycles after, or before the long one.
+- Results come 5 cycles after the issue for add-class operations and 7 for
+  multiply and sum-across (one more than the eight-tile block), with the
+  check flag a cycle later. A scheduler that issues every other cycle and
+  keeps add-class operations out of the two cycles behind a long operation
+  gets 500 results per 1,000 cycles.
+
+A scheduler written for the eight-tile block breaks the first rule on every
+back-to-back issue, and the block drops the second issue: the core must
+read ``ID`` (tile count in bits 7:4) or be built for four tiles.

@@ -196,6 +196,54 @@ Runs
      - none
      - 0
      - 2,837.6 um2 (21,346 cells, 767 hold buffers and second delay cells)
+   * - derivative, run A (the plan)
+     - global route
+     - -12.7 ps
+     - not read
+     - not read
+     - none
+     - not routed
+     - not read
+   * - derivative, run B (SLVT operand stage gates)
+     - GDS, whole sign-off (hold at FF failed)
+     - +29.3 ps
+     - 0
+     - -0.7 ps
+     - none
+     - 0
+     - not read
+   * - derivative, run C (each tile alone on its lane)
+     - global route
+     - -20.6 ps
+     - not read
+     - not read
+     - none
+     - not routed
+     - not read
+   * - derivative, run D (ready outputs' budgets as sign-off reads them)
+     - GDS, whole sign-off (hold at FF failed)
+     - +30.1 ps
+     - 0
+     - -0.5 ps
+     - none
+     - 0
+     - not read
+   * - derivative, run E (10 ps more flow hold between the clocks)
+     - GDS, whole sign-off (hold at FF failed)
+     - +32.3 ps
+     - 0
+     - -0.47 ps
+     - none
+     - 0
+     - 2,827.8 um2
+   * - derivative, run F, release 1.3 run (``make signoff`` from a clean checkout of ``932b17a``)
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +38.4 ps
+     - 0
+     - +5.0 ps
+     - none
+     - 0
+     - 2,948.7 um2 (19,516 cells, 2,732 hold buffers and second delay cells)
 
 Slacks of the routed runs are sign-off's. The others are the flow's own at the
 stage reached. The records behind them are "Tile clock tree and the SLVT share", "Tile
@@ -210,4 +258,7 @@ released top's constraints, which count the port delays from the reference
 register's late and early latency, and sign-off's where a sign-off run read
 that layout (runs ``eco_try2`` and ``eco_try3``). They are recorded in "Top
 register port ECO", and the last of them in "Release 1.1 sign-off run". The respin rows are in
-"Respin of the top", whose own table holds runs A to L; their cell area is sign-off's without taps.
+"Respin of the top", whose own table holds runs A to L; their cell area is sign-off's without taps. The derivative's rows are
+in "Four-tile derivative"; runs A and C give the flow's slack at global
+route, the others sign-off's, and their cell area is sign-off's without
+taps.
