@@ -1,3 +1,191 @@
+Release 1.3
+===========
+
+Release 1.3 is the four-tile derivative ``vxu_top4``: the release 1.1 RTL at
+``TILES = 4``, with the signed-off ``vxu_tile`` unchanged, in one row of
+four tiles in its own outline of 484.272 x 75.6 um (36,611 um2, 55% of the
+eight-tile block). It serves a core that needs half the throughput: each
+tile takes two slices, one a pass, so an operation issues every other cycle
+and takes one cycle more (5 cycles for add-class, 7 for multiply and
+sum-across). The plan derives it in its section The four-tile derivative,
+and the review table holds findings D1 to D6. The tile, the released top,
+the ECO and the respin stay as they are, and ``make signoff`` still rebuilds
+and signs them off to their recorded figures.
+
+What is signed off
+------------------
+
+One ``make signoff`` from a clean checkout of commit ``932b17a``, with
+``build/`` empty, rebuilt the tile, the released top, the ECO, the respin
+and the derivative, and ran the sign-off command and the project's own
+checks on all four tops. It took 142 minutes, with the landing check and
+other runs sharing the cores, and ended with exit 0 (run record ``Release
+1.3 sign-off run``).
+
+.. code-block:: text
+
+   SIGNOFF PASS vxu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vxu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS vxu_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS vxu_top_respin: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS vxu_top4: 31 passed; not applicable: frozen, antenna, faults
+   PASS hold cells: 2732, target at most 2900
+   PASS crossings SS: hold at least 0 ps and setup at least 0 in both directions
+   PASS crossings FF: hold at least 0 ps and setup at least 0 in both directions
+
+All five levels end SIGNOFF PASS, so release 1.3 is signed off. Flat timing
+with the clock balance across the four tiles, the SLVT share, the
+four-state run at four tiles, the scan shift of all 22 chains with the
+``scan_en`` assertion, the IR maps of each tile as placed, equivalence with
+the patched RTL, the hand-off views' read-back, the hold-cell count, the
+crossing margins and the timing excerpts of both modes passed on the
+derivative in the same run, as the checks of the other tops did on theirs.
+The tile, the released top, the ECO and the respin reproduced the release
+1.2 run's recorded figures.
+
+What it holds
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - respin (release 1.2, eight tiles)
+     - derivative
+   * - outline
+     - derived in the plan, goal at most 36,611 um2
+     - 484.272 x 138.24 um, 66,945.8 um2
+     - 484.272 x 75.6 um, 36,611 um2
+   * - synthesized cells of the top (logic, buffers and ties aside)
+     - given
+     - 10,166 (10,155)
+     - 10,528 (10,517)
+   * - placed cells of the top
+     - given
+     - 21,346
+     - 19,516
+   * - cells with the tiles (logic)
+     - given
+     - 194,619
+     - 102,749
+   * - hold buffers in the top (repair's, and second delay cells)
+     - given (the project's bound 2,900)
+     - 767
+     - 2,732 (1,470 and 1,262)
+   * - power under the virus at SS, block
+     - given
+     - 154.8 mW
+     - 79.67 mW
+   * - the top's own share (block less its tiles)
+     - given
+     - 20.9 mW
+     - 12.76 mW
+   * - setup, func at SS
+     - >= 0
+     - +16.3 ps
+     - +38.4 ps (``iss_width[1]`` to ``u_issue.inject_taken``)
+   * - hold, func at FF
+     - >= 0
+     - +0.1 ps
+     - +5.0 ps (``iss_width[2]`` to ``u_issue.column_width[2]``)
+   * - hold at FF on the crossings, register domain to core / core to
+       register domain
+     - >= 0
+     - +0.1 / +21.9 ps
+     - +18.3 / +27.0 ps
+   * - pin-to-pin pass ``s_axi_aresetn`` to the ready outputs, SS
+     - >= 0
+     - +48.2 ps (the flow read +0.9 ps)
+     - +47.9 ps (the flow read +47.1 ps)
+   * - flat timing, func: setup at SS / hold at FF
+     - >= 0
+     - +7.4 / +0.1 ps
+     - +10.7 / +1.7 ps (``iss_width[2]``; against the flat mean)
+   * - port registers from the level's mean clock arrival, SS / FF
+     - <= 34 ps
+     - 18.8 ps at SS
+     - 20.4 / 14.6 ps
+   * - static IR drop, own level / worst tile total at 1.25 x virus power
+     - 1.8% / 3%
+     - 1.34% / 2.03%
+     - 1.19% / 1.84% (VSS, ``g_tile[2]``)
+   * - SLVT share
+     - at most 32%
+     - 9.3%
+     - 9.3%
+   * - results per 1,000 cycles, power virus / its length
+     - 500 (four tiles), < 50,000 cycles
+     - 1,000 / 20,000
+     - 500 / 20,000
+   * - scan chains shifted
+     - every chain, with the ``scan_en`` assertion
+     - 38 of 38
+     - 22 of 22
+
+The respin's crossing figures come from the same report of the project's
+own (``make top4-crossings`` on the derivative; the respin's from the same
+script on its release run, where sign-off's worst hold path is the same
++0.10 ps).
+
+What changed against the eight-tile top
+---------------------------------------
+
+- The RTL is the release 1.1 copy with ``TILES`` defaulting to 4
+  (``eco/vxu_top4_rtl.patch``), because the sign-off bench instantiates the
+  top without parameters. ``scan_in`` and ``scan_out`` are 22 bits wide and
+  ``ID`` reads ``0x5658_0140``. Equivalence is proved against the patched
+  copy.
+- Each tile hangs alone on its own lane of the clock trunk, and every other
+  sink of the top on one tap and one tree, with delay stages ahead of each
+  tile's clock pin onto the top's mean (review finding D3: with the
+  eight-tile trunk the tiles' registers lay 41.6 ps apart).
+- The eight operand stage clock gates take the SLVT cell, since their enable
+  passes the second-pass flag (finding D1).
+- The register clock is balanced onto the mean of the crossings' own core
+  ends (the plan, section Register clock balance point), and the flow adds
+  10 ps of hold between the clocks and repairs hold to 12 ps (section Hold
+  repair margin). The crossings hold +18.3 and +27.0 ps at FF, where the
+  respin held +0.1 ps.
+- The flow's constraints give the register reference's clock spread back on
+  the ready outputs' budgets, so that the flow reads the ``s_axi_aresetn``
+  pass as sign-off does (0.8 ps apart on the release layout, 47.3 ps apart
+  in the respin). The cause, the router's timer taking the reference's
+  early latency for the output delay and its late latency for the input
+  delay, is in the run record "Four-tile derivative".
+
+What stays open
+---------------
+
+- Mutant 101 of the derivative's draw (``tr_load`` stuck at 1 in tile 3's
+  checker) survives. A proof on the unmutated RTL shows that the top reads
+  a tile's flags only while its TC stage holds a result, so no test at the
+  ports can catch it; the proof is an invariant, and a full equivalence of
+  the mutated and the unmutated top was undecided after 800 s. The bars
+  pass with it (96.7% of all, 95.0% of control mutants caught).
+- Mutant 26 is caught only by the extra injection run with seed 43, whose
+  draw flips bit 4 of a byte in tile 2's slices; the catch rests on the
+  simulator's random sequence for that seed. A directed injection was not
+  written.
+- Hold is repaired to 12 ps for a flow reading that lay 6 to 9 ps above
+  sign-off's on the shortest ends. It costs 2,732 hold cells against
+  1,092 at 8 ps, under the project's bound of 2,900, which is taken from
+  the respin and is loose for this block.
+- The select path from each column's second-pass register to its tiles'
+  operand pins takes about 380 ps in the top against the 300 ps of the
+  released split, and meets because the tile's own path from the pin is
+  short (finding D2). The tile's sign-off still takes its inputs at 300 ps,
+  so only the top's sign-off on the tile's view and flat timing judge it.
+- Flat timing reads hold at FF at +1.7 ps on ``iss_width[2]`` to
+  ``u_issue.column_width[2]``, where the level's sign-off reads +5.0 ps,
+  because the flat mean that the input budget counts from takes in the
+  tiles' registers and lies 2.5 ps before the top's own at FF.
+- The module and cell name stay ``vxu_top``: a chip holding both blocks
+  must rename one (integration notes, section The four-tile derivative).
+- The review was made on two early layouts of the plan, not on the released
+  layout. The typical corner was read only by sign-off.
+- Everything that stays open for release 1.2 stays open (README).
+
 Release 1.2
 ===========
 

@@ -10,15 +10,52 @@ enables, error injection, status, a first-error log and counters.
 
 The datapath is eight identical hardened 128-bit tiles (`vxu_tile`) in two
 rows of four, under a top (`vxu_top`) that stages operands and results and
-holds the registers.
+holds the registers. A four-tile derivative (`vxu_top4`) takes each
+operation in two passes, for a core that needs half the throughput.
+
+## Release 1.3
+
+![Routed four-tile derivative of release 1.3](doc/images/vxu_top4_routed.png)
+
+The routed derivative (484.272 x 75.6 um): four tiles of 106.92 x 53.46 um
+in one row under the top's M7 wiring, each tile's operand pins above it and
+its result pins below it, the register port on the east edge and scan on
+the west edge.
+
+Release 1.3 is the four-tile derivative `vxu_top4`: the release 1.1 RTL at
+`TILES = 4`, the signed-off tile unchanged, one row of four tiles in its own
+outline (the plan, section The four-tile derivative; the release note,
+section Release 1.3). It issues every other cycle, delivers 500 results per
+1,000 cycles, and returns add-class results in 5 cycles and multiply and
+sum-across in 7. It is a level of its own with its own sign-off
+configuration. It is signed off: one `make signoff` from a clean checkout of commit
+`932b17a`, with `build/` empty, gave SIGNOFF PASS at `vxu_tile`,
+`vxu_top`, `vxu_top_eco`, `vxu_top_respin` and `vxu_top4`, and every
+project check passed on the four tops (142 minutes, with other runs on the
+same cores; run record "Release 1.3 sign-off run" and its excerpts "Timing
+of the derivative's release run", in `runs/`).
+
+- Outline 484.272 x 75.6 um = 36,611 um2 (55% of the eight-tile block), a
+  goal of its sign-off configuration.
+- The top: 10,528 synthesized cells, 19,516 placed, 2,732 hold buffers
+  (1,470 from repair and 1,262 second delay cells); 102,749 logic cells
+  with the tiles.
+- Power under the virus at SS 79.67 mW, of which the top's own share is
+  12.76 mW.
+- Hold at FF on the crossings between the register domain and the core:
+  +18.3 ps towards the core and +27.0 ps towards the register domain
+  (`make top4-crossings`; the respin had +0.1 ps).
+- The flow reads the `s_axi_aresetn` pass to the ready outputs at +47.1 ps
+  and sign-off at +47.9 ps (in the respin +0.9 and +48.2 ps). The cause is
+  in the run record "Four-tile derivative".
+
+## Release 1.2
 
 ![Routed top of release 1.2 with its eight tiles](doc/images/vxu_top_respin_routed.png)
 
 The routed block of release 1.2 (484 x 138 um): eight tiles of 106.92 x
 53.46 um under the top's M7 wiring, the issue pins on the north edge, the
 result pins on the south edge and the register port on the east edge.
-
-## Release 1.2
 
 Release 1.2 is the respin of the top: the next full build of `vxu_top`, the
 one a respin would tape out, from the release 1.1 RTL, in the released
@@ -29,7 +66,7 @@ configuration. It is signed off: one `make signoff` from a clean checkout of
 commit `5e4100c`, with `build/` empty, gave SIGNOFF PASS at `vxu_tile`,
 `vxu_top`, `vxu_top_eco` and `vxu_top_respin`, and every project check
 passed on the three tops (84 minutes; run record "Release 1.2 sign-off
-run").
+run"). The release 1.3 run rebuilt it to the same figures.
 
 - The released top's 5,849 hold buffers served mostly the 2,048 operand
   inputs, which need 33 to 49 ps at FF against a reference register whose
@@ -76,7 +113,7 @@ changed. Its own sign-off configuration is `signoff/vxu_top_eco.toml`.
 The ECO's layout picture is `doc/images/vxu_top_eco_routed.png` (from the
 DEF of the release 1.1 run; `make signoff` now makes it as
 `make top-eco-image`). Its 27 cells are too small to see at that scale; the
-IR maps of the ECO are in `doc/images/ir/eco/`. The release 1.2 run rebuilt
+IR maps of the ECO are in `doc/images/ir/eco/`. The release 1.2 and 1.3 runs rebuilt
 the ECO to the same figures.
 
 ## Release 1.0
@@ -87,51 +124,71 @@ of that commit, with `build/` empty, gave SIGNOFF PASS at `vxu_tile` and at
 `runs/release_1_0.rst`, its timing excerpts, `runs/release_1_0_timing.rst`,
 and the release note, `doc/release.rst`). The IR maps of the power virus, one
 per rail for the tile, the top and each of the eight tiles as placed, are in
-`doc/images/ir/`. The release 1.1 and 1.2 runs rebuilt it to the same
+`doc/images/ir/`. The release 1.1, 1.2 and 1.3 runs rebuilt it to the same
 figures.
 
 ## Targets and results
 
 The tile and top columns are release 1.0, from its release run on commit
-`00f8441`; the release 1.1 and 1.2 runs rebuilt them to the same figures.
+`00f8441`; the release 1.1, 1.2 and 1.3 runs rebuilt them to the same figures.
 The ECO column is the top of release 1.1, from its run on commit `d292e07`.
 The respin column is the top of release 1.2, from its run on commit
-`5e4100c`. The last column names the check or target that made each figure.
+`5e4100c`. The derivative's column is release 1.3, from its run on commit
+`932b17a`. The last column names the check or target that made each figure.
 
-| target | limit | tile | top, release 1.0 | top, release 1.1 (ECO) | top, release 1.2 (respin) | run |
-|---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | `make signoff` |
-| setup slack, func, SS with 5% OCV | >= 0 | +10.7 ps | +17.7 ps | +15.4 ps (`rst_n` to the ready register) | +16.3 ps (`iss_valid` to the operand clock gates) | sign-off |
-| hold slack, func, FF | >= 0 | +9.0 ps | +7.3 ps | +7.3 ps | +0.1 ps (clear crossing from the register domain) | sign-off |
-| setup at SS / hold at FF, shift | >= 0 | +7,641.6 / +9.0 ps | +6,489.5 / +7.3 ps | +5,893.9 / +7.3 ps | +5,888.2 / +0.1 ps | sign-off |
-| pin-to-pin pass `s_axi_aresetn` to the ready outputs, SS | >= 0 | | | +53.9 ps | +48.2 ps | sign-off |
-| flat timing of the block, func: setup at SS / hold at FF | >= 0 | | +10.7 / +7.3 ps | +10.7 / +7.3 ps | +7.4 / +0.1 ps | `make flat-timing`, `make top-eco-flat-timing`, `make respin-flat-timing` |
-| flat timing of the block, shift: setup at SS / hold at FF | >= 0 | | +6,488.1 / +7.3 ps | +5,893.9 / +7.3 ps | +5,888.2 / +0.1 ps | as above |
-| top's registers against the block's mean, SS / FF | port registers within 34 ps | | -0.8 / -3.6 ps, worst port register 10.1 / 11.7 ps | -0.8 / -3.6 ps, worst port register 10.0 / 11.7 ps | -7.0 / -8.0 ps, worst port register 23.0 / 23.6 ps | as above (clock balance) |
-| port registers from the level's mean clock arrival | <= 34 ps | 8.6 ps | 9.3 ps | 9.2 ps | 18.8 ps | sign-off |
-| clock-pin slew at TT | <= 60 ps | 26.2 ps | 28.5 ps | 28.5 ps | 33.7 ps | sign-off |
-| SLVT share of cells | <= 32% | 29.1% | 9.1% | 9.1% | 9.3% | `make slvt-share`, `make top-eco-slvt-share`, `make respin-slvt-share` |
-| static IR drop at the virus power, own level | tile 0.6%, top 1.8% | 0.28% | 1.35% | 1.35% | 1.34% | sign-off |
-| static IR drop, tile and top, 1.25 x virus power | 3% | | 2.04% at the worst tile (VSS, `g_tile[4]`) | 2.04% at the worst tile (VSS, `g_tile[4]`) | 2.03% at the worst tile (VSS, `g_tile[4]`) | `make top-ir`, `make top-eco-ir`, `make respin-ir` |
-| power-virus power, SS | | 16.7 mW | 155.4 mW with the tiles | 155.4 mW with the tiles | 154.8 mW with the tiles (155.4 mW at most; the top 20.9 mW, released 21.6 mW) | sign-off |
-| router and deck DRC violations | 0 | 0 | 0 | 0 | 0 | sign-off |
-| global-route overflow before detailed routing | 0 | 0 | 0 | 0 (the stage's incremental route, reported since release 1.2) | 0 (after a full route of the repaired netlist) | the flow, the ECO stage |
-| hold buffers in the top | | | 5,849 (10,283 before the clock balance) | 1 added | 767 (at most 2,900): 354 from repair, 413 second delay cells | the flow, the ECO stage, `make respin-hold-cells` |
-| ECO: cells added, removed, resized, moved; nets rerouted | 40, 2, 3, 3; 60 (the plan's targets) | | | 27, 2, 3, 3; 46 | | sign-off (`frozen`, goals) |
-| equivalence with the RTL | proved | proved | proved | proved (patched RTL) | proved (patched RTL) | sign-off, `make top-eco-equiv`, `make respin-equiv` |
-| results per 1,000 cycles, power virus | 1,000 | 1,000 | 1,000 | 1,000 | 1,000 | bench |
-| power-virus length | < 50,000 cycles | 20,000 | 20,000 | 20,000 | 20,000 | bench |
-| latency, add-class / long | <= 5 / 7 cycles | | 4 / 6 (8 tiles), 5 / 7 (4 and 6 tiles) | 4 / 6 | 4 / 6 | bench, `tools/sim/two_pass.sh` |
-| mutants caught | 85% all, 70% control | 100%, 100% | 100%, 95% | 100%, 100% (own draw) | 100%, 100% (own draw) | sign-off |
-| RTL line and branch coverage | >= 90% | 100%, 100% | 99.6%, 98.5% | 99.6%, 98.5% | 99.6%, 98.5% | sign-off |
-| scan chains shifted | every chain | 4 of 4 | 38 of 38 | 38 of 38 | 38 of 38 | `make tile-scan`, `make top-scan`, `make top-eco-scan`, `make respin-scan` |
-| checker coverage of result-corrupting stuck-at faults | measured | 87.48% (86.8 to 88.1% at three sigma) | | | | `make tile-faults` |
-| outline | goal | 5,715.9 um2 | 66,945.8 um2 | 66,945.8 um2 | 66,945.8 um2 (released outline and pins, frozen) | sign-off |
-| cells | about 300,000 in all | 23,132 synthesized, 26,395 placed | 10,210 synthesized, 26,003 placed, 194,663 with the tiles | 10,166 synthesized, 26,028 placed, 194,619 with the tiles | 10,166 synthesized, 21,346 placed (at most 23,000), 194,619 with the tiles | sign-off |
+| target | limit | tile | top, release 1.0 | top, release 1.1 (ECO) | top, release 1.2 (respin) | four-tile derivative, release 1.3 (`vxu_top4`) | run |
+|---|---|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | `make signoff` |
+| setup slack, func, SS with 5% OCV | >= 0 | +10.7 ps | +17.7 ps | +15.4 ps (`rst_n` to the ready register) | +16.3 ps (`iss_valid` to the operand clock gates) | +38.4 ps (`iss_width[1]` to `u_issue.inject_taken`) | sign-off |
+| hold slack, func, FF | >= 0 | +9.0 ps | +7.3 ps | +7.3 ps | +0.1 ps (clear crossing from the register domain) | +5.0 ps (`iss_width[2]` to `u_issue.column_width[2]`) | sign-off |
+| hold at FF on the crossings, register domain to core / core to register domain | >= 0 | | | | +0.1 / +21.9 ps | +18.3 / +27.0 ps | `make top4-crossings` (the respin: the same script on its release run) |
+| setup at SS / hold at FF, shift | >= 0 | +7,641.6 / +9.0 ps | +6,489.5 / +7.3 ps | +5,893.9 / +7.3 ps | +5,888.2 / +0.1 ps | +5,887.9 / +5.0 ps | sign-off |
+| pin-to-pin pass `s_axi_aresetn` to the ready outputs, SS | >= 0 | | | +53.9 ps | +48.2 ps | +47.9 ps (the flow +47.1 ps) | sign-off |
+| flat timing of the block, func: setup at SS / hold at FF | >= 0 | | +10.7 / +7.3 ps | +10.7 / +7.3 ps | +7.4 / +0.1 ps | +10.7 / +1.7 ps (`iss_width[2]`, read against the flat mean) | `make flat-timing`, `make top-eco-flat-timing`, `make respin-flat-timing`, `make top4-flat-timing` |
+| flat timing of the block, shift: setup at SS / hold at FF | >= 0 | | +6,488.1 / +7.3 ps | +5,893.9 / +7.3 ps | +5,888.2 / +0.1 ps | +5,887.9 / +1.7 ps | as above |
+| top's registers against the block's mean, SS / FF | port registers within 34 ps | | -0.8 / -3.6 ps, worst port register 10.1 / 11.7 ps | -0.8 / -3.6 ps, worst port register 10.0 / 11.7 ps | -7.0 / -8.0 ps, worst port register 23.0 / 23.6 ps | +4.7 / +2.5 ps, worst port register 25.1 / 17.2 ps | as above (clock balance) |
+| port registers from the level's mean clock arrival | <= 34 ps | 8.6 ps | 9.3 ps | 9.2 ps | 18.8 ps | 20.4 ps | sign-off |
+| clock-pin slew at TT | <= 60 ps | 26.2 ps | 28.5 ps | 28.5 ps | 33.7 ps | 31.3 ps | sign-off |
+| SLVT share of cells | <= 32% | 29.1% | 9.1% | 9.1% | 9.3% | 9.3% | `make slvt-share`, `make top-eco-slvt-share`, `make respin-slvt-share`, `make top4-slvt-share` |
+| static IR drop at the virus power, own level | tile 0.6%, top 1.8% | 0.28% | 1.35% | 1.35% | 1.34% | 1.19% | sign-off |
+| static IR drop, tile and top, 1.25 x virus power | 3% | | 2.04% at the worst tile (VSS, `g_tile[4]`) | 2.04% at the worst tile (VSS, `g_tile[4]`) | 2.03% at the worst tile (VSS, `g_tile[4]`) | 1.84% at the worst tile (VSS, `g_tile[2]`) | `make top-ir`, `make top-eco-ir`, `make respin-ir`, `make top4-ir` |
+| power-virus power, SS | | 16.7 mW | 155.4 mW with the tiles | 155.4 mW with the tiles | 154.8 mW with the tiles (155.4 mW at most; the top 20.9 mW, released 21.6 mW) | 79.67 mW with the tiles (the top 12.76 mW) | sign-off |
+| router and deck DRC violations | 0 | 0 | 0 | 0 | 0 | 0 | sign-off |
+| global-route overflow before detailed routing | 0 | 0 | 0 | 0 (the stage's incremental route, reported since release 1.2) | 0 (after a full route of the repaired netlist) | 0 | the flow, the ECO stage |
+| hold buffers in the top | | | 5,849 (10,283 before the clock balance) | 1 added | 767 (at most 2,900): 354 from repair, 413 second delay cells | 2,732 (at most 2,900): 1,470 from repair, 1,262 second delay cells | the flow, the ECO stage, `make respin-hold-cells`, `make top4-hold-cells` |
+| ECO: cells added, removed, resized, moved; nets rerouted | 40, 2, 3, 3; 60 (the plan's targets) | | | 27, 2, 3, 3; 46 |  | | sign-off (`frozen`, goals) |
+| equivalence with the RTL | proved | proved | proved | proved (patched RTL) | proved (patched RTL) | proved (patched RTL) | sign-off, `make top-eco-equiv`, `make respin-equiv`, `make top4-equiv` |
+| results per 1,000 cycles, power virus | 1,000 | 1,000 | 1,000 | 1,000 | 1,000 | 500 (its limit 500) | bench |
+| power-virus length | < 50,000 cycles | 20,000 | 20,000 | 20,000 | 20,000 | 20,000 | bench |
+| latency, add-class / long | <= 5 / 7 cycles | | 4 / 6 (8 tiles), 5 / 7 (4 and 6 tiles) | 4 / 6 | 4 / 6 | 5 / 7 | bench, `tools/sim/two_pass.sh` |
+| mutants caught | 85% all, 70% control | 100%, 100% | 100%, 95% | 100%, 100% (own draw) | 100%, 100% (own draw) | 96.7%, 95.0% (own draw, survivor 101) | sign-off |
+| RTL line and branch coverage | >= 90% | 100%, 100% | 99.6%, 98.5% | 99.6%, 98.5% | 99.6%, 98.5% | 99.6%, 99.2% | sign-off |
+| scan chains shifted | every chain | 4 of 4 | 38 of 38 | 38 of 38 | 38 of 38 | 22 of 22 | `make tile-scan`, `make top-scan`, `make top-eco-scan`, `make respin-scan`, `make top4-scan` |
+| checker coverage of result-corrupting stuck-at faults | measured | 87.48% (86.8 to 88.1% at three sigma) | | |  | | `make tile-faults` |
+| outline | goal | 5,715.9 um2 | 66,945.8 um2 | 66,945.8 um2 | 66,945.8 um2 (released outline and pins, frozen) | 36,611 um2 (484.272 x 75.6 um, goal at most 36,611) | sign-off |
+| cells | about 300,000 in all | 23,132 synthesized, 26,395 placed | 10,210 synthesized, 26,003 placed, 194,663 with the tiles | 10,166 synthesized, 26,028 placed, 194,619 with the tiles | 10,166 synthesized, 21,346 placed (at most 23,000), 194,619 with the tiles | 10,528 synthesized, 19,516 placed, 102,749 with the tiles | sign-off |
 
 ## What is closed and what is open
 
 Closed:
+- Release 1.3: the four-tile derivative `vxu_top4` is signed off beside the
+  four released levels (SIGNOFF PASS at all five levels in one `make signoff` from a clean checkout of `932b17a`), with flat timing and the clock balance
+  across its four tiles, the crossing margins between the clocks, the scan
+  shift of all 22 chains with the `scan_en` assertion, the four-state run
+  at four tiles, the SLVT share, the IR maps of each tile as placed,
+  equivalence with the patched RTL, the hand-off views' read-back, the
+  hold-buffer count, the timing excerpts of both modes and the layout
+  picture passing.
+- The derivative's plan (outline and bands derived, pin map, clock trunk,
+  grid and IR estimate, budgets of both passes) was reviewed by a reviewer
+  who had no part in it (findings D1 to D6 in `doc/design_review.rst`, all
+  fixed or stated). Its runs A to F are in the run record
+  "Four-tile derivative".
+- The derivative's flow reads the `s_axi_aresetn` pass to the ready outputs
+  within 0.8 ps of sign-off (the respin's flow read it 47.3 ps low): its
+  flow constraints give the register reference's early-to-late spread back
+  on the ready outputs, which the router's timer otherwise counts against
+  the pass. Sign-off reads the block's constraints unchanged.
 - Release 1.2: the tile, the released top, the ECO top and the respin are
   signed off (SIGNOFF PASS at all four in one `make signoff` from a clean
   checkout of `5e4100c`), with flat timing, the clock balance across the
@@ -173,6 +230,35 @@ Closed:
   database and the physical netlist, each seen to fail on a bad copy.
 
 Open, and weaknesses we know of:
+- Derivative: mutant 101 of its draw (`tr_load` stuck at 1 in tile 3's
+  checker) survives. A proof on the unmutated RTL at four tiles shows that
+  the top reads a tile's flags only while its TC stage holds a result, so
+  no test at the ports can catch it; the proof is an invariant, and a full
+  equivalence of the mutated and unmutated tops was undecided after 800 s.
+  The bars pass with it (96.7% all, 95.0% control).
+- Derivative: mutant 26 (tile 2's injection mask bit 4) is caught only by
+  the extra injection run with seed 43, whose catch rests on the
+  simulator's random sequence for that seed. No directed injection test was
+  written.
+- Derivative: hold is repaired to 12 ps in the flow, since the flow read its
+  shortest ends 6 to 9 ps above sign-off on three layouts; that costs
+  2,732 hold cells against 1,092 at 8 ps. The bound of
+  `make top4-hold-cells` is the respin's 2,900, which is loose for this
+  block.
+- Derivative: the select path from a column's second-pass register to its
+  tiles' operand pins takes about 380 ps in the top against the released
+  300 ps split (review finding D2). It meets because the tile's own path
+  from the pin is short; the tile's sign-off still takes its inputs at
+  300 ps, so only the top's sign-off on the tile's view and flat timing
+  judge it.
+- Derivative: flat timing reads hold at FF at +1.7 ps on `iss_width[2]`
+  to `u_issue.column_width[2]`, where sign-off of the level reads +5.0 ps:
+  flat timing counts the input delay from the mean over the tiles'
+  registers as well, which lies 2.5 ps before the top's at FF. It passes,
+  with little to spare on the issue control inputs.
+- Derivative: the module and cell name stay `vxu_top`, so a chip that holds
+  both blocks must rename one. Its review was made on two early layouts of
+  the plan, not on the released layout.
 - The respin's hold at FF has +0.1 ps on the clear crossing from the
   register domain (`u_regs.clear_status` to `u_clear_cross.stage1`). The
   register clock is balanced to the core registers' mean, which the early
@@ -241,24 +327,33 @@ Open, and weaknesses we know of:
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 lock, design, bench, mutant and coverage checks at both levels, the tile's,
-the top's and the respin's flows at full size through detailed routing, the
-flow checks, equivalence, `signoff --early`, the lock, design and bench
-checks of the ECO's and the respin's configurations, the simulator scripts,
-the scan shift simulation of both levels and the tile's fault sampling, and
-ends on a `N passed, N failed` line. From a clean checkout, with an empty
-HOME, it took 20.2 minutes on this machine (commit `f7d08a9`, 24 passed,
-0 failed). The respin's steps (its flow at full size with `signoff
---early`, its flow check, equivalence, and its lock, design and bench
-checks) took 3.5 minutes of it.
+the top's, the respin's and the derivative's flows at full size through
+detailed routing, the flow checks, equivalence, `signoff --early`, the lock,
+design and bench checks of the ECO's, the respin's and the derivative's
+configurations, the simulator scripts, the scan shift simulation of both
+levels and the tile's fault sampling, and ends on a `N passed, N failed`
+line. From a clean checkout of commit `b6e7d9f`, with an empty HOME, it
+took 28.2 minutes on this machine (29 passed, 0 failed), while the project
+checks of a whole `make signoff` ran beside it on the same cores; alone,
+the release 1.2 checks had taken 20.2 minutes. The derivative's steps (its
+flow at full size with `signoff --early`, 134 s; its flow check, 12 s;
+equivalence, 4 s; its lock, design and bench checks, 111 s) took 4.4
+minutes of it.
 
 `make signoff` builds both levels from the sources to GDS, the ECO of
-release 1.1 on the released top and the respin of release 1.2, runs the
-sign-off command on the tile, the top, the ECO and the respin, and then the
-project's own checks on the three tops (flat timing with the clock balance,
+release 1.1 on the released top, the respin of release 1.2 and the
+derivative of release 1.3, runs the sign-off command on the tile, the top,
+the ECO, the respin and the derivative, and then the project's own checks
+on the four tops (flat timing with the clock balance,
 the SLVT share, the four-state and two-pass simulations, scan shift, fault
-sampling, IR maps, the hand-off views, equivalence and the respin's
-hold-buffer count, the timing excerpts and the layout pictures). It took
-84 minutes from a clean checkout (commit `5e4100c`).
+sampling, IR maps, the hand-off views, equivalence, the respin's and the
+derivative's hold-buffer counts, the derivative's crossing margins, the
+timing excerpts and the layout pictures). It took 142 minutes from a
+clean checkout (commit `932b17a`), with the landing check and other runs
+sharing the cores (release 1.2's run, with four levels, took 84).
+`make top4-final` builds the derivative, `make top4-signoff` runs its
+sign-off configuration and `make top4-checks` the project's own checks on
+it; `make top4-handoff` writes its views to `build/handoff/vxu_top4/`.
 `make respin-final` builds the respin, `make respin-signoff` runs its
 sign-off configuration and `make respin-checks` the project's own checks on
 it. `make top-eco-final` builds the ECO on the released top,
