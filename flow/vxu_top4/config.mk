@@ -27,8 +27,10 @@ export PRE_CTS_TCL = $(TOP4_FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(TOP4_FLOW_DIR)/cts.tcl
 export ISSUE_STAGE_EARLY = 20
 
+# GLOBAL ROUTE
+# The port budgets are read again on the global routes, and the slack at every end is written after repair.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP4_FLOW_DIR)/grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP4_FLOW_DIR)/grt_post.tcl
+
 # REPAIR
-# Hold is repaired to 12 ps (the SDC is in ps). On three layouts of the derivative the flow's reading of its
-# shortest ends lay up to 8.5 ps above sign-off's at FF (a register crossing, a scan link, an issue control input),
-# and each missed by under 1 ps at sign-off with the respin's 8 ps.
-export HOLD_SLACK_MARGIN = 12
+export HOLD_SLACK_MARGIN = 8

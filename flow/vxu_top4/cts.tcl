@@ -206,7 +206,7 @@ estimate_parasitics -placement
 # Setup first, then the issue inputs' delay cells on what setup repair left, then setup and hold together. Hold
 # repair pads only the ends under its margin, not those that meet it.
 repair_timing_helper -setup
-set ::issue_hold_aim [expr {$::env(HOLD_SLACK_MARGIN) + 2}]
+set ::issue_hold_aim $::env(HOLD_SLACK_MARGIN)
 source $::env(RESPIN_FLOW_DIR)/issue_delay.tcl
 estimate_parasitics -placement
 repair_timing_helper {*}$::env(ROUTER_HOLD_ARGS)

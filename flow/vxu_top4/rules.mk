@@ -94,7 +94,9 @@ $(TOP4)/vxu_top_cts.def: $(TOP4_RESULTS)/4_cts.odb
 
 # Global route and repair on its parasitics
 TOP4_GRT_INPUTS = $(TOP4_RESULTS)/4_cts.odb $(TOP4_CONFIG) tools/flow.mk flow/vxu_top/grt.tcl \
-	flow/vxu_top_respin/grt.tcl flow/vxu_top_respin/issue_delay.tcl flow/vxu_top_respin/grt_post.tcl
+	flow/vxu_top_respin/grt.tcl flow/vxu_top_respin/issue_delay.tcl flow/vxu_top_respin/grt_post.tcl \
+	flow/vxu_top4/grt.tcl flow/vxu_top4/grt_post.tcl constraints/vxu_top_flow.sdc constraints/vxu_top4_flow.sdc \
+	scripts/timing_correlation.tcl
 
 $(TOP4)/stamps/grt: $(TOP4_GRT_INPUTS) FORCE
 	@$(call content_stamp,$@,$(TOP4_GRT_INPUTS))
@@ -200,9 +202,10 @@ top4-crossings:
 	  [ $$status -eq 0 ] || exit 1; \
 	done
 
-# Hold buffers of the derivative, held to the respin's bound, with the respin's count beside them
+# Hold buffers of the derivative, with the respin's count beside them. The bound is the release layout's 864 and a
+# tenth more for small changes to the layout.
 top4-hold-cells: $(TOP4)/vxu_top_final.def
-	python3 scripts/hold_cells.py --netlist $(TOP4)/vxu_top_final.v --max 2900 --released $(RESPIN)/vxu_top_final.v
+	python3 scripts/hold_cells.py --netlist $(TOP4)/vxu_top_final.v --max 950 --released $(RESPIN)/vxu_top_final.v
 
 top4-timing-excerpts: top4-flat-timing
 	python3 scripts/timing_excerpts.py --tile-run $(BUILD)/signoff/vxu_tile --top-run $(BUILD)/signoff/vxu_top4 \
@@ -210,4 +213,23 @@ top4-timing-excerpts: top4-flat-timing
 	  --commit "$$(git rev-parse --short HEAD)" --out $(BUILD)/signoff/timing_excerpts_top4.rst
 
 top4-checks: top4-flat-timing top4-slvt-share top4-four-state top4-scan top4-ir top4-handoff top4-hold-cells \
+	top4-correlation respin-correlation \
 	top4-crossings top4-equiv top4-timing-excerpts top4-image
+
+# FLOW AGAINST SIGN-OFF
+# The router's reading after repair and on the final layout beside sign-off's, at the least-slack ends of each check.
+# The repair's reading must not lie above sign-off's at a hold end by more than the hold margin.
+.PHONY: top4-correlation respin-correlation
+top4-correlation:
+	PNR=$(PNR) LIBS_SS="$$($(call orfs_value,$(TOP_CONFIG),$(TOP),WC_NLDM_LIB_FILES))" \
+	LIBS_FF="$$($(call orfs_value,$(TOP_CONFIG),$(TOP),BC_NLDM_LIB_FILES))" TILE_VIEWS=$(TILE_VIEWS) \
+	RESULTS=$(TOP4_RESULTS) SIGNOFF_RUN=$(BUILD)/signoff/vxu_top4 OUT=$(BUILD)/correlation/top4 \
+	REPAIR=$(TOP4)/orfs/reports/asap7/vxu_top/base/5_timing_ends.tsv \
+	HOLD_BOUND="$$($(call orfs_value,$(TOP4_CONFIG),$(TOP4),HOLD_SLACK_MARGIN))" scripts/timing_correlation.sh
+
+# The respin's released layout, read the same way without a change to its build
+respin-correlation:
+	PNR=$(PNR) LIBS_SS="$$($(call orfs_value,$(TOP_CONFIG),$(TOP),WC_NLDM_LIB_FILES))" \
+	LIBS_FF="$$($(call orfs_value,$(TOP_CONFIG),$(TOP),BC_NLDM_LIB_FILES))" TILE_VIEWS=$(TILE_VIEWS) \
+	RESULTS=$(RESPIN_RESULTS) SIGNOFF_RUN=$(BUILD)/signoff/vxu_top_respin OUT=$(BUILD)/correlation/respin \
+	scripts/timing_correlation.sh
