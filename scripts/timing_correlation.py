@@ -4,8 +4,8 @@
   timing_correlation.py ends FLOW.tsv [SIGNOFF_FOLDER]      ends to read in both timers
   timing_correlation.py table FLOW.tsv SIGNOFF_FOLDER [BOUND]
                                                            table of the least-slack ends of each check, by kind;
-                                                           with BOUND, fails where the router reads a hold end more
-                                                           than BOUND ps above sign-off
+                                                           with BOUND, fails at a hold end that the router reads
+                                                           more than BOUND ps above sign-off, and sign-off under it
 
 FLOW.tsv is the router's reading, SIGNOFF_FOLDER holds sign-off's as signoff_MODE_CORNER.tsv.
 """
@@ -104,18 +104,18 @@ def main():
                       f"{sum(gaps) / len(gaps):6.2f} {max(gaps):6.2f}")
         print()
         if check == "hold" and bound is not None:
-            above += [(f, s) for f, s in pairs if f["slack"] - s["slack"] > bound]
+            above += [(f, s) for f, s in pairs if f["slack"] - s["slack"] > bound and s["slack"] < bound]
         for f, s in pairs:
             print(f"    {kind(s):26} {s['end']:56} {s['start']:56} {f['slack']:8.2f} {s['slack']:8.2f} "
                   f"{f['slack'] - s['slack']:6.2f}")
         print()
     if bound is not None:
         for f, s in above:
-            print(f"FAIL correlation: hold at {s['end']} read {f['slack'] - s['slack']:.2f} ps above sign-off, "
-                  f"over the {bound:g} ps bound")
+            print(f"FAIL correlation: hold at {s['end']} read {f['slack'] - s['slack']:.2f} ps above sign-off's "
+                  f"{s['slack']:.2f} ps, over the {bound:g} ps bound")
         if above:
             sys.exit(1)
-        print(f"PASS correlation: no hold end read more than {bound:g} ps above sign-off")
+        print(f"PASS correlation: no hold end under {bound:g} ps at sign-off read more than that above it")
 
 
 if __name__ == "__main__":

@@ -51,7 +51,8 @@ for log in "$OUT"/signoff/*.log; do
 done
 
 # TABLES
-# The repair's own reading must not lie above sign-off's by more than the hold margin.
+# Where sign-off reads a hold end under the hold margin, the repair's own reading must not lie above sign-off's by
+# more than the margin.
 failed=0
 for flow in "${flows[@]}"; do
   name=$(basename "$flow" .tsv)

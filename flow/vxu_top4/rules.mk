@@ -218,7 +218,8 @@ top4-checks: top4-flat-timing top4-slvt-share top4-four-state top4-scan top4-ir 
 
 # FLOW AGAINST SIGN-OFF
 # The router's reading after repair and on the final layout beside sign-off's, at the least-slack ends of each check.
-# The repair's reading must not lie above sign-off's at a hold end by more than the hold margin.
+# Where sign-off reads a hold end under the hold margin, the repair's reading must not lie above sign-off's by more
+# than the margin.
 .PHONY: top4-correlation respin-correlation
 top4-correlation:
 	PNR=$(PNR) LIBS_SS="$$($(call orfs_value,$(TOP_CONFIG),$(TOP),WC_NLDM_LIB_FILES))" \
