@@ -522,8 +522,15 @@ worked out on concrete paths.
        hold. The release reports the hold at FF in both directions. The
        layouts then missed by 0.5 ps at sign-off on the clear crossing
        (run D of the derivative's run record), so the flow adds 10 ps of
-       hold between the clocks and repairs hold to 12 ps (the plan, section
-       Hold repair margin).
+       hold between the clocks. Release 1.3 also repaired hold to 12 ps.
+       Release 1.4 measured the cause: the global routes' estimate reads
+       the crossings from the register domain up to 10.8 ps above sign-off
+       after repair, and the port budgets' reference register and the
+       estimate of the clock nets made the other short ends read up to
+       8.8 ps above. The port budgets now follow each check's corner, the
+       10 ps between the clocks stays for the crossings, and hold is
+       repaired to 8 ps again (the plan, section Hold repair margin; the
+       run record, section Flow against sign-off).
      - sign-off hold at FF between the clocks
    * - D5
      - The plan said that the core's instance needs no edit, but

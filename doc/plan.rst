@@ -908,19 +908,38 @@ over 400 ps of slack. Sign-off reads the block's constraints unchanged.
 Hold repair margin
 ~~~~~~~~~~~~~~~~~~
 
-The respin repairs hold to 8 ps. On three layouts of the derivative the
-flow read its shortest ends 6 to 9 ps above sign-off's reading at FF, each
-time on a different short path (five scan links into the hold register, the
-clear crossing from the register domain, an issue control input), and each
-missed at sign-off by under 1 ps. The two timers' parasitics and the
-tree's insertion differ by a few ps on such short paths, and the crossings
-have no common clock path to take it back. The derivative's flow therefore
-repairs hold to 12 ps, and adds 10 ps of hold uncertainty between the two
-clocks, so that the crossings carry about 22 ps more than the block's
-constraints ask. Both are the flow's alone: sign-off reads the block's
-constraints, with 28 ps of uncertainty between the clocks. The margin costs
-hold cells on the operand and issue inputs (2,732 against 1,092 at 8 ps),
-under the respin's bound of 2,900, which ``make top4-hold-cells`` applies.
+The derivative repairs hold to 8 ps, as the respin does. The margin is set
+from the flow's own reading after repair against sign-off's on the routed
+layout, at the 30 least-slack hold ends at FF and the least-slack ends of
+each kind (``make top4-correlation``). Two causes made the flow of release
+1.3 read hold above sign-off:
+
+- Sign-off times each corner alone, so a port's delay counts from the
+  register nearest that corner's mean clock arrival. The flow loads both
+  corners and kept the one register nearest the mean at both, chosen at the
+  tree step. Its early latency at FF lay 4.3 ps after that of sign-off's
+  register, and every input end read that much more hold. The router's
+  timer also swaps the reference's early and late latency at output ports.
+  The derivative's flow constraints therefore move each port delay by the
+  difference to the register nearest the mean at the corner where its check
+  binds (hold at fast, setup at slow), give outputs the reference's spread
+  at that corner, and read the shifts again on the global routes.
+- At repair the wires are estimated from the global routes. The estimate
+  reads the clock nets about 10% lighter and short data nets about 20%
+  heavier than sign-off's extraction, so that at FF the clock arrives 5 to
+  9 ps early by branch and the skew between branches reads up to 6 ps
+  short. No setting of the estimate or of the flow's extraction brought the
+  two closer.
+
+On the release layout the repair reads the table's hold ends at most 7.2 ps
+above sign-off (an operand input; a scan link 7.0 ps), which the 8 ps margin
+covers, and ``make top4-correlation`` fails if an end reads more than the
+margin above. The crossings from the register domain read up to 10.8 ps
+above sign-off without the flow's 10 ps of hold uncertainty between the two
+clocks, so that stays in the flow; sign-off reads the block's constraints,
+with 28 ps between the clocks. The operand inputs' delay cells aim at the
+margin itself. The release layout has 864 hold cells (1.3: 2,732), and
+``make top4-hold-cells`` holds them to 950.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -113,12 +113,369 @@ Figures
      - +28.9 / +11.7 ps
      - +38.4 / +5.0 ps (``iss_width[2]``)
      - 2,732
+   * - G
+     - port budgets at each check's corner, hold repaired to 8 ps
+     - +10.9 / +3.1 ps
+     - +10.7 / +2.3 ps (scan link into ``u_issue.column_inject_unit[1]``)
+     - 1,583
+   * - H
+     - operand delay cells aimed at the margin (release 1.4)
+     - +32.1 / +2.6 ps
+     - +35.1 / +1.7 ps (scan link into ``u_result.failed_lane[10]``)
+     - 864
+
+Runs G and H were read by sign-off's slack check alone and then, run H,
+by a whole sign-off run. Their flow figures are the flow's final report,
+which read the same as the correlation below.
 
 Sign-off lines of run E::
 
     FAIL  slack        34 of 36 items passed, 30 s
           fail hold/func/FF: -0.000465 ns (at least 0), iss_op[3] to u_issue.track_op[3]$_DFF_P_/D;
           1 of 10100 endpoints miss, by 0.000465 ns in all
+
+Flow against sign-off
+---------------------
+
+Release 1.3 repaired hold to 12 ps, because the flow had read its shortest
+hold ends 6 to 9 ps above sign-off at FF. For release 1.4 we put the two
+timers' readings side by side on the 1.3 release layout and on the new one,
+found the causes and moved the fix to them. ``make top4-correlation`` reads
+the router's timer after repair (the slack at every end, written by the
+global-route step) and on the final layout (its own extraction, one SPEF a
+corner), and the sign-off timer on sign-off's netlist, parasitics and
+constraints, one session a mode and corner. It then takes the 30 least-slack
+ends of each check in either reading and the five least-slack ends of each
+kind, and groups them by kind. With sign-off's own constraints and
+parasitics, this reading of sign-off's timer equals sign-off's worst slack
+exactly (+4.98 ps hold and +38.38 ps setup on the 1.3 layout).
+
+Flow minus sign-off, in ps, hold at FF (minimum, mean and maximum over the
+table's ends of each kind). A positive figure is the flow reading more
+slack than sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind of end
+     - 1.3 after repair
+     - 1.3 final
+     - 1.4 after repair
+     - 1.4 final
+   * - input port to register
+     - +0.5 / +5.2 / +8.8
+     - -7.1 / +3.6 / +6.7
+     - -7.4 / +3.1 / +7.2
+     - -1.3 / +1.2 / +2.7
+   * - input port to output port (ready outputs)
+     - +21.6 / +21.7 / +21.8
+     - +22.5 / +22.6 / +22.6
+     - +0.9 / +1.2 / +1.6
+     - +0.6 / +0.6 / +0.6
+   * - register to output port
+     - -23.2 / -21.2 / -20.2
+     - -25.3 / -22.1 / -20.5
+     - +8.0 / +9.1 / +10.2
+     - +7.2 / +7.4 / +7.5
+   * - crossing (flow with its 10 ps)
+     - -12.5 / -8.0 / -2.6
+     - -13.4 / -9.0 / -3.8
+     - -17.0 / -7.8 / +0.8
+     - -14.7 / -8.4 / -2.3
+   * - scan link in shift
+     - -2.1 / +0.9 / +5.8
+     - -1.1 / -0.3 / +1.8
+     - -2.3 / +1.1 / +7.0
+     - -1.1 / +0.5 / +1.3
+
+Setup at SS, same form:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind of end
+     - 1.3 after repair
+     - 1.3 final
+     - 1.4 after repair
+     - 1.4 final
+   * - input port to register
+     - -17.0 / -11.5 / -5.1
+     - -14.2 / -7.7 / +1.7
+     - -20.3 / -13.9 / -3.3
+     - -13.8 / -8.0 / +1.2
+   * - input port to output port
+     - +0.8 / +0.9 / +1.0
+     - -0.8 / -0.7 / -0.6
+     - -3.0 / -2.2 / -1.7
+     - -1.4 / -1.3 / -1.2
+   * - register to output port
+     - -26.1 / -17.3 / -7.5
+     - -25.3 / -21.6 / -15.3
+     - +8.5 / +21.4 / +33.2
+     - +14.1 / +23.5 / +29.2
+   * - register to register
+     - -37.4 / -17.9 / +2.5
+     - -9.0 / -2.0 / +5.7
+     - -37.1 / -11.8 / +9.6
+     - -11.5 / -0.3 / +10.4
+   * - crossing
+     - -9.7 / -3.9 / +1.4
+     - -28.1 / -11.6 / +0.4
+     - -13.3 / -6.3 / -0.5
+     - -29.0 / -5.9 / +0.2
+
+The 1.3 "after repair" reading was made again from that run's global-route
+database and constraints, with the flow's estimate on the same extraction
+rules; on the 1.4 layout this gives the slack that the step itself wrote,
+to 0.1 ps. The full tables, with every end, are
+``build/correlation/top4/flow_repair.txt`` and ``flow_final.txt``.
+
+Paths taken apart
+~~~~~~~~~~~~~~~~~
+
+Each line below is one term of ``report_checks -format full_clock_expanded``
+in the router's timer after repair, on the final layout, and in sign-off's,
+on the 1.4 release layout. Times in ps.
+
+``iss_src_a[499]`` to ``u_issue.g_slice[3].a[115]/D``, hold at FF (input
+port to register):
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - after repair
+     - final
+     - sign-off
+   * - reference register's early latency and port delay
+     - 195.45 - 3.02
+     - 196.74 - 3.02
+     - 197.41
+   * - data path
+     - 42.98
+     - 42.23
+     - 41.38
+   * - capture clock's late latency
+     - 217.77
+     - 220.85
+     - 225.68
+   * - uncertainty, shared-path credit, library hold
+     - 8.00, 0, 1.10
+     - 8.00, 0, 1.77
+     - 8.00, 0, 2.03
+   * - slack
+     - 8.54
+     - 5.33
+     - 3.08
+
+``u_result.g_slice[2].g_first_pass.hold_data[101]`` to
+``u_result.failed_lane[10]/SI``, hold at FF (scan link, the layout's least
+hold slack at sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - after repair
+     - final
+     - sign-off
+   * - launch clock's early latency
+     - 198.13
+     - 196.70
+     - 201.54
+   * - data path
+     - 36.58
+     - 36.82
+     - 35.97
+   * - capture clock's late latency
+     - 223.58
+     - 227.96
+     - 232.97
+   * - uncertainty, shared-path credit, library hold
+     - 8.00, -8.80, 3.61
+     - 8.00, -8.61, 3.60
+     - 8.00, -8.71, 3.53
+   * - slack
+     - 8.33
+     - 2.57
+     - 1.71
+
+``u_regs.control[0]`` to ``u_control_cross.stage1[0]/D``, hold at FF
+(crossing from the register domain):
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - after repair
+     - final
+     - sign-off
+   * - launch clock (axi_clk) early latency
+     - 191.86
+     - 191.93
+     - 190.80
+   * - data path
+     - 77.00
+     - 78.28
+     - 75.55
+   * - capture clock (core_clk) late latency
+     - 221.14
+     - 223.38
+     - 227.32
+   * - uncertainty, library hold
+     - 38.00, -0.07
+     - 38.00, -0.24
+     - 28.00, -0.29
+   * - slack
+     - 9.79
+     - 9.06
+     - 11.33
+
+``u_issue.g_slice[0].a[2]`` to ``scan_out[19]``, hold at FF (register to
+output port), and ``s_axi_aresetn`` to ``s_axi_awready``, hold at FF
+(input to output port):
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - scan_out[19] after repair
+     - sign-off
+     - s_axi_awready after repair
+     - sign-off
+   * - launch (register clock, or reference and port delay)
+     - 185.91
+     - 190.25
+     - 191.20 - 0.07
+     - 190.28
+   * - data path
+     - 59.90
+     - 59.17
+     - 39.52
+     - 38.50
+   * - output reference's latency
+     - 223.11 (late)
+     - 197.41 (early)
+     - 217.70 (late)
+     - 190.28 (early)
+   * - uncertainty, shared-path credit, output delay
+     - 8.00, -8.80, 30.73
+     - 8.00, 0, 0
+     - 8.00, 0, 26.59
+     - 8.00, 0, 0
+   * - slack
+     - 54.24
+     - 44.01
+     - 31.54
+     - 30.50
+
+What the terms show
+~~~~~~~~~~~~~~~~~~~
+
+- **Port budgets.** Sign-off times each corner in a session of its own, so
+  a port's delay counts from the register nearest that corner's mean
+  arrival. The flow loads both corners, and the block's constraints take
+  the one register nearest the mean at both; the tree step picks it on
+  placement estimates and writes it into the saved constraints by name. On
+  the 1.3 layout that register (``u_issue.track_op[5]``) came 199.13 ps
+  early at FF in sign-off's parasitics, against 194.81 ps for the register
+  that sign-off took there (``u_control_cross.stage1[2]``): every input end
+  read 4.3 ps more hold in the flow from this term alone. At SS the same
+  term moves input setup.
+- **Outputs in the router's timer.** For an output's hold the router's
+  timer takes the reference's late latency and gives credit for the clock
+  path that it shares with the launching register; for setup it takes the
+  early latency. Sign-off takes the early latency for hold and the late
+  latency for setup, without credit. On the 1.3 layout the flow read
+  register-to-output hold 20 to 25 ps below sign-off; the ready outputs,
+  whose 1.3 fix gave back the slow corner's spread (44.6 ps) at both
+  checks, read hold 22 ps above it. With sign-off's own constraints and
+  parasitics loaded in both timers, every kind of end agreed within
+  0.15 ps except these outputs (-18.5 to -26.3 ps) and a few input paths
+  (-2.8 to -7.2 ps, all with the flow below sign-off, in the port's drive
+  and one AO32 arc).
+- **The global routes' estimate.** At repair the flow estimates wires from
+  the global routes. Against sign-off's extraction it reads the clock
+  tree's nets about 10% lighter (``clock_top_clk`` 28.43 against
+  31.52 fF, ``clkbuf_1_1__f_clock_top_clk`` 18.89 against 20.62 fF) and short
+  data nets 18 to 28% heavier. At FF the clock arrives 5 to 9 ps early by
+  branch, so that the skew between two branches reads up to 6 ps short (the
+  scan link above: 25.5 ps after repair, 31.4 ps at sign-off), and the data
+  paths read 1 to 2 ps long. This is the repair's remaining gap: up to
+  7.2 ps on input ends and 7.0 ps on scan links in the 1.4 table, and
+  10.8 ps on the crossings from the register domain without the flow's 10 ps
+  between the clocks.
+- **The flow's extraction.** On the final layout the flow's own extraction
+  reads the nets' capacitance about 14% over sign-off's (median over 22,314
+  nets) with the same resistance, and its clock nets 3 to 5% light. None of
+  the extraction's settings changed that: the coupling reach and context
+  depth at OpenROAD's defaults, a coupling threshold of 0.1 fF and the four
+  older extraction versions each moved the table by 0.5 ps or less, and the
+  plain wire model for the estimate made it worse (crossings -37 to
+  +21 ps). Where it matters, the flow's final reading therefore lies within
+  about 3 ps of sign-off's, not 2.
+
+The fix
+~~~~~~~
+
+- The derivative's flow constraints move every port delay by the
+  difference between its reference and the register nearest the mean at the
+  corner where its check binds: the minimum delays by the early latencies at
+  fast, the maximum delays by the late latencies at slow. Output delays also
+  give back the reference's spread between early and late latency, the
+  router's timer's swap of the two at outputs, at that same corner. This
+  replaces the 1.3 fix of the ready outputs. The shifts are queried
+  whenever the constraints are read after the tree, and once more on the
+  global routes' estimate before repair (on the release layout: core inputs
+  -3.0 ps at hold, outputs +30.7 ps at hold and -45.6 ps at setup; register
+  domain outputs +26.6 and -48.4 ps). Sign-off reads the block's
+  constraints unchanged.
+- The hold margin stays at the respin's 8 ps, now from the measured gap of
+  the repair's reading: at most 7.2 ps above sign-off at the table's hold
+  ends. ``make top4-correlation`` fails if any hold end of the table reads
+  more than the margin above sign-off after repair (seen to fail on the 1.3
+  release layout with a 12 ps bound, at the three ready outputs, 21.6 to
+  21.8 ps above).
+- The flow-only 10 ps of hold between the clocks stays: without it the
+  repair would read the crossings from the register domain up to 10.8 ps
+  above sign-off, over the margin.
+- The operand inputs' delay cells aim at the margin itself at the tree step
+  and on the global routes, where the respin aims 2 and 4 ps over it. Those
+  4 ps were a guess at what detailed routing takes from them, which the
+  margin now covers by measurement.
+- A first run with the budgets fixed and the respin's aims (run G) gave
+  1,583 hold cells and sign-off setup of only +10.7 ps at SS: the extra
+  delay on the issue inputs slowed ``iss_valid`` into the operand stage
+  gates. With the aims at the margin (run H, the release layout) the
+  operand ports need 136 second delay cells instead of 1,010.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (932b17a)
+     - release 1.4 layout (run H)
+   * - flow hold at FF after repair / final
+     - +11.38 / +7.91 ps
+     - +6.65 / +2.57 ps
+   * - sign-off hold at FF
+     - +4.98 ps (``iss_width[2]``)
+     - +1.71 ps (scan link into ``u_result.failed_lane[10]``)
+   * - sign-off setup at SS
+     - +38.38 ps
+     - +35.08 ps (``iss_valid`` to an operand stage gate)
+   * - hold cells (repair, second delay cells)
+     - 2,732 (1,470, 1,262)
+     - 864 (728, 136)
+   * - placed cells
+     - 19,516
+     - 17,647
+   * - power under the virus at SS (the top's own)
+     - 79.67 mW (12.76)
+     - 79.37 mW (12.46)
 
 Mutants
 -------
