@@ -933,8 +933,10 @@ each kind (``make top4-correlation``). Two causes made the flow of release
 
 On the release layout the repair reads the table's hold ends at most 7.2 ps
 above sign-off (an operand input; a scan link 7.0 ps), which the 8 ps margin
-covers, and ``make top4-correlation`` fails if an end reads more than the
-margin above. The crossings from the register domain read up to 10.8 ps
+covers. Only two scan outputs read more, by the router's credit for a shared
+clock path, with over 40 ps at sign-off. ``make top4-correlation`` fails
+where sign-off reads a hold end under the margin and the repair read it more
+than the margin above. The crossings from the register domain read up to 10.8 ps
 above sign-off without the flow's 10 ps of hold uncertainty between the two
 clocks, so that stays in the flow; sign-off reads the block's constraints,
 with 28 ps between the clocks. The operand inputs' delay cells aim at the

@@ -432,10 +432,13 @@ The fix
   constraints unchanged.
 - The hold margin stays at the respin's 8 ps, now from the measured gap of
   the repair's reading: at most 7.2 ps above sign-off at the table's hold
-  ends. ``make top4-correlation`` fails if any hold end of the table reads
-  more than the margin above sign-off after repair (seen to fail on the 1.3
-  release layout with a 12 ps bound, at the three ready outputs, 21.6 to
-  21.8 ps above).
+  ends, apart from two scan outputs that the router's shared-path credit
+  puts 8.0 and 10.2 ps above, at 44 and 49 ps of sign-off slack.
+  ``make top4-correlation`` fails where sign-off reads a hold end under the
+  margin and the repair read it more than the margin above sign-off. With
+  a 4 ps bound it was seen to fail on the release layout, first at the
+  scan link into ``u_result.failed_lane[10]`` (6.62 ps above sign-off's
+  1.71 ps).
 - The flow-only 10 ps of hold between the clocks stays: without it the
   repair would read the crossings from the register domain up to 10.8 ps
   above sign-off, over the margin.
