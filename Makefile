@@ -235,8 +235,8 @@ signoff:
 	$(MAKE) top-eco-signoff
 	$(MAKE) respin-signoff
 	$(MAKE) top4-signoff
-	$(MAKE) -k flat-timing slvt-share four-state two-pass tile-scan top-scan tile-faults tile-ir top-ir handoff \
-	  timing-excerpts top-eco-checks top-eco-image respin-checks top4-checks
+	$(MAKE) -k flat-timing slvt-share four-state two-pass top4-two-pass tile-scan top-scan tile-faults tile-ir \
+	  top-ir handoff timing-excerpts top-eco-checks top-eco-image respin-checks top4-checks
 
 # Four-state run from reset, and the two-pass runs with four and six tiles
 .PHONY: four-state two-pass
@@ -245,6 +245,12 @@ four-state:
 
 two-pass:
 	tools/sim/two_pass.sh
+
+# The derivative's own bench at its four tiles, with the directed tests that its copy adds
+.PHONY: top4-two-pass
+top4-two-pass: $(TOP4)/stamps/src
+	DESIGN=$(abspath designs/vxu_top4.json) BENCH_INCLUDE=$(abspath $(TOP4_SRC)/tb) \
+	EXTRA_TESTS="cancelled_arm inject_sweep" OUT=$(abspath $(BUILD)/sim/two_pass_top4) tools/sim/two_pass.sh 4
 
 # SLVT share of each routed level, counted without taps, fill and decap
 .PHONY: slvt-share

@@ -23,11 +23,13 @@ figure = "top_power_mw"            # the block less its four tiles
 value = "power_mw - macro_power_mw"
 
 # MORE RUNS
-# The bench holds twelve runs, its most. The directed test of an arm that meets a core reset with an injection
-# pending runs as a bench of its own, on the same patched copy, with an injection run whose draw flips bit 4 of a
-# byte in tile 2's slices, which the bench's own injection run misses at four tiles.
+# The bench holds twelve runs, its most, so these run as a bench of their own on the same patched copy: the directed
+# test of an arm that meets a core reset with an injection pending, the injection sweep and one more random injection
+# run. The sweep flips every result bit of every slice once, so a stuck bit of any tile's injection mask fails it.
+# Seed 43 was chosen because its draw happens to flip bit 100 of slice 5, which mutant 26 needs. The sweep now
+# catches that mutant, and the seeded run stays only as an extra injection run.
 [[extra_bench]]
 top = "vxu_tb"
 files = ["build/vxu_top4/src/model/vxu_model_pkg.sv", "build/vxu_top4/src/tb/vxu_tb.sv"]
 inc = ["build/vxu_top4/src/tb"]
-plusargs = ["+test=cancelled_arm +seed=13 +tiles=4", "+test=inject +seed=43 +tiles=4"]
+plusargs = ["+test=cancelled_arm +seed=13 +tiles=4", "+test=inject_sweep +tiles=4", "+test=inject +seed=43 +tiles=4"]
