@@ -163,10 +163,11 @@ What stays open
   ports can catch it; the proof is an invariant, and a full equivalence of
   the mutated and the unmutated top was undecided after 800 s. The bars
   pass with it (96.7% of all, 95.0% of control mutants caught).
-- Mutant 26 is caught only by the extra injection run with seed 43, whose
-  draw flips bit 4 of a byte in tile 2's slices; the catch rests on the
-  simulator's random sequence for that seed. A directed injection was not
-  written.
+- Mutant 26 was caught only by the extra injection run with seed 43,
+  whose catch rested on the simulator's random sequence for that seed. The
+  directed test ``inject_sweep``, added after the release run, injects every
+  result bit of every slice once and catches it by construction (run record
+  "Four-tile derivative", section Mutants).
 - Hold is repaired to 12 ps for a flow reading that lay 6 to 9 ps above
   sign-off's on the shortest ends. It costs 2,732 hold cells against
   1,092 at 8 ps, under the project's bound of 2,900, which is taken from

@@ -484,12 +484,68 @@ Mutants
 -------
 
 The first run of the mutant check at four tiles left two survivors. Mutant
-26 (``flip_bit[4]`` stuck at 0 in tile 2's injection mask) shows only when an
-injection flips bit 4 of a byte in slice 4 or 5. Of the injection runs with
-seeds 1 to 100, seeds 9 and 43 catch it in the sign-off's simulator, so the
-derivative's extra bench runs ``+test=inject +seed=43``. The catch rests on
-that simulator's random sequence for the seed; a directed injection would
-not, and was not written.
+26 (``flip_bit[4]`` stuck at 0 in tile 2's injection mask) sits in the gate
+of byte 12 alone, so it shows only when an injection flips bit 100 of slice
+4 or 5. Of the injection runs with seeds 1 to 100, seeds 9 and 43 catch it
+in the sign-off's simulator, and the derivative's extra bench took
+``+test=inject +seed=43`` for that reason. In the simulator of the two-pass
+runs the same seed misses it.
+
+The directed test ``inject_sweep`` (``tb/vxu_tb_sweep.svh``, called from the
+derivative's patch) now catches it by construction:
+
+- Each of the 128 bits of a tile's result mask is its own gate (byte select
+  and bit select), so the test arms one ``ADD`` injection at every bit of
+  every slice, 1,024 in all, which covers each tile in both passes.
+- For each injection it checks the whole result (exactly the armed bit
+  flipped), ``res_chk_err`` in the next cycle, and the first-error log
+  (``RESIDUE``, the slice, the byte as element), then clears the log. At
+  the end ``ERR_RESIDUE`` must read 1,024.
+- A flipped bit moves its byte's residue by a power of two, never by a
+  multiple of 15, so the flag must rise whatever the operands.
+- It takes about 22,700 cycles (1.5 s in the sign-off's simulator). It
+  runs in the sign-off's extra bench ahead of the seeded run, which stays
+  as one more injection run, and in ``make top4-two-pass`` (13 passed).
+
+The flag alone does not catch mutant 26, because the byte's parity
+correction still acts and the parity check fails in place of the residue
+check. The log shows it (kind 1, ``PARITY``). Under mutant 26 of the
+sign-off's draw (``+signoff_mutant=26``) the sweep fails with::
+
+    ERROR cycle 13488: res_data of the ADD injection into slice 4 bit 100: slices 00010000 differ
+    ERROR cycle 13494: LOG after the ADD injection into slice 4 bit 100, register 10: 80000c41, expected 80000c40
+    BENCH FAIL 13 errors
+
+We also made the mutant by hand in a scratch copy of the derivative's
+sources (tile 2's mask bit 100 held at 0) and a second bad copy (tile 1's
+``flip_bit[7]`` held at 1 in byte 3), and ran them in the simulator of the
+two-pass runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sources
+     - ``inject_sweep``
+     - ``inject``, seed 43
+   * - patched copy
+     - PASS
+     - PASS
+   * - mutant 26 by hand
+     - FAIL (the same lines)
+     - PASS
+   * - byte 3 bit 7 stuck at 1 in tile 1
+     - FAIL (slice 2 bit 24 first)
+     - not run
+
+The mutant check, run again with the sweep in the extra bench (547 s),
+caught 30 of 30 and 19 of 20, with mutant 101 the only survivor. Its table
+records one catching run for each mutant and still names the seeded one
+for mutant 26 (``26,all,caught,"vxu_tb.test=inject,seed=43,tiles=4"``).
+
+The sweep uses the ``ADD`` unit only. The shadow's mask of unit ``DIFF``,
+the parity-only unit and the bit index carried through the long
+operations' stages (``MUL``, ``SUM``) are not swept, and stay with the
+random injection runs.
 
 Mutant 101 (``tr_load`` stuck at 1 in tile 3's ``tr_valid``) changes the
 tile's error flags only in cycles where its TC stage holds nothing, and the

@@ -236,10 +236,11 @@ Open, and weaknesses we know of:
   no test at the ports can catch it; the proof is an invariant, and a full
   equivalence of the mutated and unmutated tops was undecided after 800 s.
   The bars pass with it (96.7% all, 95.0% control).
-- Derivative: mutant 26 (tile 2's injection mask bit 4) is caught only by
-  the extra injection run with seed 43, whose catch rests on the
-  simulator's random sequence for that seed. No directed injection test was
-  written.
+- Derivative: mutant 26 (tile 2's injection mask bit 4) was caught in the
+  release run only by the extra injection run with seed 43. The directed
+  test `inject_sweep` now injects every result bit of every slice once and
+  catches it by construction. It runs in the derivative's extra bench and
+  in `make top4-two-pass`.
 - Derivative: hold is repaired to 12 ps in the flow, since the flow read its
   shortest ends 6 to 9 ps above sign-off on three layouts; that costs
   2,732 hold cells against 1,092 at 8 ps. The bound of
