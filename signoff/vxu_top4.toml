@@ -22,6 +22,15 @@ max = 36611
 figure = "top_power_mw"            # the block less its four tiles
 value = "power_mw - macro_power_mw"
 
+# Release 1.4 takes back the hold cells of the 1.3 layout (19,516 placed cells, 79.67 mW under the virus at SS).
+[[goal]]
+figure = "placed_cells"
+max = 19515
+
+[[goal]]
+figure = "power_mw"
+max = 79.66
+
 # MORE RUNS
 # The bench holds twelve runs, its most, so these run as a bench of their own on the same patched copy: the directed
 # test of an arm that meets a core reset with an injection pending, the injection sweep and one more random injection
