@@ -29,19 +29,19 @@ vxu_top,timed_endpoints,26050
 vxu_top,wire_length_um,305609
 vxu_top4,bench_cycles,20000
 vxu_top4,bench_ops_per_kcycle,500
-vxu_top4,cell_area_um2,2948.75
+vxu_top4,cell_area_um2,2826.06
 vxu_top4,core_area_um2,35406.3
 vxu_top4,die_area_um2,36611
 vxu_top4,excepted_endpoints,44
 vxu_top4,exceptions,3
-vxu_top4,hold_slack_ns,0.004977
+vxu_top4,hold_slack_ns,0.00171
 vxu_top4,period_ns,0.68
-vxu_top4,power_mw,79.6663
-vxu_top4,setup_slack_ns,0.038383
+vxu_top4,power_mw,79.3661
+vxu_top4,setup_slack_ns,0.035083
 vxu_top4,synth_cells,10528
 vxu_top4,timed_endpoints,27094
-vxu_top4,top_power_mw,12.7578
-vxu_top4,wire_length_um,147018
+vxu_top4,top_power_mw,12.4576
+vxu_top4,wire_length_um,146567
 vxu_top_eco,bench_cycles,20000
 vxu_top_eco,bench_ops_per_kcycle,1000
 vxu_top_eco,cell_area_um2,3107.23
