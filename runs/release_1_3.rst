@@ -130,8 +130,8 @@ this run; its worst hold path is the one that sign-off names, at the same
 +0.10 ps. The derivative's crossing figures are from ``make top4-crossings``
 in this run.
 
-The picture of the derivative, ``doc/images/vxu_top4_routed.png``, and its
-IR maps in ``doc/images/ir/top4/`` were made by this run. Its timing
+The picture of the derivative, ``doc/images/vxu_top4_1_3_routed.png``, and its
+IR maps in ``doc/images/ir/top4_1_3/`` were made by this run. Its timing
 excerpts are "Timing of the derivative's release run", in
 ``runs/release_1_3_timing.rst``.
 
