@@ -480,6 +480,46 @@ Before and after
      - 79.67 mW (12.76)
      - 79.37 mW (12.46)
 
+The respin read the same way
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make respin-correlation`` reads the respin's released layout with the
+same scripts and no change to its build. Its flow wrote no reading after
+repair, so only the final layout is compared. Flow minus sign-off in ps
+(minimum / mean / maximum):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind of end
+     - hold at FF
+     - setup at SS
+   * - input port to register
+     - -7.5 / +5.8 / +8.8
+     - -7.2 / -0.8 / +7.6
+   * - input port to output port (ready outputs)
+     - -26.4 / -25.9 / -25.6
+     - -48.5 / -48.0 / -47.3
+   * - register to output port
+     - -27.0 / -25.3 / -22.8
+     - -45.2 / -42.4 / -38.0
+   * - register to register
+     -
+     - -18.9 / -6.8 / +4.6
+   * - crossing
+     - -5.7 / +2.5 / +10.6
+     - -6.5 / -2.8 / +2.7
+   * - scan link in shift
+     - -0.7 / +0.7 / +6.9
+     -
+
+The respin shows the same causes: its input ends read up to 8.8 ps of hold
+above sign-off (its one port reference for both corners), its outputs read
+low by the router's swap of early and late latency, and its crossings from
+the register domain read up to 10.6 ps above sign-off on its own
+extraction. The clear crossing that sign-off reads at +0.1 ps, the respin's
+thinnest margin, reads +8.3 ps in its flow.
+
 Mutants
 -------
 
