@@ -369,6 +369,62 @@ output port), and ``s_axi_aresetn`` to ``s_axi_awready``, hold at FF
      - 31.54
      - 30.50
 
+Setup at SS, final layout against sign-off, for an input port, a path
+into a tile and a crossing (``iss_valid`` to
+``u_issue.g_slice[1].u_gate.u_icg/ENA``; ``u_issue.column_second[1]`` to
+``g_tile[2].u_tile/in_b[118]``; ``u_regs.inject_bit[5]`` to
+``u_issue.column_inject_bit[5]/D``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - input, final
+     - sign-off
+     - into the tile, final
+     - sign-off
+     - crossing, final
+     - sign-off
+   * - launch clock's late latency (and port delay)
+     - 366.96 + 300
+     - 367.92 + 300
+     - 373.79
+     - 379.11
+     - 373.95
+     - 370.90
+   * - data path
+     - 103.94
+     - 104.90
+     - 426.24
+     - 422.08
+     - 485.70
+     - 462.12
+   * - capture clock's early latency, period included
+     - 871.29
+     - 875.51
+     - 851.75
+     - 853.17
+     - 1012.06
+     - 1014.36
+   * - shared-path credit, uncertainty, library setup
+     - 0, 20, 45.55
+     - 0, 20, 45.91
+     - 7.01, 20, 4.37
+     - 7.00, 20, 3.90
+     - 0, 40, 31.52
+     - 0, 40, 31.48
+   * - slack
+     - 34.84
+     - 36.78
+     - 34.36
+     - 35.08
+     - 80.89
+     - 109.86
+
+At SS the flow's extraction puts the capture clocks 1.4 to 4.2 ps early and
+the long data paths up to 23.6 ps slow (on the crossing's 462 ps path), so
+setup reads low in the flow; the launch terms go both ways by up to 5 ps.
+
 What the terms show
 ~~~~~~~~~~~~~~~~~~~
 
