@@ -103,6 +103,7 @@ def main():
                       f"{min(s['slack'] for f, s in group):14.2f} {min(gaps):20.2f} "
                       f"{sum(gaps) / len(gaps):6.2f} {max(gaps):6.2f}")
         print()
+        print(f"    {'kind of end':26} {'end':56} {'start':56} {'flow':>8} {'sign-off':>8} {'gap':>6}")
         if check == "hold" and bound is not None:
             above += [(f, s) for f, s in pairs if f["slack"] - s["slack"] > bound and s["slack"] < bound]
         for f, s in pairs:
