@@ -1,3 +1,150 @@
+Release 1.4
+===========
+
+Release 1.4 rebuilds the four-tile derivative ``vxu_top4`` in place with a
+flow that reads hold as sign-off does, and takes back the hold cells that
+release 1.3 spent on a 12 ps repair margin. The RTL, the outline, the tile
+places, the pins and the sign-off constraints are those of release 1.3.
+The tile, the released top, the ECO and the respin stay as they are, and
+``make signoff`` still rebuilds and signs them off to their recorded
+figures. Nothing was built on the 1.3 layout, so the release 1.3 figures
+stay below with their commit.
+
+What is signed off
+------------------
+
+One ``make signoff`` from a clean checkout of commit ``eef168f``, with
+``build/`` empty, rebuilt the tile, the released top, the ECO, the respin
+and the derivative, and ran the sign-off command and the project's own
+checks on all four tops. It took 158 minutes and ended with exit 0
+(run record ``Release 1.4 sign-off run``).
+
+.. code-block:: text
+
+   SIGNOFF PASS vxu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vxu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS vxu_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS vxu_top_respin: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS vxu_top4: 31 passed; not applicable: frozen, antenna, faults
+   PASS hold cells: 864, target at most 950
+   PASS crossings SS: hold at least 0 ps and setup at least 0 in both directions
+   PASS crossings FF: hold at least 0 ps and setup at least 0 in both directions
+   PASS correlation: no hold end under 8 ps at sign-off read more than that above it
+
+All five levels end SIGNOFF PASS, so release 1.4 is signed off. Every
+project check of release 1.3 passed on the derivative in the same run, and
+so did the new tables of the flow against sign-off on the derivative and
+the respin.
+
+What changed
+------------
+
+- The cause of the 1.3 margin was found by putting the flow's reading
+  beside sign-off's at the 30 least-slack ends of each check and a few ends
+  of each kind, on the 1.3 layout and the new one, and taking paths apart
+  term by term (run record "Four-tile derivative", section Flow against
+  sign-off). The flow had kept one reference register for the port budgets
+  at both corners; at FF its latency lay 4.3 ps after that of the register
+  that sign-off takes there. The router's timer also takes an output's
+  reference at its late latency for hold and its early latency for setup,
+  the other way round from sign-off.
+- The derivative's flow constraints now move every port delay to the
+  register nearest the mean at the corner where its check binds, and give
+  outputs their reference's spread at that corner. This replaces the 1.3
+  fix of the ready outputs, and the flow reads the ``s_axi_aresetn`` pass
+  at +49.9 ps against sign-off's +51.3 ps.
+- What remains is the global routes' estimate at repair, which reads the
+  clock nets about 10% light: the repair reads the least-slack hold ends at
+  most 7.2 ps above sign-off. Hold is repaired to 8 ps again, the plan's
+  section Hold repair margin states why, and ``make top4-correlation`` fails
+  where the gap passes the margin at an end that sign-off reads under it.
+  The flow's own 10 ps between the clocks stays for the crossings, which the
+  repair reads up to 10.8 ps above sign-off without it.
+- The operand inputs' delay cells aim at the margin itself instead of 2 and
+  4 ps over it.
+- The directed test ``inject_sweep`` injects every result bit of every
+  slice once at four tiles, in the derivative's extra bench and its
+  two-pass runs, and catches mutant 26 by construction.
+
+What it holds
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - release 1.3
+     - release 1.4
+   * - sign-off setup at SS / hold at FF
+     - >= 0
+     - +38.4 / +5.0 ps
+     - +35.1 / +1.7 ps
+   * - flow against sign-off, hold ends after repair
+     - the margin covers the gap
+     - up to 8.8 ps above (12 ps margin)
+     - up to 7.2 ps above (8 ps margin)
+   * - hold cells (repair's, second delay cells)
+     - at most 1,100
+     - 2,732 (1,470, 1,262)
+     - 864 (728, 136)
+   * - placed cells of the top
+     - below 1.3's, a goal
+     - 19,516
+     - 17,647
+   * - power under the virus at SS (the top's own)
+     - below 1.3's, a goal
+     - 79.67 mW (12.76)
+     - 79.37 mW (12.46)
+   * - crossings hold at FF, register domain to core / back
+     - >= 0
+     - +18.3 / +27.0 ps
+     - +11.3 / +23.2 ps
+   * - flat timing, func: setup at SS / hold at FF
+     - >= 0
+     - +10.7 / +1.7 ps
+     - +10.7 / +0.2 ps
+   * - port registers from the block's flat mean, SS / FF
+     - within 34 ps
+     - 25.1 / 17.2 ps
+     - 28.8 / 20.6 ps
+   * - IR drop, level / worst tile at 1.25 x
+     - 1.8% / 3%
+     - 1.19% / 1.84%
+     - 1.19% / 1.84%
+   * - SLVT share
+     - <= 32%
+     - 9.3%
+     - 9.7%
+   * - mutants caught, all / control
+     - 85% / 70%
+     - 96.7% / 95.0%
+     - 100% / 95.0% (96.7% by the main bench alone)
+
+Latency (5 and 7 cycles), 500 results per 1,000 cycles, 22 scan chains
+shifted, the four-state run, equivalence with the patched RTL, the hand-off
+views' read-back, DRC and overflow 0 hold as in release 1.3.
+
+What stays open
+---------------
+
+- The repair reads hold up to 7.2 ps above sign-off from the global
+  routes' estimate of the clock nets. No setting of the estimate or of the
+  flow's extraction brought the two closer (each under 0.5 ps, the plain
+  wire model worse), so the margin covers it and sign-off hold at FF is
+  +1.7 ps on a scan link.
+- On the final layout the flow reads hold at inputs, scan links and the
+  ready outputs within 2.7 ps of sign-off, not 2 ps; input setup reads up
+  to 14 ps low and the other outputs 7 to 29 ps high, the latter by the
+  router's credit for a shared clock path that sign-off does not give.
+- Flat timing reads hold at FF at +0.2 ps on an operand input, 2.8 ps below
+  the level's sign-off, because the flat mean includes the tiles.
+- The flow keeps its own 10 ps of hold between the clocks.
+- Sign-off's mutant table credits the seed-43 run with mutant 26, and the
+  sweep arms the adder's injection only.
+- Mutant 101 survives, as in release 1.3, and every other release 1.3 item
+  stays open (README).
+
 Release 1.3
 ===========
 

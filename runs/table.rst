@@ -244,6 +244,22 @@ Runs
      - none
      - 0
      - 2,948.7 um2 (19,516 cells, 2,732 hold buffers and second delay cells)
+   * - derivative, run G (port budgets at each check's corner, hold repaired to 8 ps)
+     - GDS, sign-off slack check
+     - +10.7 ps
+     - 0
+     - +2.3 ps
+     - none
+     - not read
+     - not read (1,583 hold buffers and second delay cells)
+   * - derivative, run H, release 1.4 run (``make signoff`` from a clean checkout of ``eef168f``)
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +35.1 ps
+     - 0
+     - +1.7 ps
+     - none
+     - 0
+     - 2,826.1 um2 (17,647 cells, 864 hold buffers and second delay cells)
 
 Slacks of the routed runs are sign-off's. The others are the flow's own at the
 stage reached. The records behind them are "Tile clock tree and the SLVT share", "Tile
@@ -261,4 +277,4 @@ register port ECO", and the last of them in "Release 1.1 sign-off run". The resp
 "Respin of the top", whose own table holds runs A to L; their cell area is sign-off's without taps. The derivative's rows are
 in "Four-tile derivative"; runs A and C give the flow's slack at global
 route, the others sign-off's, and their cell area is sign-off's without
-taps.
+taps. Run G was read by sign-off's slack check alone.
