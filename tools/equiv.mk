@@ -69,5 +69,5 @@ respin-equiv: $(RESPIN)/vxu_top_final.def $(RESPIN)/synth/vxu_top.v
 TOP4_EQUIV_FILES     = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/vxu_top4.json 2>/dev/null)
 
 .PHONY: top4-equiv
-top4-equiv: $(TOP4)/vxu_top_final.def $(TOP4_NETLIST)
-	$(call prove,$(TOP4_CONFIG),$(TOP4),vxu_top,$(TOP4_EQUIV_FILES),$(TOP4_RESULTS)/6_final.odb,clk s_axi_aclk,vxu_tile)
+top4-equiv: $(TOP4)/vxu_top4_final.def $(TOP4_NETLIST)
+	$(call prove,$(TOP4_CONFIG),$(TOP4),vxu_top4,$(TOP4_EQUIV_FILES),$(TOP4_RESULTS)/6_final.odb,clk s_axi_aclk,vxu_tile)

@@ -38,5 +38,5 @@ top-flow-check: $(TOP)/vxu_top_$(TOP_STAGE).def
 respin-flow-check: $(RESPIN)/vxu_top_final.def
 	$(call check_flow,$(RESPIN_CONFIG),$(RESPIN),vxu_top,final,$(ASAP7_LEFS) $(TILE_VIEWS)/vxu_tile.lef,constraints/vxu_top_flow.sdc,R0)
 
-top4-flow-check: $(TOP4)/vxu_top_final.def
-	$(call check_flow,$(TOP4_CONFIG),$(TOP4),vxu_top,final,$(TOP4_LEFS),constraints/vxu_top4_flow.sdc,R0)
+top4-flow-check: $(TOP4)/vxu_top4_final.def
+	$(call check_flow,$(TOP4_CONFIG),$(TOP4),vxu_top4,final,$(TOP4_LEFS),constraints/vxu_top4_flow.sdc,R0)

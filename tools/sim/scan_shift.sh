@@ -25,8 +25,13 @@ case $LEVEL in
     TRACE=(--logs "${TOP_LOGS:-$BUILD/vxu_top/orfs/logs/asap7/vxu_top/base}" --block-logs "$TILE_LOGS")
     DUT_DEFINES=(-DSCAN_TOP=vxu_top -DSCAN_SECOND_CLOCK=s_axi_aclk)
     ;;
+  vxu_top4)
+    NETLISTS=("${TOP_NETLIST:-$BUILD/vxu_top4/vxu_top4_final.v}" "$TILE_NETLIST")
+    TRACE=(--logs "${TOP_LOGS:-$BUILD/vxu_top4/orfs/logs/asap7/vxu_top4/base}" --block-logs "$TILE_LOGS")
+    DUT_DEFINES=(-DSCAN_TOP=vxu_top4 -DSCAN_SECOND_CLOCK=s_axi_aclk)
+    ;;
   *)
-    echo "unknown level $LEVEL (vxu_tile or vxu_top)" >&2
+    echo "unknown level $LEVEL (vxu_tile, vxu_top or vxu_top4)" >&2
     exit 2
     ;;
 esac
