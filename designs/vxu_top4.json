@@ -1,5 +1,5 @@
 {
-  "top": "vxu_top",
+  "top": "vxu_top4",
   "files": [
     "build/vxu_top4/src/rtl/vxu_pkg.sv",
     "build/vxu_top4/src/rtl/vxu_residue_pkg.sv",
@@ -34,7 +34,7 @@
     "build/vxu_top4/src/rtl/vxu_top_reset.sv",
     "build/vxu_top4/src/rtl/vxu_top_result.sv",
     "build/vxu_top4/src/rtl/vxu_top_toggle_cross.sv",
-    "build/vxu_top4/src/rtl/vxu_top.sv"
+    "build/vxu_top4/src/rtl/vxu_top4.sv"
   ],
   "inc": [],
   "clocks": [

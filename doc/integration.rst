@@ -507,7 +507,13 @@ To read them:
   budgets above and the 20 ps clock-pin rule in the uncertainty.
 
 Each target reads its views back in a timing session of the parent and fails
-on a link error, a missing annotation or an unconstrained port. The release
+on a link error, a missing annotation or an unconstrained port. It also
+reads the GDS back and fails unless the file has exactly one top cell, named
+as the level's cell, every cell that it references is defined and not
+empty, the top cell's bounding box equals the LEF's outline, and every port
+of the netlist has a text label on a pin layer inside that port's pin shape
+in the LEF. This checks the packaging of the view only. DRC and LVS are
+made by sign-off. The release
 run read every view back in all 18 sessions (both modes, SS, TT and FF, the
 tile alone, the tile inside the top and the top alone). The slack of each
 level and of the flat block in both modes, with the worst paths, stands in
@@ -530,13 +536,15 @@ The four-tile derivative
 
 Release 1.3 adds ``vxu_top4``, the block at ``TILES = 4`` for a core that
 needs half the throughput. It is the release 1.1 RTL with four tiles in one
-row, in its own outline of 484.272 x 75.6 um (36,611 um2). Its module and
-cell name stay ``vxu_top``, as in the RTL, so a chip that holds both the
-eight-tile and the four-tile block must rename one of them in its netlist
-and views. Its views come from ``make top4-handoff`` into
-``build/handoff/vxu_top4/``, under the names of the table above with
-``NAME`` = ``vxu_top``, and are read back in the same sessions as the other
-tops', with four ``g_tile[t].u_tile`` instances.
+row, in its own outline of 484.272 x 75.6 um (36,611 um2). From release 1.5
+its module and cell name are ``vxu_top4``: the netlist module, the LEF
+macro, the Liberty library and cell, the GDS top cell, the SPEF design and
+the SDC's design all carry it, so one library can hold the eight-tile and
+the four-tile block side by side. The tile keeps its name ``vxu_tile``. Its
+views come from ``make top4-handoff`` into ``build/handoff/vxu_top4/``,
+under the names of the table above with ``NAME`` = ``vxu_top4``, and are
+read back in the same sessions as the other tops', with four
+``g_tile[t].u_tile`` instances.
 
 Ports
 ~~~~~

@@ -1,8 +1,15 @@
-diff -ruN a/rtl/vxu_top.sv b/rtl/vxu_top.sv
+diff --git a/rtl/vxu_top.sv b/rtl/vxu_top4.sv
+similarity index 97%
+rename from rtl/vxu_top.sv
+rename to rtl/vxu_top4.sv
+index b39a6c1..3793df5 100644
 --- a/rtl/vxu_top.sv
-+++ b/rtl/vxu_top.sv
-@@ -2,7 +2,7 @@
- module vxu_top
++++ b/rtl/vxu_top4.sv
+@@ -1,8 +1,8 @@
+-// Fowey-VXU top: operand and result staging, error collection and registers around the tiles.
+-module vxu_top
++// Fowey-VXU four-tile top: the block top built with four tiles under its own cell name.
++module vxu_top4
    import vxu_pkg::*;
  #(
 -  parameter int  TILES       = 8,
@@ -10,10 +17,29 @@ diff -ruN a/rtl/vxu_top.sv b/rtl/vxu_top.sv
    localparam int SCAN_CHAINS = TILE_CHAINS * TILES + TOP_CHAINS
  ) (
    input  logic                   clk,
-diff -ruN a/tb/vxu_tb.sv b/tb/vxu_tb.sv
+@@ -48,7 +48,7 @@ module vxu_top
+ );
+ 
+   if (TILES < 4 || TILES > 8) begin : g_tiles_out_of_range
+-    $fatal(1, "vxu_top: TILES is %0d, and only 4 to 8 tiles are supported", TILES);
++    $fatal(1, "vxu_top4: TILES is %0d, and only 4 to 8 tiles are supported", TILES);
+   end
+ 
+   localparam int COLUMNS = (TILES + 1) / 2;
+diff --git a/tb/vxu_tb.sv b/tb/vxu_tb.sv
+index 1d3dcfe..ecbf3d9 100644
 --- a/tb/vxu_tb.sv
 +++ b/tb/vxu_tb.sv
-@@ -1442,6 +1442,7 @@
+@@ -40,7 +40,7 @@ module vxu_tb;
+   logic [1:0]  s_axi_rresp;
+   logic        scan_en;
+ 
+-  vxu_top dut (
++  vxu_top4 dut (
+     .clk           (clk),
+     .rst_n         (rst_n),
+     .iss_valid     (iss_valid),
+@@ -1442,6 +1442,7 @@ module vxu_tb;
    `include "vxu_tb_meet.svh"
    `include "vxu_tb_resets.svh"
    `include "vxu_tb_cancel.svh"
@@ -21,7 +47,7 @@ diff -ruN a/tb/vxu_tb.sv b/tb/vxu_tb.sv
  
    initial begin
      initialise();
-@@ -1468,6 +1469,7 @@
+@@ -1468,6 +1469,7 @@ module vxu_tb;
        "axi_reset":   test_axi_reset();
        "both_resets": test_both_resets();
        "cancelled_arm": test_cancelled_arm();

@@ -26,7 +26,8 @@ foreach lib [concat $libs $tile_view] {
   read_liberty $lib
 }
 read_verilog $netlist
-if { ![link_design -no_black_boxes vxu_top] } { fail "vxu_top did not link" }
+set design [expr {[info exists ::env(CROSS_DESIGN)] ? $::env(CROSS_DESIGN) : "vxu_top"}]
+if { ![link_design -no_black_boxes $design] } { fail "$design did not link" }
 
 sta::redirect_string_begin
 set status [catch { read_spef $spef } result]

@@ -4,6 +4,7 @@ cd "$(dirname "$0")/.."
 
 TOP_RUN="${TOP_RUN:-build/signoff/vxu_top}"
 TILE_RUN="${TILE_RUN:-build/signoff/vxu_tile}"
+DESIGN="${DESIGN:-vxu_top}"
 OUT="${OUT:-build/flat/signoff}"
 THREADS="${THREADS:-3}"
 SDC_DIR="${SDC_DIR:-constraints}"
@@ -20,7 +21,7 @@ for mode in func shift; do
     reports="$OUT/$mode/$corner"
     mkdir -p "$reports"
     libs="LIBS_$corner"
-    FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_REPORTS="$reports" FLAT_LIBS="${!libs}" \
+    FLAT_DESIGN=$DESIGN FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_REPORTS="$reports" FLAT_LIBS="${!libs}" \
       FLAT_TOP_NETLIST="$TOP_RUN/layout/final.v" FLAT_TOP_SPEF="$TOP_RUN/parasitics/$corner.spef" \
       FLAT_TILE_NETLIST="$TILE_RUN/layout/final.v" FLAT_TILE_SPEF="$TILE_RUN/parasitics/$corner.spef" \
       FLAT_SDC="$SDC_DIR/vxu_top_$mode.sdc" \

@@ -44,7 +44,8 @@ foreach lib $libs {
 # NETLISTS
 read_verilog $tile_netlist
 read_verilog $top_netlist
-if { ![link_design -no_black_boxes vxu_top] } { fail "vxu_top did not link" }
+set design $::env(FLAT_DESIGN)
+if { ![link_design -no_black_boxes $design] } { fail "$design did not link" }
 
 set tiles [get_cells -quiet -filter "ref_name == vxu_tile" *]
 if { ![llength $tiles] } { fail "no instance of vxu_tile in $top_netlist" }

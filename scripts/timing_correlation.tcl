@@ -52,7 +52,8 @@ if {$::timer eq "session"} {
   set corner $::env(CORR_CORNER)
   foreach lib $::env(CORR_LIBS) { read_liberty $lib }
   read_verilog $::env(CORR_NETLIST)
-  if {![link_design vxu_top]} { fail "vxu_top did not link" }
+  set design [expr {[info exists ::env(CORR_DESIGN)] ? $::env(CORR_DESIGN) : "vxu_top"}]
+  if {![link_design $design]} { fail "$design did not link" }
   if {![read_spef $::env(CORR_SPEF)]} { fail "parasitics $::env(CORR_SPEF) not read" }
   read_constraints $::env(CORR_SDC)
   set checks [dict get {FF {hold FF} SS {setup SS}} $corner]

@@ -2,9 +2,9 @@ include = ["signoff/vxu_top4.limits.toml", "signoff/vxu_top4.sources.toml", "sig
 design = "designs/vxu_top4.json"
 
 [files]
-synth = "build/vxu_top4/synth/vxu_top.v"
-def = "build/vxu_top4/vxu_top_final.def"
-gds = "build/vxu_top4/vxu_top.gds"
+synth = "build/vxu_top4/synth/vxu_top4.v"
+def = "build/vxu_top4/vxu_top4_final.def"
+gds = "build/vxu_top4/vxu_top4.gds"
 
 # The bump sources are written from the floorplan's straps (make top4-sources) and committed.
 [[rebuilt]]

@@ -4,6 +4,9 @@ export TOP4_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 # outline, tile places, pins, regions, trunk and register clock balance.
 include flow/vxu_top_respin/config.mk
 
+export DESIGN_NAME = vxu_top4
+export DESIGN_NICKNAME = vxu_top4
+
 # CONSTRAINTS
 # The block's flow constraints, with the ready outputs' budgets read as sign-off reads them.
 export SDC_FILE = constraints/vxu_top4_flow.sdc
@@ -11,7 +14,7 @@ export TOP_FLOW_SDC = $(SDC_FILE)
 
 # FLOORPLAN
 # One row of tiles. The outline follows from the tile's size, the tile count of the netlist and the bands.
-export TOP4_NETLIST ?= build/vxu_top4/synth/vxu_top.v
+export TOP4_NETLIST ?= build/vxu_top4/synth/vxu_top4.v
 ifneq ($(wildcard $(TILE_LEF)),)
 ifneq ($(wildcard $(TOP4_NETLIST)),)
 export DIE_AREA := $(shell tclsh $(TOP4_FLOW_DIR)/outline.tcl die)

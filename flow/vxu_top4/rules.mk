@@ -1,14 +1,15 @@
 # FOUR-TILE DERIVATIVE
 # Release 1.3 builds the block with four tiles in one row, in its own outline, from the release 1.1 RTL (the ECO's
-# patched copy) with TILES set to 4 by a patch of its own.
+# patched copy) with TILES set to 4 by a patch of its own. From release 1.5 the same patch names the top vxu_top4, in
+# rtl/vxu_top4.sv of the copy, so that none of the derivative's views carries the eight-tile block's cell name.
 TOP4          := $(BUILD)/vxu_top4
 TOP4_SRC      := $(TOP4)/src
 TOP4_CONFIG   := flow/vxu_top4/config.mk
 TOP4_SIGNOFF  ?= signoff/vxu_top4.toml
-TOP4_RESULTS  := $(call orfs_results,$(TOP4),vxu_top)
-TOP4_NETLIST  := $(TOP4)/synth/vxu_top.v
+TOP4_RESULTS  := $(call orfs_results,$(TOP4),vxu_top4)
+TOP4_NETLIST  := $(TOP4)/synth/vxu_top4.v
 TOP4_PATCH    := eco/vxu_top4_rtl.patch
-TOP4_RTL      := $(patsubst rtl/%,$(TOP4_SRC)/rtl/%,$(TOP_RTL))
+TOP4_RTL      := $(patsubst $(TOP4_SRC)/rtl/vxu_top.sv,$(TOP4_SRC)/rtl/vxu_top4.sv,$(patsubst rtl/%,$(TOP4_SRC)/rtl/%,$(TOP_RTL)))
 TOP4_LEFS      = $(ASAP7_LEFS) $(TILE_VIEWS)/vxu_tile.lef
 export TOP4_NETLIST
 
@@ -18,13 +19,13 @@ export TOP4_NETLIST
 top4-src: $(TOP4)/stamps/src
 top4-synth: $(TOP4_NETLIST)
 top4-floorplan: $(TOP4_RESULTS)/2_floorplan.odb
-top4-place: $(TOP4)/vxu_top_placed.def
+top4-place: $(TOP4)/vxu_top4_placed.def
 top4-sources: $(TOP4)/vxu_top4.sources.toml
-top4-cts: $(TOP4)/vxu_top_cts.def
-top4-grt: $(TOP4)/vxu_top_grt.def
+top4-cts: $(TOP4)/vxu_top4_cts.def
+top4-grt: $(TOP4)/vxu_top4_grt.def
 top4-route: $(TOP4_RESULTS)/5_route.odb
-top4-final: $(TOP4)/vxu_top_final.def
-top4-gds: $(TOP4)/vxu_top.gds
+top4-final: $(TOP4)/vxu_top4_final.def
+top4-gds: $(TOP4)/vxu_top4.gds
 top4-image: $(TOP4)/vxu_top4_routed.png
 
 # Sources: the ECO's patched copy, with the tile count patched in
@@ -47,7 +48,7 @@ $(TOP4)/stamps/synth: $(TOP4_SYNTH_INPUTS) FORCE
 	@$(call content_stamp,$@,$(TOP4_SYNTH_INPUTS))
 
 $(TOP4_NETLIST): $(TOP4)/stamps/synth
-	$(call synthesize,$(TOP_CONFIG),$(TOP4),vxu_top,$(TOP4_RTL),constraints/vxu_top_flow.sdc,$(TOP_KEEP),$(TOP_EFFORT))
+	$(call synthesize,$(TOP_CONFIG),$(TOP4),vxu_top4,$(TOP4_RTL),constraints/vxu_top_flow.sdc,$(TOP_KEEP),$(TOP_EFFORT))
 
 # Floorplan: one row of tiles, pins, bands, scan flops and power grid
 TOP4_FLOORPLAN_INPUTS = $(TOP4_NETLIST) $(TILE_VIEWS)/vxu_tile.lef constraints/vxu_top_flow.sdc \
@@ -75,7 +76,7 @@ $(TOP4)/stamps/place: $(TOP4_PLACE_INPUTS) FORCE
 $(TOP4_RESULTS)/3_place.odb: $(TOP4)/stamps/place
 	$(call orfs,$(TOP4_CONFIG),$(TOP4)) do-place
 
-$(TOP4)/vxu_top_placed.def: $(TOP4_RESULTS)/3_place.odb
+$(TOP4)/vxu_top4_placed.def: $(TOP4_RESULTS)/3_place.odb
 	DATABASE=$< DEF=$@ $(call pnr_script,flow/common/write_def.tcl,$(TOP4)/write_def.log)
 
 # Clock tree with the derivative's trunk and register clock balance, then timing repair
@@ -89,7 +90,7 @@ $(TOP4)/stamps/cts: $(TOP4_CTS_INPUTS) FORCE
 $(TOP4_RESULTS)/4_cts.odb: $(TOP4)/stamps/cts
 	$(call orfs,$(TOP4_CONFIG),$(TOP4)) do-cts
 
-$(TOP4)/vxu_top_cts.def: $(TOP4_RESULTS)/4_cts.odb
+$(TOP4)/vxu_top4_cts.def: $(TOP4_RESULTS)/4_cts.odb
 	DATABASE=$< DEF=$@ $(call pnr_script,flow/common/write_def.tcl,$(TOP4)/write_cts_def.log)
 
 # Global route and repair on its parasitics
@@ -104,7 +105,7 @@ $(TOP4)/stamps/grt: $(TOP4_GRT_INPUTS) FORCE
 $(TOP4_RESULTS)/5_1_grt.odb: $(TOP4)/stamps/grt
 	$(call orfs,$(TOP4_CONFIG),$(TOP4)) do-grt
 
-$(TOP4)/vxu_top_grt.def: $(TOP4_RESULTS)/5_1_grt.odb
+$(TOP4)/vxu_top4_grt.def: $(TOP4_RESULTS)/5_1_grt.odb
 	DATABASE=$< DEF=$@ $(call pnr_script,flow/common/write_def.tcl,$(TOP4)/write_grt_def.log)
 
 # Detailed route, antennas and filler cells
@@ -127,11 +128,11 @@ $(TOP4_RESULTS)/6_final.def: $(TOP4)/stamps/final
 
 $(TOP4_RESULTS)/6_final.odb $(TOP4_RESULTS)/6_final.spef $(TOP4_RESULTS)/6_final.v: $(TOP4_RESULTS)/6_final.def ;
 
-$(TOP4)/vxu_top_final.def: $(TOP4_RESULTS)/6_final.odb
+$(TOP4)/vxu_top4_final.def: $(TOP4_RESULTS)/6_final.odb
 	DATABASE=$< DEF=$@ $(call pnr_script,flow/common/write_def.tcl,$(TOP4)/write_final_def.log)
-	cp $(TOP4_RESULTS)/6_final.v $(TOP4)/vxu_top_final.v
+	cp $(TOP4_RESULTS)/6_final.v $(TOP4)/vxu_top4_final.v
 
-$(TOP4)/vxu_top.gds: $(TOP4_RESULTS)/6_final.def $(TILE_GDS)
+$(TOP4)/vxu_top4.gds: $(TOP4_RESULTS)/6_final.def $(TILE_GDS)
 	$(call orfs,$(TOP4_CONFIG),$(TOP4)) do-gds
 	cp $(TOP4_RESULTS)/6_final.gds $@
 
@@ -141,16 +142,16 @@ $(TOP4)/vxu_top4.sources.toml: $(TOP4_RESULTS)/2_floorplan.odb flow/vxu_top/bump
 	sed -i 's/(make top-sources)/(make top4-sources)/' $@
 
 # Picture of the routed derivative
-$(TOP4)/vxu_top4_routed.png: $(TOP4)/vxu_top_final.def flow/vxu_top/layout_image.tcl
+$(TOP4)/vxu_top4_routed.png: $(TOP4)/vxu_top4_final.def flow/vxu_top/layout_image.tcl
 	LEFS="$(TOP4_LEFS)" DEF=$< PNG=$(abspath $@).full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -no_init -threads 1 flow/vxu_top/layout_image.tcl > $(TOP4)/image.log 2>&1
 	convert $@.full.png -colors 64 PNG8:$@
 
 # SIGN-OFF OF THE DERIVATIVE
-top4-signoff: $(TOP4)/vxu_top_final.def $(TOP4)/vxu_top.gds $(TOP4)/stamps/src $(TOP4)/vxu_top4.sources.toml
+top4-signoff: $(TOP4)/vxu_top4_final.def $(TOP4)/vxu_top4.gds $(TOP4)/stamps/src $(TOP4)/vxu_top4.sources.toml
 	nice signoff run $(TOP4_SIGNOFF) --out $(BUILD)/signoff/vxu_top4
 
-top4-early: $(TOP4)/vxu_top_placed.def $(TOP4)/stamps/src
+top4-early: $(TOP4)/vxu_top4_placed.def $(TOP4)/stamps/src
 	signoff run $(TOP4_SIGNOFF) --early $< --out $(TOP4)/early
 
 top4-ci: top4-early top4-final
@@ -163,28 +164,28 @@ top4-ci: top4-early top4-final
 top4-flat-timing:
 	LIBS_SS="$$($(call orfs_value,$(TOP_CONFIG),$(TOP),WC_NLDM_LIB_FILES))" \
 	LIBS_FF="$$($(call orfs_value,$(TOP_CONFIG),$(TOP),BC_NLDM_LIB_FILES))" \
-	TOP_RUN=$(BUILD)/signoff/vxu_top4 TILE_RUN=$(BUILD)/signoff/vxu_tile OUT=$(BUILD)/flat/top4 \
+	DESIGN=vxu_top4 TOP_RUN=$(BUILD)/signoff/vxu_top4 TILE_RUN=$(BUILD)/signoff/vxu_tile OUT=$(BUILD)/flat/top4 \
 	THREADS=$(FLAT_THREADS) scripts/flat_timing.sh
 
-top4-slvt-share: $(TOP4)/vxu_top_final.def
+top4-slvt-share: $(TOP4)/vxu_top4_final.def
 	LEFS="$(TOP4_LEFS)" DEF=$< openroad -exit -no_splash -no_init -threads 1 scripts/slvt_share.tcl
 
 top4-four-state: $(TOP4)/stamps/src
 	DESIGN=$(abspath designs/vxu_top4.json) BENCH_INCLUDE=$(abspath $(TOP4_SRC)/tb) BENCH_PLUSARGS=+tiles=4 \
 	OUT=$(abspath $(BUILD)/sim/four_state_top4) tools/sim/four_state.sh
 
-top4-scan: $(TOP4)/vxu_top_final.def
-	TOP_NETLIST=$(abspath $(TOP4)/vxu_top_final.v) TOP_LOGS=$(abspath $(TOP4)/orfs/logs/asap7/vxu_top/base) \
-	SCAN_OUT=$(abspath $(BUILD)/sim/scan_vxu_top4) tools/sim/scan_shift.sh vxu_top
+top4-scan: $(TOP4)/vxu_top4_final.def
+	TOP_NETLIST=$(abspath $(TOP4)/vxu_top4_final.v) TOP_LOGS=$(abspath $(TOP4)/orfs/logs/asap7/vxu_top4/base) \
+	SCAN_OUT=$(abspath $(BUILD)/sim/scan_vxu_top4) tools/sim/scan_shift.sh vxu_top4
 
 top4-ir:
 	python3 scripts/ir_map.py --run $(BUILD)/signoff/vxu_top4 --tile-run $(BUILD)/signoff/vxu_tile \
-	  --limits signoff/vxu_top4.limits.toml --name vxu_top --tiles 4 --images $(BUILD)/ir/top4
+	  --limits signoff/vxu_top4.limits.toml --name vxu_top4 --tiles 4 --images $(BUILD)/ir/top4
 
-top4-handoff: $(TOP4)/vxu_top_final.def $(TOP4)/vxu_top.gds
+top4-handoff: $(TOP4)/vxu_top4_final.def $(TOP4)/vxu_top4.gds
 	$(MAKE) --no-print-directory top-handoff TOP_HANDOFF_DATABASE=$(TOP4_RESULTS)/6_final.odb \
-	  TOP_HANDOFF_NETLIST=$(TOP4_RESULTS)/6_final.v TOP_HANDOFF_GDS=$(TOP4)/vxu_top.gds \
-	  TOP_HANDOFF=$(HANDOFF)/vxu_top4
+	  TOP_HANDOFF_NETLIST=$(TOP4_RESULTS)/6_final.v TOP_HANDOFF_GDS=$(TOP4)/vxu_top4.gds \
+	  TOP_HANDOFF_NAME=vxu_top4 TOP_HANDOFF=$(HANDOFF)/vxu_top4
 
 # Margins on the crossings between the register domain and the core, both directions, hold and setup, at SS and FF,
 # from the sign-off run's netlist and parasitics with the tile's views
@@ -194,7 +195,7 @@ top4-crossings:
 	LIBS_FF="$$($(call orfs_value,$(TOP_CONFIG),$(TOP),BC_NLDM_LIB_FILES))"; \
 	for name in SS FF; do \
 	  libs=LIBS_$$name; \
-	  CROSS_CORNER=$$name CROSS_MIN_PS=0 CROSS_LIBS="$${!libs}" CROSS_TILE_VIEW=$(TILE_VIEWS)/vxu_tile_$$name.lib \
+	  CROSS_DESIGN=vxu_top4 CROSS_CORNER=$$name CROSS_MIN_PS=0 CROSS_LIBS="$${!libs}" CROSS_TILE_VIEW=$(TILE_VIEWS)/vxu_tile_$$name.lib \
 	  CROSS_NETLIST=$(BUILD)/signoff/vxu_top4/layout/final.v CROSS_SPEF=$(BUILD)/signoff/vxu_top4/parasitics/$$name.spef \
 	  CROSS_SDC=constraints/vxu_top_func.sdc \
 	  sta -no_splash -no_init -threads 2 -exit scripts/crossing_margin.tcl > $(BUILD)/crossings/top4/$$name.log 2>&1; \
@@ -204,8 +205,8 @@ top4-crossings:
 
 # Hold buffers of the derivative, with the respin's count beside them. The bound is the release layout's 864 and a
 # tenth more for small changes to the layout.
-top4-hold-cells: $(TOP4)/vxu_top_final.def
-	python3 scripts/hold_cells.py --netlist $(TOP4)/vxu_top_final.v --max 950 --released $(RESPIN)/vxu_top_final.v
+top4-hold-cells: $(TOP4)/vxu_top4_final.def
+	python3 scripts/hold_cells.py --netlist $(TOP4)/vxu_top4_final.v --max 950 --released $(RESPIN)/vxu_top_final.v
 
 top4-timing-excerpts: top4-flat-timing
 	python3 scripts/timing_excerpts.py --tile-run $(BUILD)/signoff/vxu_tile --top-run $(BUILD)/signoff/vxu_top4 \
@@ -224,8 +225,8 @@ top4-checks: top4-flat-timing top4-slvt-share top4-four-state top4-scan top4-ir 
 top4-correlation:
 	PNR=$(PNR) LIBS_SS="$$($(call orfs_value,$(TOP_CONFIG),$(TOP),WC_NLDM_LIB_FILES))" \
 	LIBS_FF="$$($(call orfs_value,$(TOP_CONFIG),$(TOP),BC_NLDM_LIB_FILES))" TILE_VIEWS=$(TILE_VIEWS) \
-	RESULTS=$(TOP4_RESULTS) SIGNOFF_RUN=$(BUILD)/signoff/vxu_top4 OUT=$(BUILD)/correlation/top4 \
-	REPAIR=$(TOP4)/orfs/reports/asap7/vxu_top/base/5_timing_ends.tsv \
+	CORR_DESIGN=vxu_top4 RESULTS=$(TOP4_RESULTS) SIGNOFF_RUN=$(BUILD)/signoff/vxu_top4 OUT=$(BUILD)/correlation/top4 \
+	REPAIR=$(TOP4)/orfs/reports/asap7/vxu_top4/base/5_timing_ends.tsv \
 	HOLD_BOUND="$$($(call orfs_value,$(TOP4_CONFIG),$(TOP4),HOLD_SLACK_MARGIN))" scripts/timing_correlation.sh
 
 # The respin's released layout, read the same way without a change to its build
