@@ -7,13 +7,17 @@ HANDOFF_SCRIPT  := flow/common/write_handoff.tcl
 READ_SCRIPT     := scripts/read_views.tcl
 LEF_READ_SCRIPT := scripts/read_lef.tcl
 PHYSICAL_READ_SCRIPT := scripts/read_physical.tcl
+GDS_READ_SCRIPT := scripts/read_gds.py
+KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 
 # Another database of the top, such as an ECO's, gets its own views and read-back from the same rules with these
-# set. Its logs, stamps and read-back reports go to the build folder of that database's flow.
+# set. Its logs, stamps and read-back reports go to the build folder of that database's flow. TOP_HANDOFF_NAME is the
+# database's cell name, which names its views. Every top takes the block's constraints, constraints/vxu_top_*.sdc.
 TOP_HANDOFF_DATABASE ?= $(TOP_RESULTS)/6_final.odb
 TOP_HANDOFF_NETLIST  ?= $(TOP_RESULTS)/6_final.v
 TOP_HANDOFF_GDS      ?= $(TOP)/vxu_top.gds
-TOP_HANDOFF          ?= $(HANDOFF)/vxu_top
+TOP_HANDOFF_NAME     ?= vxu_top
+TOP_HANDOFF          ?= $(HANDOFF)/$(TOP_HANDOFF_NAME)
 TOP_HANDOFF_WORK     ?= $(firstword $(subst /orfs/results/, ,$(TOP_HANDOFF_DATABASE)))
 
 ifeq ($(TOP_HANDOFF_WORK),$(TOP_HANDOFF_DATABASE))
@@ -36,9 +40,10 @@ corner_libs = export LIBS_SS="$$($(call orfs_value,$(1),$(2),WC_NLDM_LIB_FILES))
 .PHONY: handoff tile-handoff top-handoff
 handoff: tile-handoff top-handoff
 tile-handoff: $(call handoff_views,$(TILE_HANDOFF),vxu_tile) $(TILE)/handoff/read_back.tsv \
-	$(TILE)/handoff/lef_read.txt $(TILE)/handoff/physical_read.txt
-top-handoff: $(call handoff_views,$(TOP_HANDOFF),vxu_top) $(TOP_HANDOFF_WORK)/handoff/read_back.tsv \
-	$(TOP_HANDOFF_WORK)/handoff/lef_read.txt $(TOP_HANDOFF_WORK)/handoff/physical_read.txt
+	$(TILE)/handoff/lef_read.txt $(TILE)/handoff/physical_read.txt $(TILE)/handoff/gds_read.txt
+top-handoff: $(call handoff_views,$(TOP_HANDOFF),$(TOP_HANDOFF_NAME)) $(TOP_HANDOFF_WORK)/handoff/read_back.tsv \
+	$(TOP_HANDOFF_WORK)/handoff/lef_read.txt $(TOP_HANDOFF_WORK)/handoff/physical_read.txt \
+	$(TOP_HANDOFF_WORK)/handoff/gds_read.txt
 
 # $(call handoff_netlists,DATABASE,OUT,NAME,LOG)
 define handoff_netlists
@@ -56,14 +61,14 @@ for name in $(HANDOFF_CORNERS); do \
 done
 endef
 
-# $(call handoff_constraints,CONFIG,BUILD_DIR,DATABASE,OUT,NAME,LOG_DIR[,BLOCK_LIB_PREFIX]), one session a mode
-# with every corner loaded
+# $(call handoff_constraints,CONFIG,BUILD_DIR,DATABASE,OUT,NAME,LOG_DIR[,BLOCK_LIB_PREFIX[,SDC_NAME]]), one session
+# a mode with every corner loaded, from constraints/SDC_NAME_MODE.sdc (SDC_NAME defaults to NAME)
 define handoff_constraints
 mkdir -p $(4) $(6)
 $(call corner_libs,$(1),$(2),$(7)); \
 export SPEF_SS=$(4)/$(5)_SS.spef SPEF_TT=$(4)/$(5)_TT.spef SPEF_FF=$(4)/$(5)_FF.spef; \
 for mode in func shift; do \
-  VIEW=constraints CORNERS="$(HANDOFF_CORNERS)" DATABASE=$(3) SDC=constraints/$(5)_$$mode.sdc \
+  VIEW=constraints CORNERS="$(HANDOFF_CORNERS)" DATABASE=$(3) SDC=constraints/$(or $(8),$(5))_$$mode.sdc \
   SDC_OUT=$(4)/$(5)_$$mode.sdc $(call pnr_script,$(HANDOFF_SCRIPT),$(6)/sdc_$$mode.log); \
 done
 endef
@@ -128,6 +133,23 @@ fi; \
 echo "$$verdict" | tee $@
 endef
 
+# $(call read_gds,VIEWS,NAME) reads the level's GDS back against its LEF and netlist: one top cell of the level's
+# name, every cell that it references defined and not empty, the LEF's outline, and a label in its pin for every port.
+# The log and the verdict go to the folder of the target.
+define read_gds
+mkdir -p $(@D)
+$(KLAYOUT_PYTHON) $(GDS_READ_SCRIPT) --name $(2) --gds $(1)/$(2).gds --lef $(1)/$(2).lef --netlist $(1)/$(2).v \
+  --flow-home $(FLOW_HOME) > $(@D)/gds_read.log 2>&1; \
+status=$$?; \
+verdict="$$(grep -E '^(PASS|FAIL) GDS read-back ' $(@D)/gds_read.log | tail -n 1)"; \
+if [ $$status -ne 0 ] || [[ "$$verdict" != PASS* ]]; then \
+  grep -v -E '^(PASS|FAIL) GDS read-back ' $(@D)/gds_read.log | tail -n 22; \
+  echo "$${verdict:-FAIL GDS read-back $(2): exit $$status, see $(@D)/gds_read.log}"; \
+  exit 1; \
+fi; \
+echo "$$verdict" | tee $@
+endef
+
 # TILE
 TILE_DATABASE := $(TILE_RESULTS)/6_final.odb
 
@@ -180,7 +202,7 @@ $(TILE_HANDOFF)/vxu_tile_shift.sdc: $(TILE_HANDOFF)/vxu_tile_func.sdc ;
 
 # Read-back, alone from its own netlist, parasitics and constraints, and inside the top from its Liberty
 TILE_READ_INPUTS = $(READ_SCRIPT) $(addprefix $(TILE_HANDOFF)/vxu_tile,$(HANDOFF_TIMING_VIEWS)) \
-	$(addprefix $(TOP_HANDOFF)/vxu_top,$(filter-out %.lib,$(HANDOFF_TIMING_VIEWS)))
+	$(addprefix $(TOP_HANDOFF)/$(TOP_HANDOFF_NAME),$(filter-out %.lib,$(HANDOFF_TIMING_VIEWS)))
 
 $(TILE)/stamps/handoff_read: $(TILE_READ_INPUTS) FORCE
 	@$(call content_stamp,$@,$(TILE_READ_INPUTS),$(HANDOFF_CORNERS))
@@ -190,9 +212,10 @@ $(TILE)/handoff/read_back.tsv: $(TILE)/stamps/handoff_read
 	$(call read_back,$(TILE_CONFIG),$(TILE),vxu_tile alone,$(TILE)/handoff/alone,\
 	  READ_DESIGN=vxu_tile READ_NETLIST=$(TILE_HANDOFF)/vxu_tile.v READ_SPEF=$(TILE_HANDOFF)/vxu_tile_$$name.spef \
 	  READ_SDC=$(TILE_HANDOFF)/vxu_tile_$$mode.sdc READ_OWN_LIB=$(TILE_HANDOFF)/vxu_tile_$$name.lib,)
-	$(call read_back,$(TOP_CONFIG),$(TOP),vxu_tile in vxu_top,$(TILE)/handoff/in_top,\
-	  READ_DESIGN=vxu_top READ_NETLIST=$(TOP_HANDOFF)/vxu_top.v READ_SPEF=$(TOP_HANDOFF)/vxu_top_$$name.spef \
-	  READ_SDC=$(TOP_HANDOFF)/vxu_top_$$mode.sdc READ_BLOCK=vxu_tile,$(TILE_HANDOFF)/vxu_tile)
+	$(call read_back,$(TOP_CONFIG),$(TOP),vxu_tile in $(TOP_HANDOFF_NAME),$(TILE)/handoff/in_top,\
+	  READ_DESIGN=$(TOP_HANDOFF_NAME) READ_NETLIST=$(TOP_HANDOFF)/$(TOP_HANDOFF_NAME).v \
+	  READ_SPEF=$(TOP_HANDOFF)/$(TOP_HANDOFF_NAME)_$$name.spef READ_SDC=$(TOP_HANDOFF)/$(TOP_HANDOFF_NAME)_$$mode.sdc \
+	  READ_BLOCK=vxu_tile,$(TILE_HANDOFF)/vxu_tile)
 	{ printf 'session\tsetup_ps\tsetup_tns_ps\thold_ps\thold_tns_ps\n'; cat $(TILE)/handoff/*/*/*/summary.tsv; } > $@
 
 # LEF against the routed database
@@ -215,8 +238,17 @@ $(TILE)/stamps/handoff_physical_read: $(TILE_PHYSICAL_READ_INPUTS) FORCE
 $(TILE)/handoff/physical_read.txt: $(TILE)/stamps/handoff_physical_read
 	$(call read_physical,$(TILE_CONFIG),$(TILE),$(TILE_DATABASE),$(TILE_HANDOFF),vxu_tile,$(TILE_FINAL_NETLIST))
 
+# GDS against the LEF and the netlist
+TILE_GDS_READ_INPUTS = $(GDS_READ_SCRIPT) $(addprefix $(TILE_HANDOFF)/vxu_tile,.gds .lef .v)
+
+$(TILE)/stamps/handoff_gds_read: $(TILE_GDS_READ_INPUTS) FORCE
+	@$(call content_stamp,$@,$(TILE_GDS_READ_INPUTS))
+
+$(TILE)/handoff/gds_read.txt: $(TILE)/stamps/handoff_gds_read
+	$(call read_gds,$(TILE_HANDOFF),vxu_tile)
+
 # TOP
-$(TOP_HANDOFF)/vxu_top.gds: $(TOP_HANDOFF_GDS)
+$(TOP_HANDOFF)/$(TOP_HANDOFF_NAME).gds: $(TOP_HANDOFF_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -226,10 +258,10 @@ TOP_NETLIST_INPUTS = $(TOP_HANDOFF_DATABASE) $(HANDOFF_SCRIPT)
 $(TOP_HANDOFF_WORK)/stamps/handoff_netlist: $(TOP_NETLIST_INPUTS) FORCE
 	@$(call content_stamp,$@,$(TOP_NETLIST_INPUTS))
 
-$(TOP_HANDOFF)/vxu_top.v: $(TOP_HANDOFF_WORK)/stamps/handoff_netlist
-	$(call handoff_netlists,$(TOP_HANDOFF_DATABASE),$(@D),vxu_top,$(TOP_HANDOFF_WORK)/handoff/netlist.log)
+$(TOP_HANDOFF)/$(TOP_HANDOFF_NAME).v: $(TOP_HANDOFF_WORK)/stamps/handoff_netlist
+	$(call handoff_netlists,$(TOP_HANDOFF_DATABASE),$(@D),$(TOP_HANDOFF_NAME),$(TOP_HANDOFF_WORK)/handoff/netlist.log)
 
-$(TOP_HANDOFF)/vxu_top_physical.v: $(TOP_HANDOFF)/vxu_top.v ;
+$(TOP_HANDOFF)/$(TOP_HANDOFF_NAME)_physical.v: $(TOP_HANDOFF)/$(TOP_HANDOFF_NAME).v ;
 
 # Parasitics
 TOP_SPEF_INPUTS = $(TOP_HANDOFF_DATABASE) $(HANDOFF_SCRIPT) $(HANDOFF_RULES)
@@ -237,79 +269,89 @@ TOP_SPEF_INPUTS = $(TOP_HANDOFF_DATABASE) $(HANDOFF_SCRIPT) $(HANDOFF_RULES)
 $(TOP_HANDOFF_WORK)/stamps/handoff_spef: $(TOP_SPEF_INPUTS) FORCE
 	@$(call content_stamp,$@,$(TOP_SPEF_INPUTS),$(HANDOFF_CORNERS))
 
-$(TOP_HANDOFF)/vxu_top_SS.spef: $(TOP_HANDOFF_WORK)/stamps/handoff_spef
-	$(call handoff_parasitics,$(TOP_HANDOFF_DATABASE),$(@D),vxu_top,$(TOP_HANDOFF_WORK)/handoff)
+$(TOP_HANDOFF)/$(TOP_HANDOFF_NAME)_SS.spef: $(TOP_HANDOFF_WORK)/stamps/handoff_spef
+	$(call handoff_parasitics,$(TOP_HANDOFF_DATABASE),$(@D),$(TOP_HANDOFF_NAME),$(TOP_HANDOFF_WORK)/handoff)
 
-$(TOP_HANDOFF)/vxu_top_TT.spef $(TOP_HANDOFF)/vxu_top_FF.spef: $(TOP_HANDOFF)/vxu_top_SS.spef ;
+$(addprefix $(TOP_HANDOFF)/$(TOP_HANDOFF_NAME),_TT.spef _FF.spef): $(TOP_HANDOFF)/$(TOP_HANDOFF_NAME)_SS.spef ;
 
 # Constraints of each mode, as the chip reads them, with the tiles timed by the views that the top was built with
 TOP_TILE_LIBS = $(foreach corner,SS TT FF,$(TILE_VIEWS)/vxu_tile_$(corner).lib)
 TOP_SDC_INPUTS = $(TOP_HANDOFF_DATABASE) $(HANDOFF_SCRIPT) constraints/vxu_top_func.sdc constraints/vxu_top_shift.sdc \
-	$(foreach corner,SS TT FF,$(TOP_HANDOFF)/vxu_top_$(corner).spef) $(TOP_TILE_LIBS)
+	$(foreach corner,SS TT FF,$(TOP_HANDOFF)/$(TOP_HANDOFF_NAME)_$(corner).spef) $(TOP_TILE_LIBS)
 
 $(TOP_HANDOFF_WORK)/stamps/handoff_sdc: $(TOP_SDC_INPUTS) FORCE
 	@$(call content_stamp,$@,$(TOP_SDC_INPUTS),$(HANDOFF_CORNERS))
 
-$(TOP_HANDOFF)/vxu_top_func.sdc: $(TOP_HANDOFF_WORK)/stamps/handoff_sdc
-	$(call handoff_constraints,$(TOP_CONFIG),$(TOP),$(TOP_HANDOFF_DATABASE),$(@D),vxu_top,$(TOP_HANDOFF_WORK)/handoff,\
-	  $(TILE_VIEWS)/vxu_tile)
+$(TOP_HANDOFF)/$(TOP_HANDOFF_NAME)_func.sdc: $(TOP_HANDOFF_WORK)/stamps/handoff_sdc
+	$(call handoff_constraints,$(TOP_CONFIG),$(TOP),$(TOP_HANDOFF_DATABASE),$(@D),$(TOP_HANDOFF_NAME),\
+	  $(TOP_HANDOFF_WORK)/handoff,$(TILE_VIEWS)/vxu_tile,vxu_top)
 
-$(TOP_HANDOFF)/vxu_top_shift.sdc: $(TOP_HANDOFF)/vxu_top_func.sdc ;
+$(TOP_HANDOFF)/$(TOP_HANDOFF_NAME)_shift.sdc: $(TOP_HANDOFF)/$(TOP_HANDOFF_NAME)_func.sdc ;
 
 # Timing models one corner a session, from the flow's constraints without the driving cells, and the abstract
 TOP_VIEW_INPUTS = $(TOP_HANDOFF_DATABASE) constraints/vxu_top_flow.sdc flow/common/write_views.tcl $(TOP_TILE_LIBS) \
-	$(foreach corner,SS TT FF,$(TOP_HANDOFF)/vxu_top_$(corner).spef)
+	$(foreach corner,SS TT FF,$(TOP_HANDOFF)/$(TOP_HANDOFF_NAME)_$(corner).spef)
 
 $(TOP_HANDOFF_WORK)/stamps/handoff_views: $(TOP_VIEW_INPUTS) FORCE
 	@$(call content_stamp,$@,$(TOP_VIEW_INPUTS),$(HANDOFF_CORNERS))
 
-$(TOP_HANDOFF)/vxu_top.lef: $(TOP_HANDOFF_WORK)/stamps/handoff_views
+$(TOP_HANDOFF)/$(TOP_HANDOFF_NAME).lef: $(TOP_HANDOFF_WORK)/stamps/handoff_views
 	mkdir -p $(@D) $(TOP_HANDOFF_WORK)/handoff
-	sed '/^set_driving_cell/d' constraints/vxu_top_flow.sdc > $(TOP_HANDOFF_WORK)/handoff/vxu_top_views.sdc
+	sed '/^set_driving_cell/d' constraints/vxu_top_flow.sdc > $(TOP_HANDOFF_WORK)/handoff/$(TOP_HANDOFF_NAME)_views.sdc
 	$(call corner_libs,$(TOP_CONFIG),$(TOP),$(TILE_VIEWS)/vxu_tile); \
 	for name in $(HANDOFF_CORNERS); do \
 	  libs=LIBS_$$name; \
-	  DATABASE=$(TOP_HANDOFF_DATABASE) SPEF=$(@D)/vxu_top_$$name.spef SDC=$(TOP_HANDOFF_WORK)/handoff/vxu_top_views.sdc \
-	  LIBS="$${!libs}" LIBERTY=$(@D)/vxu_top_$$name.lib LIBRARY=vxu_top_$$name \
+	  DATABASE=$(TOP_HANDOFF_DATABASE) SPEF=$(@D)/$(TOP_HANDOFF_NAME)_$$name.spef \
+	  SDC=$(TOP_HANDOFF_WORK)/handoff/$(TOP_HANDOFF_NAME)_views.sdc \
+	  LIBS="$${!libs}" LIBERTY=$(@D)/$(TOP_HANDOFF_NAME)_$$name.lib LIBRARY=$(TOP_HANDOFF_NAME)_$$name \
 	  $(call pnr_script,flow/common/write_views.tcl,$(TOP_HANDOFF_WORK)/handoff/lib_$$name.log); \
 	done
 	DATABASE=$(TOP_HANDOFF_DATABASE) LEF=$@ \
 	  $(call pnr_script,flow/common/write_views.tcl,$(TOP_HANDOFF_WORK)/handoff/lef.log)
 
-$(TOP_HANDOFF)/vxu_top_SS.lib $(TOP_HANDOFF)/vxu_top_TT.lib $(TOP_HANDOFF)/vxu_top_FF.lib: $(TOP_HANDOFF)/vxu_top.lef ;
+$(addprefix $(TOP_HANDOFF)/$(TOP_HANDOFF_NAME),_SS.lib _TT.lib _FF.lib): $(TOP_HANDOFF)/$(TOP_HANDOFF_NAME).lef ;
 
 # Read-back of the top alone, with the tiles by their Liberty
-TOP_READ_INPUTS = $(READ_SCRIPT) $(addprefix $(TOP_HANDOFF)/vxu_top,$(HANDOFF_TIMING_VIEWS)) $(TOP_TILE_LIBS)
+TOP_READ_INPUTS = $(READ_SCRIPT) $(addprefix $(TOP_HANDOFF)/$(TOP_HANDOFF_NAME),$(HANDOFF_TIMING_VIEWS)) $(TOP_TILE_LIBS)
 
 $(TOP_HANDOFF_WORK)/stamps/handoff_read: $(TOP_READ_INPUTS) FORCE
 	@$(call content_stamp,$@,$(TOP_READ_INPUTS),$(HANDOFF_CORNERS))
 
 $(TOP_HANDOFF_WORK)/handoff/read_back.tsv: $(TOP_HANDOFF_WORK)/stamps/handoff_read
 	rm -f $@
-	$(call read_back,$(TOP_CONFIG),$(TOP),vxu_top alone,$(TOP_HANDOFF_WORK)/handoff/alone,\
-	  READ_DESIGN=vxu_top READ_NETLIST=$(TOP_HANDOFF)/vxu_top.v READ_SPEF=$(TOP_HANDOFF)/vxu_top_$$name.spef \
-	  READ_SDC=$(TOP_HANDOFF)/vxu_top_$$mode.sdc READ_OWN_LIB=$(TOP_HANDOFF)/vxu_top_$$name.lib \
+	$(call read_back,$(TOP_CONFIG),$(TOP),$(TOP_HANDOFF_NAME) alone,$(TOP_HANDOFF_WORK)/handoff/alone,\
+	  READ_DESIGN=$(TOP_HANDOFF_NAME) READ_NETLIST=$(TOP_HANDOFF)/$(TOP_HANDOFF_NAME).v READ_SPEF=$(TOP_HANDOFF)/$(TOP_HANDOFF_NAME)_$$name.spef \
+	  READ_SDC=$(TOP_HANDOFF)/$(TOP_HANDOFF_NAME)_$$mode.sdc READ_OWN_LIB=$(TOP_HANDOFF)/$(TOP_HANDOFF_NAME)_$$name.lib \
 	  READ_BLOCK=vxu_tile,$(TILE_VIEWS)/vxu_tile)
 	{ printf 'session\tsetup_ps\tsetup_tns_ps\thold_ps\thold_tns_ps\n'; \
 	  cat $(TOP_HANDOFF_WORK)/handoff/alone/*/*/summary.tsv; } > $@
 
 # LEF against the routed database
-TOP_LEF_READ_INPUTS = $(LEF_READ_SCRIPT) $(TOP_HANDOFF_DATABASE) $(TOP_HANDOFF)/vxu_top.lef
+TOP_LEF_READ_INPUTS = $(LEF_READ_SCRIPT) $(TOP_HANDOFF_DATABASE) $(TOP_HANDOFF)/$(TOP_HANDOFF_NAME).lef
 
 $(TOP_HANDOFF_WORK)/stamps/handoff_lef_read: $(TOP_LEF_READ_INPUTS) FORCE
 	@$(call content_stamp,$@,$(TOP_LEF_READ_INPUTS))
 
 $(TOP_HANDOFF_WORK)/handoff/lef_read.txt: $(TOP_HANDOFF_WORK)/stamps/handoff_lef_read
-	$(call read_lef,$(TOP_HANDOFF_DATABASE),$(TOP_HANDOFF)/vxu_top.lef,vxu_top)
+	$(call read_lef,$(TOP_HANDOFF_DATABASE),$(TOP_HANDOFF)/$(TOP_HANDOFF_NAME).lef,$(TOP_HANDOFF_NAME))
 
 # Physical netlist against the database and the plain netlist, and the plain netlist against the flow's final one,
 # with the tiles linked to the views that the top was built with
 TOP_PHYSICAL_READ_INPUTS = $(PHYSICAL_READ_SCRIPT) $(TOP_HANDOFF_DATABASE) $(TOP_HANDOFF_NETLIST) \
-	$(TOP_HANDOFF)/vxu_top.v $(TOP_HANDOFF)/vxu_top_physical.v $(TILE_VIEWS)/vxu_tile.lef $(TILE_VIEWS)/vxu_tile_SS.lib
+	$(TOP_HANDOFF)/$(TOP_HANDOFF_NAME).v $(TOP_HANDOFF)/$(TOP_HANDOFF_NAME)_physical.v $(TILE_VIEWS)/vxu_tile.lef $(TILE_VIEWS)/vxu_tile_SS.lib
 
 $(TOP_HANDOFF_WORK)/stamps/handoff_physical_read: $(TOP_PHYSICAL_READ_INPUTS) FORCE
 	@$(call content_stamp,$@,$(TOP_PHYSICAL_READ_INPUTS))
 
 $(TOP_HANDOFF_WORK)/handoff/physical_read.txt: $(TOP_HANDOFF_WORK)/stamps/handoff_physical_read
-	$(call read_physical,$(TOP_CONFIG),$(TOP),$(TOP_HANDOFF_DATABASE),$(TOP_HANDOFF),vxu_top,$(TOP_HANDOFF_NETLIST),\
+	$(call read_physical,$(TOP_CONFIG),$(TOP),$(TOP_HANDOFF_DATABASE),$(TOP_HANDOFF),$(TOP_HANDOFF_NAME),$(TOP_HANDOFF_NETLIST),\
 	  $(TILE_VIEWS)/vxu_tile)
+
+# GDS against the LEF and the netlist
+TOP_GDS_READ_INPUTS = $(GDS_READ_SCRIPT) $(addprefix $(TOP_HANDOFF)/$(TOP_HANDOFF_NAME),.gds .lef .v)
+
+$(TOP_HANDOFF_WORK)/stamps/handoff_gds_read: $(TOP_GDS_READ_INPUTS) FORCE
+	@$(call content_stamp,$@,$(TOP_GDS_READ_INPUTS))
+
+$(TOP_HANDOFF_WORK)/handoff/gds_read.txt: $(TOP_HANDOFF_WORK)/stamps/handoff_gds_read
+	$(call read_gds,$(TOP_HANDOFF),$(TOP_HANDOFF_NAME))
