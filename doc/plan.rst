@@ -726,13 +726,17 @@ tile and the release 1.1 RTL, in one row of four tiles in its own outline,
 and is a level of its own beside the released builds. Each tile takes two
 slices, 2t in the first pass and 2t + 1 in the second, so an operation takes
 two passes, issues every other cycle and adds one cycle of latency (the
-interface document gives the scheduler's rules). The only RTL change is the
+interface document gives the scheduler's rules). The RTL changes are the
 default of ``TILES``, set to 4 by a patch to the patched copy that the ECO
 and the respin synthesize, because the sign-off bench instantiates the top
-without parameters. The module keeps its name, ``vxu_top``, and its ports
-but for scan: ``scan_in`` and ``scan_out`` are 22 bits wide (four chains a
-tile and the top's six) in place of 38, and ``ID`` reads ``0x5658_0140``. The
-core's instance therefore changes only in those two port widths.
+without parameters, and, from release 1.5, the module's name. The same
+patch renames the top ``vxu_top4`` (in ``rtl/vxu_top4.sv`` of the copy) and
+the bench's instance of it, so that every view of the derivative carries its
+own cell name and a library can hold both blocks. The tile keeps its name.
+The ports are the block's but for scan: ``scan_in`` and ``scan_out`` are 22
+bits wide (four chains a tile and the top's six) in place of 38, and ``ID``
+reads ``0x5658_0140``. The core's instance therefore differs in its module
+name and those two port widths.
 
 What the top holds
 ~~~~~~~~~~~~~~~~~~

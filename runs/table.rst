@@ -260,6 +260,14 @@ Runs
      - none
      - 0
      - 2,826.1 um2 (17,647 cells, 864 hold buffers and second delay cells)
+   * - derivative, run I, rebuilt as ``vxu_top4`` on ``171cb01`` (placement and routing those of run H)
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +35.1 ps
+     - 0
+     - +1.7 ps
+     - none
+     - 0
+     - 2,826.1 um2 (17,647 cells, 864 hold buffers and second delay cells)
 
 Slacks of the routed runs are sign-off's. The others are the flow's own at the
 stage reached. The records behind them are "Tile clock tree and the SLVT share", "Tile

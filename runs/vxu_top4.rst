@@ -655,6 +655,50 @@ equivalence of the mutated and the unmutated top was undecided after 800 s,
 so the argument rests on the invariant and not on a complete proof. The
 bars pass with it (29 of 30 and 19 of 20 caught).
 
+The derivative as vxu_top4
+--------------------------
+
+Release 1.5 gives the derivative its own cell name. The patch that sets
+``TILES`` to 4 in the copy of the release 1.1 RTL now also renames the top
+module to ``vxu_top4`` (file ``rtl/vxu_top4.sv`` of the copy) and the
+bench's instance of it. The tile keeps its name. Flow, sign-off
+configuration, design description, equivalence, scan shift, flat timing,
+crossings, correlation and hand-off take the new name. Outline, tile
+places, pins, constraints and every flow setting are those of release 1.4.
+
+Run I rebuilt the derivative from synthesis to GDS on commit ``171cb01``
+and ran its whole sign-off and ``make top4-checks`` on it. We compared its
+results with those of the release 1.4 run (run H) after replacing the word
+``vxu_top4`` by ``vxu_top`` in the new files:
+
+.. code-block:: text
+
+   $ sed -E 's/\bvxu_top4/vxu_top/g' build/vxu_top4/synth/vxu_top4.v | cmp - RUN_H/vxu_top4/synth/vxu_top.v
+   $ sed -E 's/\bvxu_top4/vxu_top/g' build/vxu_top4/vxu_top4_final.def | cmp - RUN_H/vxu_top4/vxu_top_final.def
+   $ sed -E 's/\bvxu_top4/vxu_top/g' build/vxu_top4/vxu_top4_final.v | cmp - RUN_H/vxu_top4/vxu_top_final.v
+
+All three are identical, so placement, clock tree and routing are those of
+release 1.4. The routed DEF differs from run H's in nine lines before the
+replacement: the ``DESIGN`` line and four tie cells (and their four nets'
+connections), which the router names after the design (``vxu_top4_1`` to
+``vxu_top4_4`` in place of ``vxu_top_1`` to ``vxu_top_4``). The synthesized
+netlist differs in the module name only.
+
+Sign-off gave SIGNOFF PASS with the figures of run H: setup +35.1 ps at SS,
+hold +1.7 ps at FF, 17,647 placed cells, 79.37 mW, IR drop 1.19%, mutants
+100% and 95% with the same draw (only the source paths in the table
+changed). Every project check passed on the new name, among them the
+hand-off read-back, whose views now carry ``vxu_top4``:
+
+.. code-block:: text
+
+   MACRO vxu_top4                         (vxu_top4.lef)
+   library (vxu_top4_SS) { cell ("vxu_top4")   (vxu_top4_SS.lib)
+   *DESIGN "vxu_top4"                     (vxu_top4_SS.spef)
+   current_design vxu_top4                (vxu_top4_func.sdc)
+   module vxu_top4 (clk,                  (vxu_top4.v)
+   PASS GDS read-back vxu_top4: top cell vxu_top4, 360 cells below it, 3360 port labels in their pins, 1.3 s
+
 Not checked here
 ----------------
 
