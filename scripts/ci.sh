@@ -140,6 +140,7 @@ done
 step top_eco_src "$MAKE" --no-print-directory top-eco-src
 signoff_step eco_function signoff run signoff/vxu_top_eco.toml --only lock,design,bench -j 4 \
   --out build/signoff/ci_top_eco_function
+step respin_src "$MAKE" --no-print-directory respin-src
 signoff_step respin_function signoff run signoff/vxu_top_respin.toml --only lock,design,bench -j 4 \
   --out build/signoff/ci_respin_function
 step top4_src "$MAKE" --no-print-directory top4-src

@@ -33,12 +33,13 @@ max = 79.66
 
 # MORE RUNS
 # The bench holds twelve runs, its most, so these run as a bench of their own on the same patched copy: the directed
-# test of an arm that meets a core reset with an injection pending, the injection sweep and one more random injection
-# run. The sweep flips every result bit of every slice once, so a stuck bit of any tile's injection mask fails it.
-# Seed 43 was chosen because its draw happens to flip bit 100 of slice 5, which mutant 26 needs. The sweep now
-# catches that mutant, and the seeded run stays only as an extra injection run.
+# test of an arm that meets a core reset with an injection pending, and the injection sweep. The sweep arms every
+# unit of INJECT in every slice (every result bit for ADD, MUL and SUM, every shadow bit for DIFF, every parity bit
+# and every byte element), so a stuck bit of any tile's injection masks fails it, mutant 26 included. The random
+# injection run with seed 43, kept until release 1.4 because its draw happened to flip the bit that mutant 26 needs,
+# is dropped, so that the mutant table credits the run that catches the mutant by construction.
 [[extra_bench]]
 top = "vxu_tb"
 files = ["build/vxu_top4/src/model/vxu_model_pkg.sv", "build/vxu_top4/src/tb/vxu_tb.sv"]
 inc = ["build/vxu_top4/src/tb"]
-plusargs = ["+test=cancelled_arm +seed=13 +tiles=4", "+test=inject_sweep +tiles=4", "+test=inject +seed=43 +tiles=4"]
+plusargs = ["+test=cancelled_arm +seed=13 +tiles=4", "+test=inject_sweep +tiles=4"]

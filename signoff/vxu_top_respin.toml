@@ -29,11 +29,14 @@ max = 155.4
 figure = "top_power_mw"            # the block less its eight tiles
 value = "power_mw - macro_power_mw"
 
-# DIRECTED TEST
+# DIRECTED TESTS
 # The bench holds twelve runs, its most. The directed test of an arm that meets a core reset with an injection
-# pending runs as a bench of its own, on the same patched copy.
+# pending and the injection sweep run as a bench of their own, on the respin's copy of the patched bench (make
+# respin-src), which adds the sweep. The sweep arms every unit of INJECT in every slice: every result bit for ADD,
+# MUL and SUM, every shadow bit for DIFF, every parity bit and every byte element, so a stuck bit of any tile's
+# injection masks fails it.
 [[extra_bench]]
 top = "vxu_tb"
-files = ["build/vxu_top_eco/src/model/vxu_model_pkg.sv", "build/vxu_top_eco/src/tb/vxu_tb.sv"]
-inc = ["build/vxu_top_eco/src/tb"]
-plusargs = ["+test=cancelled_arm +seed=13"]
+files = ["build/vxu_top_eco/src/model/vxu_model_pkg.sv", "build/vxu_top_respin/src/tb/vxu_tb.sv"]
+inc = ["build/vxu_top_respin/src/tb"]
+plusargs = ["+test=cancelled_arm +seed=13", "+test=inject_sweep"]

@@ -111,11 +111,33 @@ $(RESPIN)/vxu_top_routed.png: $(RESPIN)/vxu_top_final.def flow/vxu_top/layout_im
 	  openroad -exit -no_splash -no_init -threads 1 flow/vxu_top/layout_image.tcl > $(RESPIN)/image.log 2>&1
 	convert $@.full.png -colors 64 PNG8:$@
 
+# BENCH OF THE RESPIN
+# The respin's extra bench adds the injection sweep to a copy of the ECO's bench by a patch of its own, so that the
+# released bench files stay as they are. The simulator's two-pass runs read their file list from a design file, so
+# the copy holds one that names its own bench beside the ECO's RTL and model.
+RESPIN_SRC      := $(RESPIN)/src
+RESPIN_TB_PATCH := eco/vxu_top_respin_tb.patch
+
+.PHONY: respin-src
+respin-src: $(RESPIN)/stamps/src
+
+$(RESPIN)/stamps/src.inputs: $(TOP_ECO_SRC_INPUTS) $(RESPIN_TB_PATCH) designs/vxu_top_respin.json FORCE
+	@$(call content_stamp,$@,$(TOP_ECO_SRC_INPUTS) $(RESPIN_TB_PATCH) designs/vxu_top_respin.json)
+
+$(RESPIN)/stamps/src: $(RESPIN)/stamps/src.inputs $(TOP_ECO)/stamps/src
+	rm -rf $(RESPIN_SRC)
+	mkdir -p $(RESPIN_SRC)/designs
+	cp -r $(TOP_ECO_SRC)/tb $(RESPIN_SRC)/tb
+	patch -p1 -s -d $(RESPIN_SRC) < $(RESPIN_TB_PATCH)
+	sed -e 's#"build/vxu_top_eco/src/tb/#"tb/#' -e 's#"build/#"../../#' designs/vxu_top_respin.json \
+	  > $(RESPIN_SRC)/designs/vxu_top_respin.json
+	touch $@
+
 # SIGN-OFF OF THE RESPIN
-respin-signoff: $(RESPIN)/vxu_top_final.def $(RESPIN)/vxu_top.gds $(TOP_ECO)/stamps/src
+respin-signoff: $(RESPIN)/vxu_top_final.def $(RESPIN)/vxu_top.gds $(TOP_ECO)/stamps/src $(RESPIN)/stamps/src
 	nice signoff run $(RESPIN_SIGNOFF) --out $(BUILD)/signoff/vxu_top_respin
 
-respin-early: $(RESPIN)/vxu_top_placed.def $(TOP_ECO)/stamps/src
+respin-early: $(RESPIN)/vxu_top_placed.def $(TOP_ECO)/stamps/src $(RESPIN)/stamps/src
 	signoff run $(RESPIN_SIGNOFF) --early $< --out $(RESPIN)/early
 
 respin-ci: respin-early respin-final
@@ -138,9 +160,9 @@ respin-four-state: $(TOP_ECO)/stamps/src
 	DESIGN=$(abspath designs/vxu_top_respin.json) BENCH_INCLUDE=$(abspath $(TOP_ECO_SRC)/tb) \
 	OUT=$(abspath $(BUILD)/sim/four_state_respin) tools/sim/four_state.sh
 
-respin-two-pass: $(TOP_ECO)/stamps/src
-	DESIGN=$(abspath designs/vxu_top_respin.json) BENCH_INCLUDE=$(abspath $(TOP_ECO_SRC)/tb) EXTRA_TESTS=cancelled_arm \
-	OUT=$(abspath $(BUILD)/sim/two_pass_respin) tools/sim/two_pass.sh
+respin-two-pass: $(RESPIN)/stamps/src
+	DESIGN=$(abspath $(RESPIN_SRC)/designs/vxu_top_respin.json) BENCH_INCLUDE=$(abspath $(RESPIN_SRC)/tb) \
+	EXTRA_TESTS="cancelled_arm inject_sweep" OUT=$(abspath $(BUILD)/sim/two_pass_respin) tools/sim/two_pass.sh
 
 respin-scan: $(RESPIN)/vxu_top_final.def
 	TOP_NETLIST=$(abspath $(RESPIN)/vxu_top_final.v) TOP_LOGS=$(abspath $(RESPIN)/orfs/logs/asap7/vxu_top/base) \
