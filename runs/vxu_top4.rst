@@ -699,6 +699,127 @@ hand-off read-back, whose views now carry ``vxu_top4``:
    module vxu_top4 (clk,                  (vxu_top4.v)
    PASS GDS read-back vxu_top4: top cell vxu_top4, 360 cells below it, 3360 port labels in their pins, 1.3 s
 
+Injection sweep over every unit
+-------------------------------
+
+``inject_sweep`` now arms every unit of ``INJECT`` in every slice, one
+injection at a time. ADD, MUL and SUM invert every result bit with an
+operation of their class (the add-class opcodes in turn, the four
+multiplies, ``SUMWU`` and ``SUMWS``, all at 8-bit source elements). DIFF
+inverts every bit of the raw-difference shadow under a compare, min or max.
+PARITY inverts each of the 16 parity bits of every slice, under add-class,
+multiply and sum-across in turn, and CHECK moves the prediction of each of
+the 16 byte elements. Each injection checks ``res_data`` and ``res_par``
+against the model with the fault applied where the interface specification
+says it shows, the check flag in the next cycle, and the ``LOG`` word. At
+the end ``ERR_RESIDUE`` must read 4,224, ``ERR_PARITY`` 128 and ``OPS_LO``
+4,352, and the bench prints one ``SWEEP <unit> <n> injections`` line a unit.
+
+ADD, MUL and SUM share one result mask in the tile, and PARITY shares the
+byte mask of the parity correction with them. MUL, SUM and PARITY on a long
+operation share the stages that carry the bit index. DIFF's shadow mask and
+CHECK's lane decode are their own.
+
+At the old 22 cycles an injection the sweep would pass the bench's watchdog
+at 69,900 cycles. The log clear is now written six edges before the log
+read, which the specification allows, and the next arm takes effect two
+cycles after the read. An injection takes 14 cycles with an add-class
+operation and 16 with a long one at four and at eight tiles, and the sweep
+65,198 cycles: 1.75 s at four tiles and 2.26 s at eight in Verilator with
+sign-off's options, and 4.5 s and 7.8 s in the simulator, compilation
+included. The respin's extra bench and ``make respin-two-pass`` run it at
+eight tiles, from a copy of the bench of its own (``make respin-src``), and
+the derivative's extra bench and ``make top4-two-pass`` at four.
+
+We made one stuck bit a unit by hand, in tile 2 alone (slices 4 and 5 at
+four tiles, slice 2 at eight), plus mutant 26 (tile 2, pin B bit 4 of the
+result mask's AND for byte 12, stuck at 0), in copies of the sources, and
+ran the sweep in the simulator on each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - swept
+     - injections
+     - cycles
+     - stuck bit in tile 2
+     - caught (4 / 8 tiles)
+     - by the 1.4 sweep
+   * - ADD
+     - 128 result bits x 8 slices
+     - 1,024
+     - 14,336
+     - add-class bit index, bit 2 stuck at 1
+     - yes / yes
+     - yes
+   * - DIFF
+     - 128 shadow bits x 8 slices
+     - 1,024
+     - 14,336
+     - shadow mask bit 77 stuck at 0
+     - yes / yes
+     - no
+   * - MUL
+     - 128 result bits x 8 slices
+     - 1,024
+     - 16,384
+     - long bit index at T1, bit 0 stuck at 1
+     - yes / yes
+     - no
+   * - SUM
+     - 128 result bits x 8 slices
+     - 1,024
+     - 16,384
+     - sum-across term of the unit decode stuck at 0
+     - yes / yes
+     - no
+   * - CHECK
+     - 16 byte elements x 8 slices
+     - 128
+     - 1,792
+     - lane 5 of the check decode stuck at 0
+     - yes / yes
+     - no
+   * - PARITY
+     - 16 parity bits x 8 slices
+     - 128
+     - 1,962
+     - parity request into byte 9's mask stuck at 0
+     - yes / yes
+     - no
+   * - ADD, MUL, SUM
+     - (mutant 26)
+     -
+     -
+     - result mask byte 12, ``flip_bit[4]`` stuck at 0
+     - yes / yes
+     - yes
+
+The clean sources pass at four and eight tiles. The first failing lines at
+four tiles, and the counter check at eight tiles on the CHECK mutant:
+
+.. code-block:: text
+
+   ERROR cycle 8594: res_data of the ADD injection into slice 4 bit 100 (op 00): slices 00010000 differ
+   ERROR cycle 8598: LOG after the ADD injection into slice 4 bit 100 (op 00): read at edge 8597 returned 80000c41, expected 80000c40
+   ERROR cycle 22609: res_chk_err of the DIFF injection into slice 4 bit 77 (op 04): 0, expected 1
+   ERROR cycle 36892: res_data of the MUL injection into slice 4 bit 0 (op 0c): slices 00010000 differ
+   ERROR cycle 53277: res_chk_err of the SUM injection into slice 4 bit 0 (op 10): 0, expected 1
+   ERROR cycle 62433: res_chk_err of the CHECK injection into slice 4 bit 41 (op 07): 0, expected 1
+   ERROR cycle 64378: res_par of the PARITY injection into slice 4 bit 77 (op 0d): got ...f542... expected ...f742...
+   ERROR cycle 65214: ERR_RESIDUE after the sweep: 0000107f, expected 00001080
+
+The mutant runs were made in the simulator only. A Verilator build of a
+mutated copy had not finished after an hour and was stopped, so sign-off's
+own mutant check is the only Verilator run on mutants.
+
+The random injection run with seed 43 is dropped from the derivative's
+extra bench. It was kept in release 1.4 only because its draw happens to
+flip the bit that mutant 26 needs, and while it stood, sign-off's mutant
+table named it as the catching run. The sweep catches that mutant by
+construction.
+
 Not checked here
 ----------------
 
