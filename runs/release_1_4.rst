@@ -183,7 +183,7 @@ The full tables, every end with its start and both readings, are in
 The picture of the derivative, ``doc/images/vxu_top4_routed.png``, and its
 IR maps in ``doc/images/ir/top4/`` were made by this run. Its timing
 excerpts are "Timing of the derivative's release 1.4 run", in
-``runs/release_1_4_timing.rst``.
+``runs/release_1_4_timing.rst``. Release 1.5 replaced those maps with its own of the same layout, under the name ``vxu_top4``.
 
 Not checked
 -----------

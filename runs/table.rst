@@ -268,6 +268,14 @@ Runs
      - none
      - 0
      - 2,826.1 um2 (17,647 cells, 864 hold buffers and second delay cells)
+   * - derivative, run J, release 1.5 run (``make signoff`` from a clean checkout of ``9b7557e``)
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +35.1 ps
+     - 0
+     - +1.7 ps
+     - none
+     - 0
+     - 2,826.1 um2 (17,647 cells, 864 hold buffers and second delay cells)
 
 Slacks of the routed runs are sign-off's. The others are the flow's own at the
 stage reached. The records behind them are "Tile clock tree and the SLVT share", "Tile
@@ -285,4 +293,5 @@ register port ECO", and the last of them in "Release 1.1 sign-off run". The resp
 "Respin of the top", whose own table holds runs A to L; their cell area is sign-off's without taps. The derivative's rows are
 in "Four-tile derivative"; runs A and C give the flow's slack at global
 route, the others sign-off's, and their cell area is sign-off's without
-taps. Run G was read by sign-off's slack check alone.
+taps. Run G was read by sign-off's slack check alone. Runs I and J build the derivative as ``vxu_top4``, and
+"Release 1.5 sign-off run" compares run J with run H.
