@@ -1,3 +1,107 @@
+Release 1.5
+===========
+
+Release 1.5 is the hand-off package of the two products, the eight-tile
+block (the respin of release 1.2) and the four-tile derivative. The
+derivative now carries its own cell name, ``vxu_top4``, in every view. Every
+level's hand-off reads its GDS back, and the injection sweep arms every unit
+of ``INJECT``. The tile, the released top, the ECO and the respin are
+unchanged and rebuild to their recorded figures. The derivative's
+placement and routing are those of release 1.4.
+
+The routed derivative is pixel for pixel the picture of release 1.4
+below, which the release 1.5 run made again from its own layout.
+
+What is signed off
+------------------
+
+One ``make signoff`` from a clean checkout of commit ``9b7557e``, with
+``build/`` empty, rebuilt the tile, the released top, the ECO, the respin
+and the derivative, and ran the sign-off command and the project's own
+checks on all four tops, the GDS read-back of every level included. It took
+143 minutes, with the landing check sharing the cores for its first 30
+minutes, and ended with exit 0 (run record ``Release 1.5 sign-off run``).
+
+.. code-block:: text
+
+   SIGNOFF PASS vxu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vxu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS vxu_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS vxu_top_respin: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS vxu_top4: 31 passed; not applicable: frozen, antenna, faults
+   PASS GDS read-back vxu_tile: top cell vxu_tile, 260 cells below it, 447 port labels in their pins, 1.0 s
+   PASS GDS read-back vxu_top4: top cell vxu_top4, 360 cells below it, 3360 port labels in their pins, 1.2 s
+   PASS hold cells: 864, target at most 950
+   PASS correlation: no hold end under 8 ps at sign-off read more than that above it
+
+All five levels end SIGNOFF PASS, so release 1.5 is signed off. The landing
+check on a clean checkout of ``9b7557e`` with an empty HOME took 29.9 minutes
+beside that run (30 passed, 0 failed).
+
+What changed
+------------
+
+- The derivative's patch of the release 1.1 RTL also renames the top
+  module to ``vxu_top4`` (``rtl/vxu_top4.sv`` of the copy) and the bench's
+  instance of it. Its netlist, DEF, database, GDS top cell, LEF macro,
+  Liberty library and cell, SPEF design and SDC design carry the new name,
+  and its bench, equivalence, scan shift, four-state, two-pass, flat-timing,
+  crossing and correlation runs and its hand-off read-back all run on it.
+  The tile keeps its name. The integration notes give the derivative's
+  views under ``vxu_top4`` and no longer advise a rename.
+- With the name set aside, the derivative's synthesized netlist, routed
+  DEF and final netlist are those of release 1.4. The DEF differs in nine
+  lines: the design line and four tie cells that the router names after
+  the design (``vxu_top4_1`` to ``vxu_top4_4``), with their nets.
+- Every hand-off target reads the level's GDS back: exactly one top cell,
+  named as the level's cell, every referenced cell defined and not empty,
+  the top cell's box equal to the LEF's outline, and a text label for
+  every port of the netlist on a pin layer, inside that port's pin shape in
+  the LEF. It was seen to fail on a renamed top cell, a removed cell, an
+  emptied cell, a shifted origin, a missing label and a moved label. It
+  checks the view's packaging only, not DRC or LVS.
+- ``inject_sweep`` arms all six units in every slice, one injection at a
+  time: every result bit for ``ADD``, ``MUL`` and ``SUM``, every bit of the
+  raw-difference shadow for ``DIFF``, every parity bit for ``PARITY`` and
+  every byte element for ``CHECK``, 4,352 injections in 65,198 cycles,
+  each checked at ``res_data``, ``res_par``, the flag and ``LOG``, and the
+  counters at the end. It runs at four tiles in the derivative's extra
+  bench and ``make top4-two-pass``, and at eight in the respin's extra bench
+  (from a bench copy of its own, ``make respin-src``) and
+  ``make respin-two-pass``. It was seen to fail on a hand-made stuck bit of
+  each unit and on mutant 26, at four and at eight tiles.
+- The derivative's random injection run with seed 43 is dropped. It was
+  kept only because its draw flipped the bit that mutant 26 needs, and
+  while it stood, sign-off's mutant table named it as the catching run.
+  Sign-off's mutant table now credits ``inject_sweep`` with mutant 26.
+- The README takes the requirements' form, and the history of releases
+  1.0 to 1.4, with their pictures and columns, is in this note.
+
+What it holds
+-------------
+
+Every sign-off figure of the derivative is release 1.4's but the bench's
+wall time and the DRC deck's count of markers of the classes that a stock
+block shows (138,499 against 140,391, 0 violations in both), since the deck
+drew other windows of the same layout. The table at the end of this note
+gives the release 1.5 column beside 1.4's. The released tile, top, ECO and
+respin rebuilt to the same final DEF byte for byte, and every figure that
+``runs/signoff.csv`` records came out equal at all five levels (run record
+"Release 1.5 sign-off run", which also lists the GDS read-back of each
+level).
+
+What stays open
+---------------
+
+- The GDS read-back does not compare the pin shapes (datatype 251) with
+  the LEF, nor the tile inside a top's GDS with the tile's own hand-off
+  GDS.
+- The sweep takes 65,198 of the bench's 69,900 watchdog cycles, so a
+  longer sweep needs a shorter schedule or a bench of its own. Its
+  hand-made mutants were run in the simulator only, and the landing check
+  runs neither product's extra bench.
+- Every release 1.4 item stays open but the three closed above (README).
+
 Release 1.4
 ===========
 
@@ -10,14 +114,23 @@ The tile, the released top, the ECO and the respin stay as they are, and
 figures. Nothing was built on the 1.3 layout, so the release 1.3 figures
 stay below with their commit.
 
+.. image:: images/vxu_top4_routed.png
+   :alt: Routed four-tile derivative of release 1.4
+
+The routed derivative of release 1.4, from the release 1.4 sign-off run on
+commit ``eef168f``, in the outline, tile places and pins of release 1.3
+(484.272 x 75.6 um).
+
 What is signed off
 ------------------
 
 One ``make signoff`` from a clean checkout of commit ``eef168f``, with
 ``build/`` empty, rebuilt the tile, the released top, the ECO, the respin
 and the derivative, and ran the sign-off command and the project's own
-checks on all four tops. It took 158 minutes and ended with exit 0
-(run record ``Release 1.4 sign-off run``).
+checks on all four tops. It took 158 minutes, with the landing check
+sharing the cores for its first 31 minutes, and ended with exit 0 (run
+record ``Release 1.4 sign-off run`` and its excerpts ``Timing of the
+derivative's release 1.4 run``).
 
 .. code-block:: text
 
@@ -35,6 +148,13 @@ All five levels end SIGNOFF PASS, so release 1.4 is signed off. Every
 project check of release 1.3 passed on the derivative in the same run, and
 so did the new tables of the flow against sign-off on the derivative and
 the respin.
+
+The landing check on a clean checkout of ``eef168f``, with an empty HOME,
+took 31.3 minutes beside that run (29 passed, 0 failed). The derivative's
+steps took 5.1 minutes of it: its flow at full size with
+``signoff --early`` 144 s, its flow check 16 s, equivalence 6 s, and its
+lock, design and bench checks 138 s. Alone, the release 1.2 checks had
+taken 20.2 minutes on ``f7d08a9`` (24 passed).
 
 What changed
 ------------
@@ -62,6 +182,15 @@ What changed
   repair reads up to 10.8 ps above sign-off without it.
 - The operand inputs' delay cells aim at the margin itself instead of 2 and
   4 ps over it.
+- ``make top4-hold-cells`` holds the hold cells to 950, the release
+  layout's 864 and a tenth more, and was seen to fail with a bound of 800.
+  Placed cells and power under the virus are goals of the sign-off
+  configuration, below the release 1.3 figures. Sign-off reads the block's
+  constraints unchanged.
+- ``make respin-correlation`` reads the respin's released layout the same
+  way without a change to its build. There the flow reads the crossings up
+  to 10.6 ps and the input ends up to 8.8 ps above sign-off at FF, and the
+  ready outputs 25.6 to 26.4 ps below.
 - The directed test ``inject_sweep`` injects every result bit of every
   slice once at four tiles, in the derivative's extra bench and its
   two-pass runs, and catches mutant 26 by construction.
@@ -136,9 +265,13 @@ What stays open
 - On the final layout the flow reads hold at inputs, scan links and the
   ready outputs within 2.7 ps of sign-off, not 2 ps; input setup reads up
   to 14 ps low and the other outputs 7 to 29 ps high, the latter by the
-  router's credit for a shared clock path that sign-off does not give.
-- Flat timing reads hold at FF at +0.2 ps on an operand input, 2.8 ps below
-  the level's sign-off, because the flat mean includes the tiles.
+  router's credit for a shared clock path that sign-off does not give. It
+  reads the crossings 2.3 to 14.7 ps below sign-off with its own 10 ps
+  between the clocks.
+- Flat timing reads hold at FF at +0.2 ps on ``iss_src_a[499]`` to
+  ``u_issue.g_slice[3].a[115]``, where the level's sign-off reads +3.1 ps,
+  because the flat mean includes the tiles' registers and lies 2.8 ps
+  before the top's at FF. The operand inputs have almost nothing to spare.
 - The flow keeps its own 10 ps of hold between the clocks.
 - Sign-off's mutant table credits the seed-43 run with mutant 26, and the
   sweep arms the adder's injection only.
@@ -159,6 +292,15 @@ and the review table holds findings D1 to D6. The tile, the released top,
 the ECO and the respin stay as they are, and ``make signoff`` still rebuilds
 and signs them off to their recorded figures.
 
+.. image:: images/vxu_top4_1_3_routed.png
+   :alt: Routed four-tile derivative of release 1.3
+
+The routed derivative of release 1.3, from the release 1.3 sign-off run on
+commit ``932b17a`` (484.272 x 75.6 um). Four tiles of 106.92 x 53.46 um lie
+in one row under the top's M7 wiring, each tile's operand pins above it and
+its result pins below it, with the register port on the east edge and scan
+on the west edge.
+
 What is signed off
 ------------------
 
@@ -167,7 +309,9 @@ One ``make signoff`` from a clean checkout of commit ``932b17a``, with
 and the derivative, and ran the sign-off command and the project's own
 checks on all four tops. It took 142 minutes, with the landing check and
 other runs sharing the cores, and ended with exit 0 (run record ``Release
-1.3 sign-off run``).
+1.3 sign-off run`` and its excerpts ``Timing of the derivative's release
+run``). The plan's runs A to F are in the run record "Four-tile
+derivative".
 
 .. code-block:: text
 
@@ -345,6 +489,14 @@ of its own (``vxu_top_respin``). The released top and the ECO stay as they
 are, and ``make signoff`` still rebuilds and signs off both. No function
 changes.
 
+.. image:: images/vxu_top_respin_routed.png
+   :alt: Routed top of release 1.2 with its eight tiles
+
+The routed block of release 1.2, from the release 1.2 sign-off run on
+commit ``5e4100c`` (484.272 x 138.24 um). Eight tiles of 106.92 x 53.46 um
+lie under the top's M7 wiring, with the issue pins on the north edge, the
+result pins on the south edge and the register port on the east edge.
+
 What is signed off
 ------------------
 
@@ -391,6 +543,11 @@ ends that already met its margin. The respin changes four things:
   routed again in full before detailed routing.
 - The three ready output buffers take BUFx6f for the pin-to-pin pass from
   ``s_axi_aresetn``, as in the ECO.
+
+The clock plan was reviewed by a reviewer who had no part in it (findings
+P1 to P5, all fixed). The ECO stage now reports its global-route overflow
+(0), and ``make signoff`` makes the layout pictures of the ECO and the
+respin.
 
 Before and after
 ----------------
@@ -461,7 +618,12 @@ What stays open
   (+0.9 ps), where sign-off reads +48.2 ps, the same pessimism that the
   ECO's stage showed.
 - The sign-off command has no figure for hold buffers, so their target is a
-  check of the project's own (``make respin-hold-cells``).
+  check of the project's own (``make respin-hold-cells``, seen to fail with
+  a bound of 100). Placed cells and power are goals of the sign-off
+  configuration.
+- The three targets lie far above the respin's figures (767 of 2,900 hold
+  buffers), so they would not catch a regression of several hundred cells.
+  The run record gives the figures to compare with.
 - Everything that stays open for release 1.1 stays open for the respin
   (README), except the two interface rows on arming after a cancelled
   injection, which now state one outcome (below).
@@ -478,7 +640,7 @@ presented later waits for the ready outputs to rise and then arms normally.
 Release 1.1 already behaves this way, so this is no fault of the release
 RTL. The directed test ``cancelled_arm`` checks edges r + 1 to r + 4; it
 runs in the respin's sign-off as a bench of its own (the bench holds twelve
-runs at most) and in the two-pass runs at four and six tiles.
+runs at most) and in the two-pass runs at four and six tiles (24 passed).
 
 Release 1.1
 ===========
@@ -488,8 +650,20 @@ made on the routed top of release 1.0 (the plan, section The register port
 ECO). The RTL of release 1.0 stays locked and its scripts stay as they are,
 so ``make`` still rebuilds release 1.0. The RTL change and the bench change
 that follows it are patches in ``eco/``, applied to a copy, and the layout
-change is a scripted stage on the released routed top. The tiles are not
-touched.
+change is a scripted stage on the released routed top
+(``make top-eco-final``). The stage synthesizes the patched copy, finds the
+changed registers and outputs by simulating each cone of both netlists,
+copies their cells in, sweeps the dead drivers, and places, repairs and
+routes only what changed. The tiles are not touched. Its own sign-off
+configuration is ``signoff/vxu_top_eco.toml``.
+
+.. image:: images/vxu_top_eco_routed.png
+   :alt: Routed top of the release 1.1 ECO
+
+The routed ECO, from the release 1.2 sign-off run on commit ``5e4100c``,
+which rebuilt the ECO to the release 1.1 figures (``make top-eco-image``).
+The 27 cells that the ECO added are too small to see at this scale. The IR
+maps of the ECO are in ``doc/images/ir/eco/``.
 
 What is signed off
 ------------------
@@ -497,7 +671,8 @@ What is signed off
 One ``make signoff`` from a clean checkout of commit ``d292e07``, with
 ``build/`` empty, rebuilt release 1.0 and the ECO and ran the sign-off command
 and the project's own checks on both tops. It took 52 minutes and ended with
-exit 0 (run record ``Release 1.1 sign-off run``).
+exit 0 (run record ``Release 1.1 sign-off run`` and its excerpts ``Timing
+of the ECO's release run``).
 
 .. code-block:: text
 
@@ -508,7 +683,11 @@ exit 0 (run record ``Release 1.1 sign-off run``).
 Flat timing with the clock balance, the SLVT share, the four-state run, the
 scan shift of all 38 top chains with the ``scan_en`` assertion, the IR maps
 and the hand-off views with their read-back passed on the ECO as on the
-released top.
+released top. The scan shift simulation now asserts ``scan_en``'s
+five-cycle multicycle (a load, a capture and an unload), seen to fail with
+``scan_en`` moved 2 ns towards the clock edge, and the hand-off read-back
+reads each level's LEF against its routed database and the physical
+netlist, each seen to fail on a bad copy.
 
 What changed
 ------------
@@ -548,7 +727,11 @@ register reset, an arm refused after a take at x - 2 was not modelled, results
 and flags due in cycles r and r + 1 were not required, and reads were checked
 against a 3-cycle window instead of their exact edge. The bench patch of the
 ECO moves the model's ready edges; on the release RTL it fails exactly at the
-moved edges, and it passes all 16 bench items on the patched RTL.
+moved edges, and it passes all 16 bench items on the patched RTL. The
+two-pass runs at four and six tiles include the new tests (22 passed). The
+bench's model now takes the core's ``CTRL`` from the register's trace four
+cycles late (``core_ctrl``), so the default after a register reset applies
+from cycle a + 4.
 
 What stays open
 ---------------
@@ -562,8 +745,12 @@ What stays open
 - Under a register reset a B or R response that waits at edge a still
   completes there when the master's ready input is high, because ``bvalid``
   and ``rvalid`` are registers (review finding E2). The interface states it.
-- The released top's control mutant 110 still survives in its own run
-  (95%, 19 of 20); the ECO configuration's draw does not hold it.
+- The released top's control mutant 110 (``tr_valid`` held set in
+  ``g_tile[5]``) still survives in its own run (95%, 19 of 20). The top
+  reads ``out_err`` only in cycles that carry a check, so no test at its
+  ports can see it, and the tile's own bench catches it on a patched copy.
+  The ECO configuration's draw does not hold it, so its 100% control figure
+  does not mean that mutant 110 is caught.
 - The ECO stage reads the released constraints, which take about 50 ps more
   for clock derate on the ``s_axi_aresetn`` pass than sign-off: the stage
   reads +3.5 ps where sign-off reads +53.9 ps.
@@ -587,7 +774,9 @@ What is signed off
 One ``make signoff`` from a clean checkout of the release commit, with
 ``build/`` empty, rebuilt both levels from the RTL to GDS and ran the
 sign-off command and the project's own checks. It took 41 minutes and ended
-with exit 0.
+with exit 0 (run record ``Release 1.0 sign-off run`` and its excerpts
+``Timing of the release run``). Every later release run rebuilt both levels
+to the same figures.
 
 .. code-block:: text
 
@@ -602,7 +791,8 @@ Both levels end SIGNOFF PASS, so the design is signed off. Flat timing, the
 clock balance, the SLVT share, the four-state and two-pass simulations, the
 scan shift of all 42 chains, the fault sampling, the IR maps and the
 read-back of the hand-off views all passed in the same run. Its figures are
-in the README's table, the release run record and its timing excerpts.
+in the table of targets and results below, the release run record and its
+timing excerpts.
 
 What is handed back
 -------------------
@@ -615,8 +805,8 @@ What is handed back
   corner and the SDC of each mode, read back in timing sessions of the
   parent level.
 - The IR maps of the power virus, one per rail for the tile, for the top and
-  for each of the eight tiles as placed, at 1.25 times the virus power, with
-  the table of totals in the integration notes.
+  for each of the eight tiles as placed, at 1.25 times the virus power
+  (``doc/images/ir/``), with the table of totals in the integration notes.
 - Timing of both modes at SS and FF, at each level and flat, in the timing
   excerpts of the release run.
 
@@ -624,4 +814,347 @@ Pending
 -------
 
 Nothing is pending. The weaknesses that we know of, on which no check
-fails, are listed in the README.
+fails, stay in the README's open list. These are their details:
+
+- The functional constraints drop the setup check on the scan ports, with
+  the reason in the SDC and the scan_en = 0 equivalence proof behind it.
+- The DRC deck samples windows (36 of 66 on the tile, 138 of 686 on the
+  top). ASAP7 has no antenna or fill rules in the flow.
+- The tile's power map caps propagated activity at 0.5 a cycle, and it is
+  not taken again after the clock buffers move (review findings C7 and C8).
+  Sign-off judges the result on the simulated virus (0.28% drop).
+- The top's IR analysis lumps each tile into one current sink near its
+  centre, so the per-location sum of the tile's and the top's drop equals
+  the worst-with-worst bound. Both are under 3% at every tile.
+- About 5.6% of the result-corrupting stuck-at faults of the tile alias
+  under mod 15, and 6.0% sit in the operand registers ahead of the residue
+  generators. Both are properties of the frozen design (fault campaign
+  notes).
+- The hand-off read-back does not read the GDS, and ASAP7's single set of
+  extraction rules makes the three SPEF files equal.
+- The locked ``cells`` limits (68,000 for the tile, 50,000 for the top) are
+  twice the requirements' estimates. Synthesis gave 23,132 and 10,210
+  cells, so ``TILES`` stays at 8 and the block holds about 194,600 cells
+  against the requirements' 300,000. The plan's sizes follow the
+  synthesized counts.
+- The top's bump sources are a committed generated file
+  (``signoff/vxu_top.sources.toml``, from ``make top-sources``). It was
+  checked by hand against a fresh one on this layout, and no script
+  compares them.
+
+Targets and results by release
+==============================
+
+Each column comes from the sign-off run of its release. The tile and top
+columns are release 1.0, from its release run on commit ``00f8441``, and the
+release 1.1 to 1.4 runs rebuilt them to the same figures. The ECO column is
+the top of release 1.1, from its run on commit ``d292e07``. The respin
+column is the top of release 1.2, from its run on commit ``5e4100c``. The
+derivative's columns are release 1.3, from its run on commit ``932b17a``,
+release 1.4, from its run on commit ``eef168f``, and release 1.5, the same
+layout under the cell name ``vxu_top4``, from its run on commit ``9b7557e``. The last column names
+the check or target that made each figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - tile, release 1.0 (``00f8441``)
+     - top, release 1.0 (``00f8441``)
+     - top, release 1.1, ECO (``d292e07``)
+     - top, release 1.2, respin (``5e4100c``)
+     - four-tile derivative, release 1.3 (``932b17a``)
+     - four-tile derivative, release 1.4 (``eef168f``)
+     - four-tile derivative ``vxu_top4``, release 1.5 (``9b7557e``)
+     - run
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+     - ``make signoff``
+   * - setup slack, func, SS with 5% OCV
+     - >= 0
+     - +10.7 ps
+     - +17.7 ps
+     - +15.4 ps (``rst_n`` to the ready register)
+     - +16.3 ps (``iss_valid`` to the operand clock gates)
+     - +38.4 ps (``iss_width[1]`` to ``u_issue.inject_taken``)
+     - +35.1 ps (``u_issue.column_second[1]`` to tile 2's ``in_b[118]``)
+     - +35.1 ps (``u_issue.column_second[1]`` to tile 2's ``in_b[118]``)
+     - sign-off
+   * - hold slack, func, FF
+     - >= 0
+     - +9.0 ps
+     - +7.3 ps
+     - +7.3 ps
+     - +0.1 ps (clear crossing from the register domain)
+     - +5.0 ps (``iss_width[2]`` to ``u_issue.column_width[2]``)
+     - +1.7 ps (scan link into ``u_result.failed_lane[10]``)
+     - +1.7 ps (scan link into ``u_result.failed_lane[10]``)
+     - sign-off
+   * - hold at FF on the crossings, register domain to core / core to register domain
+     - >= 0
+     -
+     -
+     -
+     - +0.1 / +21.9 ps
+     - +18.3 / +27.0 ps
+     - +11.3 / +23.2 ps
+     - +11.3 / +23.2 ps
+     - ``make top4-crossings`` (the respin: the same script on its release run)
+   * - setup at SS / hold at FF, shift
+     - >= 0
+     - +7,641.6 / +9.0 ps
+     - +6,489.5 / +7.3 ps
+     - +5,893.9 / +7.3 ps
+     - +5,888.2 / +0.1 ps
+     - +5,887.9 / +5.0 ps
+     - +5,891.3 / +1.7 ps
+     - +5,891.3 / +1.7 ps
+     - sign-off
+   * - pin-to-pin pass ``s_axi_aresetn`` to the ready outputs, SS
+     - >= 0
+     -
+     -
+     - +53.9 ps
+     - +48.2 ps
+     - +47.9 ps (the flow +47.1 ps)
+     - +51.3 ps (the flow +49.9 ps)
+     - +51.3 ps (the flow +49.9 ps)
+     - sign-off
+   * - flat timing of the block, func: setup at SS / hold at FF
+     - >= 0
+     -
+     - +10.7 / +7.3 ps
+     - +10.7 / +7.3 ps
+     - +7.4 / +0.1 ps
+     - +10.7 / +1.7 ps (``iss_width[2]``, read against the flat mean)
+     - +10.7 / +0.2 ps (``iss_src_a[499]``, read against the flat mean)
+     - +10.7 / +0.2 ps (``iss_src_a[499]``, read against the flat mean)
+     - ``make flat-timing``, ``make top-eco-flat-timing``, ``make respin-flat-timing``, ``make top4-flat-timing``
+   * - flat timing of the block, shift: setup at SS / hold at FF
+     - >= 0
+     -
+     - +6,488.1 / +7.3 ps
+     - +5,893.9 / +7.3 ps
+     - +5,888.2 / +0.1 ps
+     - +5,887.9 / +1.7 ps
+     - +5,891.3 / +0.2 ps
+     - +5,891.3 / +0.2 ps
+     - as above
+   * - top's registers against the block's mean, SS / FF
+     - port registers within 34 ps
+     -
+     - -0.8 / -3.6 ps, worst port register 10.1 / 11.7 ps
+     - -0.8 / -3.6 ps, worst port register 10.0 / 11.7 ps
+     - -7.0 / -8.0 ps, worst port register 23.0 / 23.6 ps
+     - +4.7 / +2.5 ps, worst port register 25.1 / 17.2 ps
+     - +5.0 / +2.8 ps, worst port register 28.8 / 20.6 ps
+     - +5.0 / +2.8 ps, worst port register 28.8 / 20.6 ps
+     - as above (clock balance)
+   * - port registers from the level's mean clock arrival
+     - <= 34 ps
+     - 8.6 ps
+     - 9.3 ps
+     - 9.2 ps
+     - 18.8 ps
+     - 20.4 ps
+     - 23.7 ps
+     - 23.7 ps
+     - sign-off
+   * - clock-pin slew at TT
+     - <= 60 ps
+     - 26.2 ps
+     - 28.5 ps
+     - 28.5 ps
+     - 33.7 ps
+     - 31.3 ps
+     - 31.5 ps
+     - 31.5 ps
+     - sign-off
+   * - SLVT share of cells
+     - <= 32%
+     - 29.1%
+     - 9.1%
+     - 9.1%
+     - 9.3%
+     - 9.3%
+     - 9.7%
+     - 9.7%
+     - ``make slvt-share``, ``make top-eco-slvt-share``, ``make respin-slvt-share``, ``make top4-slvt-share``
+   * - static IR drop at the virus power, own level
+     - tile 0.6%, top 1.8%
+     - 0.28%
+     - 1.35%
+     - 1.35%
+     - 1.34%
+     - 1.19%
+     - 1.19%
+     - 1.19%
+     - sign-off
+   * - static IR drop, tile and top, 1.25 x virus power
+     - 3%
+     -
+     - 2.04% at the worst tile (VSS, ``g_tile[4]``)
+     - 2.04% at the worst tile (VSS, ``g_tile[4]``)
+     - 2.03% at the worst tile (VSS, ``g_tile[4]``)
+     - 1.84% at the worst tile (VSS, ``g_tile[2]``)
+     - 1.84% at the worst tile (VSS, ``g_tile[2]``)
+     - 1.84% at the worst tile (VSS, ``g_tile[2]``)
+     - ``make top-ir``, ``make top-eco-ir``, ``make respin-ir``, ``make top4-ir``
+   * - power-virus power, SS
+     -
+     - 16.7 mW
+     - 155.4 mW with the tiles
+     - 155.4 mW with the tiles
+     - 154.8 mW with the tiles (155.4 mW at most; the top 20.9 mW, released 21.6 mW)
+     - 79.67 mW with the tiles (the top 12.76 mW)
+     - 79.37 mW with the tiles (the top 12.46 mW; at most 79.66 mW)
+     - 79.37 mW with the tiles (the top 12.46 mW; at most 79.66 mW)
+     - sign-off
+   * - router and deck DRC violations
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - sign-off
+   * - global-route overflow before detailed routing
+     - 0
+     - 0
+     - 0
+     - 0 (the stage's incremental route, reported since release 1.2)
+     - 0 (after a full route of the repaired netlist)
+     - 0
+     - 0
+     - 0
+     - the flow, the ECO stage
+   * - hold buffers in the top
+     -
+     -
+     - 5,849 (10,283 before the clock balance)
+     - 1 added
+     - 767 (at most 2,900): 354 from repair, 413 second delay cells
+     - 2,732 (at most 2,900): 1,470 from repair, 1,262 second delay cells
+     - 864 (at most 950): 728 from repair, 136 second delay cells
+     - 864 (at most 950): 728 from repair, 136 second delay cells
+     - the flow, the ECO stage, ``make respin-hold-cells``, ``make top4-hold-cells``
+   * - ECO: cells added, removed, resized, moved; nets rerouted
+     - 40, 2, 3, 3; 60 (the plan's targets)
+     -
+     -
+     - 27, 2, 3, 3; 46
+     -
+     -
+     -
+     -
+     - sign-off (``frozen``, goals)
+   * - equivalence with the RTL
+     - proved
+     - proved
+     - proved
+     - proved (patched RTL)
+     - proved (patched RTL)
+     - proved (patched RTL)
+     - proved (patched RTL)
+     - proved (patched RTL)
+     - sign-off, ``make top-eco-equiv``, ``make respin-equiv``, ``make top4-equiv``
+   * - results per 1,000 cycles, power virus
+     - 1,000
+     - 1,000
+     - 1,000
+     - 1,000
+     - 1,000
+     - 500 (its limit 500)
+     - 500 (its limit 500)
+     - 500 (its limit 500)
+     - bench
+   * - power-virus length
+     - < 50,000 cycles
+     - 20,000
+     - 20,000
+     - 20,000
+     - 20,000
+     - 20,000
+     - 20,000
+     - 20,000
+     - bench
+   * - latency, add-class / long
+     - <= 5 / 7 cycles
+     -
+     - 4 / 6 (8 tiles), 5 / 7 (4 and 6 tiles)
+     - 4 / 6
+     - 4 / 6
+     - 5 / 7
+     - 5 / 7
+     - 5 / 7
+     - bench, ``tools/sim/two_pass.sh``
+   * - mutants caught
+     - 85% all, 70% control
+     - 100%, 100%
+     - 100%, 95%
+     - 100%, 100% (own draw)
+     - 100%, 100% (own draw)
+     - 96.7%, 95.0% (own draw, survivor 101)
+     - 100%, 95.0% (own draw, survivor 101; 96.7% by the main bench alone)
+     - 100%, 95.0% (own draw, survivor 101; mutant 26 credited to ``inject_sweep``)
+     - sign-off
+   * - RTL line and branch coverage
+     - >= 90%
+     - 100%, 100%
+     - 99.6%, 98.5%
+     - 99.6%, 98.5%
+     - 99.6%, 98.5%
+     - 99.6%, 99.2%
+     - 99.6%, 99.2%
+     - 99.6%, 99.2%
+     - sign-off
+   * - scan chains shifted
+     - every chain
+     - 4 of 4
+     - 38 of 38
+     - 38 of 38
+     - 38 of 38
+     - 22 of 22
+     - 22 of 22
+     - 22 of 22
+     - ``make tile-scan``, ``make top-scan``, ``make top-eco-scan``, ``make respin-scan``, ``make top4-scan``
+   * - checker coverage of result-corrupting stuck-at faults
+     - measured
+     - 87.48% (86.8 to 88.1% at three sigma)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``make tile-faults``
+   * - outline
+     - goal
+     - 5,715.9 um2
+     - 66,945.8 um2
+     - 66,945.8 um2
+     - 66,945.8 um2 (released outline and pins, frozen)
+     - 36,611 um2 (484.272 x 75.6 um, goal at most 36,611)
+     - 36,611 um2 (release 1.3's outline, goal at most 36,611)
+     - 36,611 um2 (release 1.3's outline, goal at most 36,611)
+     - sign-off
+   * - cells
+     - about 300,000 in all
+     - 23,132 synthesized, 26,395 placed
+     - 10,210 synthesized, 26,003 placed, 194,663 with the tiles
+     - 10,166 synthesized, 26,028 placed, 194,619 with the tiles
+     - 10,166 synthesized, 21,346 placed (at most 23,000), 194,619 with the tiles
+     - 10,528 synthesized, 19,516 placed, 102,749 with the tiles
+     - 10,528 synthesized, 17,647 placed (at most 19,515), 102,749 with the tiles
+     - 10,528 synthesized, 17,647 placed (at most 19,515), 102,749 with the tiles
+     - sign-off
