@@ -638,10 +638,11 @@ caught 30 of 30 and 19 of 20, with mutant 101 the only survivor. Its table
 records one catching run for each mutant and still names the seeded one
 for mutant 26 (``26,all,caught,"vxu_tb.test=inject,seed=43,tiles=4"``).
 
-The sweep uses the ``ADD`` unit only. The shadow's mask of unit ``DIFF``,
-the parity-only unit and the bit index carried through the long
-operations' stages (``MUL``, ``SUM``) are not swept, and stay with the
-random injection runs.
+The release 1.4 sweep uses the ``ADD`` unit only. The shadow's mask of
+unit ``DIFF``, the parity-only unit and the bit index carried through the
+long operations' stages (``MUL``, ``SUM``) are not swept there, and stay
+with the random injection runs until release 1.5 (section Injection sweep
+over every unit).
 
 Mutant 101 (``tr_load`` stuck at 1 in tile 3's ``tr_valid``) changes the
 tile's error flags only in cycles where its TC stage holds nothing, and the
