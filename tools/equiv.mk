@@ -71,3 +71,16 @@ TOP4_EQUIV_FILES     = $(shell python3 -c 'import json, sys; print(" ".join(json
 .PHONY: top4-equiv
 top4-equiv: $(TOP4)/vxu_top4_final.def $(TOP4_NETLIST)
 	$(call prove,$(TOP4_CONFIG),$(TOP4),vxu_top4,$(TOP4_EQUIV_FILES),$(TOP4_RESULTS)/6_final.odb,clk s_axi_aclk,vxu_tile)
+
+# SPARE LEVELS
+# The spare tile is proved against the released RTL, and the spare tops against the patched copies that they are
+# built from.
+.PHONY: tile-spare-equiv top-spare-equiv top4-spare-equiv
+tile-spare-equiv: $(TILE_SPARE)/vxu_tile_final.def $(TILE_SPARE)/synth/vxu_tile.v
+	$(call prove,$(TILE_SPARE_CONFIG),$(TILE_SPARE),vxu_tile,$(TILE_RTL),$(TILE_SPARE_RESULTS)/6_final.odb,clk)
+
+top-spare-equiv: $(TOP_SPARE)/vxu_top_final.def $(TOP_SPARE_NETLIST)
+	$(call prove,$(TOP_SPARE_CONFIG),$(TOP_SPARE),vxu_top,$(TOP_ECO_EQUIV_FILES),$(TOP_SPARE_RESULTS)/6_final.odb,clk s_axi_aclk,vxu_tile)
+
+top4-spare-equiv: $(TOP4_SPARE)/vxu_top4_final.def $(TOP4_SPARE_NETLIST)
+	$(call prove,$(TOP4_SPARE_CONFIG),$(TOP4_SPARE),vxu_top4,$(TOP4_EQUIV_FILES),$(TOP4_SPARE_RESULTS)/6_final.odb,clk s_axi_aclk,vxu_tile)

@@ -40,3 +40,14 @@ respin-flow-check: $(RESPIN)/vxu_top_final.def
 
 top4-flow-check: $(TOP4)/vxu_top4_final.def
 	$(call check_flow,$(TOP4_CONFIG),$(TOP4),vxu_top4,final,$(TOP4_LEFS),constraints/vxu_top4_flow.sdc,R0)
+
+.PHONY: tile-spare-flow-check top-spare-flow-check top4-spare-flow-check
+
+tile-spare-flow-check: $(TILE_SPARE)/vxu_tile_final.def
+	$(call check_flow,$(TILE_SPARE_CONFIG),$(TILE_SPARE),vxu_tile,final,$(ASAP7_LEFS),constraints/vxu_tile_flow.sdc,R0)
+
+top-spare-flow-check: $(TOP_SPARE)/vxu_top_final.def
+	$(call check_flow,$(TOP_SPARE_CONFIG),$(TOP_SPARE),vxu_top,final,$(TOP_SPARE_LEFS),constraints/vxu_top4_flow.sdc,R0)
+
+top4-spare-flow-check: $(TOP4_SPARE)/vxu_top4_final.def
+	$(call check_flow,$(TOP4_SPARE_CONFIG),$(TOP4_SPARE),vxu_top4,final,$(TOP4_SPARE_LEFS),constraints/vxu_top4_flow.sdc,R0)

@@ -9,7 +9,7 @@ CELL_MODELS=${CELL_MODELS:-$FLOW_HOME/platforms/asap7/verilog/stdcell}
 THREADS=${THREADS:-4}
 
 TILE_NETLIST=${TILE_NETLIST:-$BUILD/vxu_tile/vxu_tile_final.v}
-TILE_LOGS=$BUILD/vxu_tile/orfs/logs/asap7/vxu_tile/base
+TILE_LOGS=${TILE_LOGS:-$BUILD/vxu_tile/orfs/logs/asap7/vxu_tile/base}
 
 # LEVELS
 # The top's netlist holds the tiles as instances, so the tile's netlist is read with it and each
