@@ -178,6 +178,12 @@ tile-ci: tile-check tile-early tile-final
 -include flow/vxu_top_respin/rules.mk
 -include flow/vxu_top4/rules.mk
 -include flow/handoff.mk
+-include flow/vxu_tile_spare/rules.mk
+-include flow/vxu_top_spare/rules.mk
+-include flow/vxu_top4_spare/rules.mk
+-include flow/spare_check.mk
+-include flow/handoff_spare.mk
+-include eco/metal_eco.mk
 
 # CHECKS
 include tools/flow_checks.mk
@@ -224,12 +230,23 @@ ci:
 	scripts/ci.sh
 
 # SIGN-OFF
-# Both levels from their sources to GDS, the ECO of the top on the released top, the respin of the top and the
-# four-tile derivative, the sign-off command on each, the tile first, then the project's own checks on the four tops
-# and their pictures.
-# The project's own checks all run, whichever fails, and the target fails if one did.
-.PHONY: signoff timing-excerpts
+# The earlier levels' final DEFs are rebuilt and compared byte for byte with their release runs' (released-defs).
+# Then the three levels of release 1.6 go from their sources to GDS, with the sign-off command on each, the tile
+# first, and the project's own checks run on the spare tile and both spare tops, with the bad copies of the
+# spare-cell check and the GDS tile comparison, and the metal-only ECO trial. The project's own checks all run,
+# whichever fails, and the target fails if one did.
+.PHONY: signoff released-signoff released-defs released-record timing-excerpts
 signoff:
+	$(MAKE) released-defs
+	$(MAKE) tile-spare-signoff
+	$(MAKE) top-spare-signoff
+	$(MAKE) top4-spare-signoff
+	$(MAKE) -k tile-spare-checks top-spare-checks top4-spare-checks spare-cells-probe gds-tile-probe \
+	  tile-spare-trial top-spare-trial trial-moved-probe
+
+# The sign-off of releases 1.0 to 1.5 as their release runs made it: the tile and the top to GDS, the ECO of the
+# top, the respin and the derivative, the sign-off command on each, and the project's checks on the four tops.
+released-signoff:
 	$(MAKE) tile-signoff
 	$(MAKE) top-signoff
 	$(MAKE) top-eco-signoff
@@ -237,6 +254,16 @@ signoff:
 	$(MAKE) top4-signoff
 	$(MAKE) -k flat-timing slvt-share four-state two-pass top4-two-pass tile-scan top-scan tile-faults tile-ir \
 	  top-ir handoff timing-excerpts top-eco-checks top-eco-image respin-checks top4-checks
+
+# Final DEFs of the released levels, against the record written from release 1.5's release run (released-record)
+RELEASED_DEFS = $(TILE)/vxu_tile_final.def $(TOP)/vxu_top_final.def $(TOP_ECO)/vxu_top_final.def \
+	$(RESPIN)/vxu_top_final.def $(TOP4)/vxu_top4_final.def
+
+released-defs: $(RELEASED_DEFS)
+	sha256sum --check --strict runs/released_defs.sha256
+
+released-record: $(RELEASED_DEFS)
+	sha256sum $(RELEASED_DEFS) > runs/released_defs.sha256
 
 # Four-state run from reset, and the two-pass runs with four and six tiles
 .PHONY: four-state two-pass

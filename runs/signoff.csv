@@ -13,6 +13,20 @@ vxu_tile,setup_slack_ns,0.010667
 vxu_tile,synth_cells,23132
 vxu_tile,timed_endpoints,13713
 vxu_tile,wire_length_um,122406
+vxu_tile_spare,bench_cycles,20000
+vxu_tile_spare,bench_ops_per_kcycle,1000
+vxu_tile_spare,cell_area_um2,3709.34
+vxu_tile_spare,core_area_um2,5543.9
+vxu_tile_spare,die_area_um2,5715.94
+vxu_tile_spare,excepted_endpoints,0
+vxu_tile_spare,exceptions,1
+vxu_tile_spare,hold_slack_ns,0.007868
+vxu_tile_spare,period_ns,0.68
+vxu_tile_spare,power_mw,16.7365
+vxu_tile_spare,setup_slack_ns,0.009203
+vxu_tile_spare,synth_cells,23132
+vxu_tile_spare,timed_endpoints,13713
+vxu_tile_spare,wire_length_um,123297
 vxu_top,bench_cycles,20000
 vxu_top,bench_ops_per_kcycle,1000
 vxu_top,cell_area_um2,3103.59

@@ -238,14 +238,22 @@ proc scan_loads { net } {
   return $found
 }
 
+# Spare flops, named by SPARE_PATTERN on a level that has them, stay off the chains and the clock by design.
+set spare_pattern [expr { [info exists ::env(SPARE_PATTERN)] ? $::env(SPARE_PATTERN) : "" }]
 set flops {}
 set plain 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if { $spare_pattern ne "" && [string match $spare_pattern [$inst getName]] } {
+    if { [string match SDFH* $master] } { incr spare_flops }
+    continue
+  }
   if { [string match SDFH* $master] } { lappend flops $inst }
   if { [string match DFF* $master] } { incr plain }
 }
-check scan_flops [expr { $plain == 0 && [llength $flops] > 0 }] "[llength $flops] scan flops, $plain plain flops"
+check scan_flops [expr { $plain == 0 && [llength $flops] > 0 }] \
+  "[llength $flops] scan flops, $plain plain flops[expr { $spare_pattern ne "" ? ", $spare_flops spare flops aside" : "" }]"
 
 set chains 0
 set longest 0

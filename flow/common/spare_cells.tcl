@@ -1,0 +1,98 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc to_um { dbu } { ord::dbu_to_microns $dbu }
+
+proc centre_um { inst } {
+  set box [$inst getBBox]
+  list [to_um [expr { ([$box xMin] + [$box xMax]) / 2 }]] [to_um [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# LOGIC TO COVER
+# The caller sets spare_prefix, spare_kinds ({kind master count} each), spare_tie and spare_radius (um).
+# Every placed standard cell counts except taps, fill, decap and earlier spares.
+set logic {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] } { continue }
+  if { [string match ${spare_prefix}_* [$inst getName]] } { continue }
+  lappend logic [centre_um $inst]
+}
+if { ![llength $logic] } {
+  utl::error FLW 950 "No logic to place spare cells over."
+}
+
+# CLUSTER SITES
+# The fewest cell positions that leave no cell of the level's logic farther than spare_radius (Manhattan) from one,
+# chosen greedily on the legal placement. Global placement still spreads the top's cells over the tiles, which would
+# ask for twice the clusters.
+set cells_file $::env(RESULTS_DIR)/spare_cells_logic.txt
+set sites_file $::env(RESULTS_DIR)/spare_cells_sites.txt
+set file [open $cells_file w]
+foreach point $logic { puts $file $point }
+close $file
+puts [exec python3 flow/common/spare_sites.py --cells $cells_file --radius $spare_radius --out $sites_file]
+set file [open $sites_file]
+set sites [lmap line [split [string trim [read $file]] \n] { string trim $line }]
+close $file
+
+# CLUSTERS
+# Two rows of cells at each site, gates in one and the wide cells with the tie cell in the other. The detailed
+# placer legalizes them next to the site. They are fixed once every cell that the flow itself fixes is placed. Every input takes the cluster's tie-low
+# net, so nothing toggles, and every output stays open for a metal-only change to pick up.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set tie_master [$db findMaster $spare_tie]
+set cluster 0
+set spares 0
+set report [open $::env(REPORTS_DIR)/3_spare_cells.txt w]
+puts $report "cluster x_um y_um"
+foreach site $sites {
+  set name [format "%s_c%02d" $spare_prefix $cluster]
+  lassign $site x y
+  set tie_net [odb::dbNet_create $block ${name}_tie]
+  set tie [odb::dbInst_create $block $tie_master ${name}_tie_0]
+  [$tie findITerm L] connect $tie_net
+
+  set gates {}
+  set wide [list $tie]
+  foreach kind $spare_kinds {
+    lassign $kind label master_name count
+    set master [$db findMaster $master_name]
+    if { $master eq "NULL" } {
+      utl::error FLW 952 "No spare master $master_name."
+    }
+    for { set index 0 } { $index < $count } { incr index } {
+      set inst [odb::dbInst_create $block $master ${name}_${label}_$index]
+      foreach iterm [$inst getITerms] {
+        if { [$iterm getIoType] eq "INPUT" && [$iterm getSigType] ni {POWER GROUND} } { $iterm connect $tie_net }
+      }
+      if { [$master getWidth] > 2 * $row_height } { lappend wide $inst } else { lappend gates $inst }
+      incr spares
+    }
+  }
+
+  set row_y [expr { [ord::microns_to_dbu $y] - $row_height / 2 }]
+  foreach row [list $gates $wide] {
+    set width 0
+    foreach inst $row { incr width [[$inst getMaster] getWidth] }
+    set left [expr { [ord::microns_to_dbu $x] - $width / 2 }]
+    foreach inst $row {
+      $inst setLocation $left $row_y
+      $inst setPlacementStatus PLACED
+      set_dont_touch [get_cells [$inst getName]]
+      incr left [[$inst getMaster] getWidth]
+    }
+    incr row_y $row_height
+  }
+  set_dont_touch [get_nets ${name}_tie]
+  puts $report [format "%s %.2f %.2f" $name $x $y]
+  incr cluster
+  incr spares
+}
+close $report
+
+# SUPPLY AND LEGAL PLACES
+global_connect
+detailed_placement
+check_placement
+utl::info FLW 953 "$spares spare cells in $cluster clusters."

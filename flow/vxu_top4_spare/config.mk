@@ -1,0 +1,10 @@
+# The four-tile derivative on the spare tile, with spare clusters of its own over its bands and channels.
+export TILE_VIEWS = build/vxu_tile_spare/views
+export TILE_LEF = $(TILE_VIEWS)/vxu_tile.lef
+export TILE_GDS = build/vxu_tile_spare/vxu_tile.gds
+export TOP4_NETLIST = build/vxu_top4_spare/synth/vxu_top4.v
+include flow/vxu_top4/config.mk
+
+# PLACEMENT AND CLOCK TREE
+export POST_DETAIL_PLACE_TCL = $(abspath flow/vxu_top_spare/spares.tcl)
+export POST_CTS_TCL = $(abspath flow/vxu_top_spare/cts.tcl)

@@ -1,0 +1,26 @@
+export TOP_SPARE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# The eight-tile top on the spare tile. It keeps the respin's outline, tile places, pins, bands, grid, trunk and
+# placement settings, and takes the derivative's reading of hold: port budgets moved per corner, read again on the
+# global routes, and delay cells aimed at the hold margin itself.
+export TILE_VIEWS = build/vxu_tile_spare/views
+export TILE_LEF = $(TILE_VIEWS)/vxu_tile.lef
+export TILE_GDS = build/vxu_tile_spare/vxu_tile.gds
+include flow/vxu_top_respin/config.mk
+
+# CONSTRAINTS
+# The derivative's flow constraints hold no figure of its own size.
+export SDC_FILE = constraints/vxu_top4_flow.sdc
+export TOP_FLOW_SDC = $(SDC_FILE)
+
+# PLACEMENT
+export POST_DETAIL_PLACE_TCL = $(TOP_SPARE_FLOW_DIR)/spares.tcl
+
+# CLOCK TREE
+export TOP4_FLOW_DIR := $(abspath flow/vxu_top4)
+export PRE_CTS_TCL = $(TOP_SPARE_FLOW_DIR)/clock_trunk.tcl
+export POST_CTS_TCL = $(TOP_SPARE_FLOW_DIR)/cts.tcl
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(TOP4_FLOW_DIR)/grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP4_FLOW_DIR)/grt_post.tcl

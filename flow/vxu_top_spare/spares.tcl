@@ -1,0 +1,18 @@
+source $::env(TOP_FLOW_DIR)/repair.tcl
+
+# SPARE CELLS
+# The mix follows the top's own gates, at the drive strengths that it uses most: see the plan, section Spare cells.
+set spare_prefix spare_top
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_kinds {
+  {nand2 NAND2xp33_ASAP7_75t_R 2}
+  {nor2 NOR2xp33_ASAP7_75t_R 2}
+  {inv INVx1_ASAP7_75t_R 2}
+  {buf BUFx2_ASAP7_75t_R 2}
+  {aoi22 AOI22xp5_ASAP7_75t_R 1}
+  {oai22 OAI22xp5_ASAP7_75t_R 1}
+  {xor2 XOR2xp5_ASAP7_75t_R 1}
+  {flop SDFHx1_ASAP7_75t_R 1}
+}
+set spare_radius 17.5
+source flow/common/spare_cells.tcl
