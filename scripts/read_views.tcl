@@ -108,9 +108,37 @@ set text [sta::redirect_string_end]
 set file [open $reports/check_setup.rpt w]
 puts -nonewline $file $text
 close $file
-if { !$clean } {
-  set lines [split [string trim $text] "\n"]
-  fail "check_setup: [regsub {^Warning: (.*)\.$} [lindex $lines 0] {\1}], first [string trim [lindex $lines 1]]"
+# A register whose clock pin is held by a tie cell (a spare flop) has no clock by design. Any other finding fails,
+# as does a finding that lists no pin.
+set tied 0
+set findings {}
+set counts [dict create]
+set section ""
+foreach line [split [string trim $text] "\n"] {
+  if { [regexp {^Warning: } $line] } {
+    set section [regsub {^Warning: (.*)\.$} $line {\1}]
+    dict set counts $section 0
+    continue
+  }
+  set pin [string trim $line]
+  if { [string match "*unclocked register/latch pins*" $section] } {
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $pin]] -filter "direction == output"]
+    if { [llength $drivers] == 1 && [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]] } {
+      incr tied
+      continue
+    }
+  }
+  dict incr counts $section
+  if { [dict get $counts $section] == 1 } { lappend findings "$section, first $pin" }
+}
+dict for {section count} $counts {
+  if { $count == 0 && ![string match "*unclocked register/latch pins*" $section] } { lappend findings $section }
+}
+if { !$clean && ([llength $findings] || !$tied) } {
+  fail "check_setup: [expr { [llength $findings] ? [lindex $findings 0] : [string trim $text] }]"
+}
+if { $tied } {
+  puts "note: $tied register clock pins held by a tie cell, taken as unclocked by design"
 }
 
 set clock_sources {}
