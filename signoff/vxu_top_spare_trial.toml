@@ -1,0 +1,45 @@
+include = ["signoff/vxu_top.limits.toml", "signoff/vxu_top.sources.toml", "signoff/vxu_spare.shared.toml"]
+design = "designs/vxu_top_spare.json"
+
+[files]
+synth = "build/vxu_top_spare/synth/vxu_top.v"
+def = "build/vxu_top_spare_trial/vxu_top_final.def"
+gds = "build/vxu_top_spare_trial/vxu_top.gds"
+
+# The bump sources are written from the floorplan's straps (make top-spare-sources). The outline and grid are the
+# released top's, so the committed sources serve.
+[[rebuilt]]
+committed = "signoff/vxu_top.sources.toml"
+built = "build/vxu_top_spare/vxu_top.sources.toml"
+
+# METAL-ONLY CHANGE
+# The trial reconnects spare cells on a copy of the routed spare top. Every cell, fill and tiles included, must keep
+# its master, place and orientation, so only wires and vias may differ from the spare top's own layout.
+[frozen]
+start = "build/vxu_top_spare/vxu_top_final.def"
+keep = ["base_layers"]
+reason = "metal-only ECO on the spare cells of the routed spare top"
+
+# TARGETS
+# The respin's bounds, the plan's section The respin's clock and repair plan.
+[[goal]]
+figure = "placed_cells"
+max = 23000
+
+[[goal]]
+figure = "power_mw"
+max = 155.4
+
+[[goal]]
+figure = "top_power_mw"            # the block less its eight tiles
+value = "power_mw - macro_power_mw"
+
+# DIRECTED TESTS
+# The bench holds twelve runs, its most. The directed test of an arm that meets a core reset with an injection
+# pending and the injection sweep run as a bench of their own, on the respin's copy of the patched bench (make
+# respin-src), which adds the sweep.
+[[extra_bench]]
+top = "vxu_tb"
+files = ["build/vxu_top_eco/src/model/vxu_model_pkg.sv", "build/vxu_top_respin/src/tb/vxu_tb.sv"]
+inc = ["build/vxu_top_respin/src/tb"]
+plusargs = ["+test=cancelled_arm +seed=13", "+test=inject_sweep"]
