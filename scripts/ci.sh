@@ -107,11 +107,23 @@ after tile_flow respin_flow "$MAKE" --no-print-directory respin-ci
 # The derivative synthesizes its own patched copy and runs at full size to the final database.
 after tile_flow top4_flow "$MAKE" --no-print-directory top4-ci
 
+# SPARE LEVELS
+# Release 1.6's products: the spare tile, then both spare tops on its views, with the spare-cell check on each.
+after tile_flow tile_spare_flow "$MAKE" --no-print-directory tile-spare-ci
+after tile_spare_flow top_spare_flow "$MAKE" --no-print-directory top-spare-ci
+after tile_spare_flow top4_spare_flow "$MAKE" --no-print-directory top4-spare-ci
+after tile_spare_flow tile_spare_cells "$MAKE" --no-print-directory tile-spare-cells
+after top_spare_flow top_spare_cells "$MAKE" --no-print-directory top-spare-cells
+after top4_spare_flow top4_spare_cells "$MAKE" --no-print-directory top4-spare-cells
+
 # FLOW CHECKS
 after tile_flow tile_flow_check "$MAKE" --no-print-directory tile-flow-check
 after top_flow top_flow_check "$MAKE" --no-print-directory top-flow-check
 after respin_flow respin_flow_check "$MAKE" --no-print-directory respin-flow-check
 after top4_flow top4_flow_check "$MAKE" --no-print-directory top4-flow-check
+after tile_spare_flow tile_spare_flow_check "$MAKE" --no-print-directory tile-spare-flow-check
+after top_spare_flow top_spare_flow_check "$MAKE" --no-print-directory top-spare-flow-check
+after top4_spare_flow top4_spare_flow_check "$MAKE" --no-print-directory top4-spare-flow-check
 
 # EQUIVALENCE
 after tile_flow tile_equiv "$MAKE" --no-print-directory tile-equiv
@@ -119,6 +131,9 @@ after top_flow top_equiv "$MAKE" --no-print-directory top-equiv
 after top_eco top_eco_equiv "$MAKE" --no-print-directory top-eco-equiv
 after respin_flow respin_equiv "$MAKE" --no-print-directory respin-equiv
 after top4_flow top4_equiv "$MAKE" --no-print-directory top4-equiv
+after tile_spare_flow tile_spare_equiv "$MAKE" --no-print-directory tile-spare-equiv
+after top_spare_flow top_spare_equiv "$MAKE" --no-print-directory top-spare-equiv
+after top4_spare_flow top4_spare_equiv "$MAKE" --no-print-directory top4-spare-equiv
 
 # FUNCTION RESULTS
 wait "$function_job" "$tile_function_job"
@@ -140,12 +155,13 @@ done
 step top_eco_src "$MAKE" --no-print-directory top-eco-src
 signoff_step eco_function signoff run signoff/vxu_top_eco.toml --only lock,design,bench -j 4 \
   --out build/signoff/ci_top_eco_function
+# The spare tops take the respin's and the derivative's RTL and benches, so their runs stand for those levels too.
 step respin_src "$MAKE" --no-print-directory respin-src
-signoff_step respin_function signoff run signoff/vxu_top_respin.toml --only lock,design,bench -j 4 \
-  --out build/signoff/ci_respin_function
+signoff_step top_spare_function signoff run signoff/vxu_top_spare.toml --only lock,design,bench -j 4 \
+  --out build/signoff/ci_top_spare_function
 step top4_src "$MAKE" --no-print-directory top4-src
-signoff_step top4_function signoff run signoff/vxu_top4.toml --only lock,design,bench -j 4 \
-  --out build/signoff/ci_top4_function
+signoff_step top4_spare_function signoff run signoff/vxu_top4_spare.toml --only lock,design,bench -j 4 \
+  --out build/signoff/ci_top4_spare_function
 
 # SIMULATION
 step sim_two_pass tools/sim/two_pass.sh
@@ -153,6 +169,7 @@ step sim_four_state tools/sim/four_state.sh
 step sim_four_state_eco "$MAKE" --no-print-directory top-eco-four-state
 after tile_flow tile_scan "$MAKE" --no-print-directory tile-scan
 after top_flow top_scan "$MAKE" --no-print-directory top-scan
+after tile_spare_flow tile_spare_scan "$MAKE" --no-print-directory tile-spare-scan
 after tile_flow tile_faults "$MAKE" --no-print-directory tile-faults
 
 echo "total $((SECONDS - start)) s"

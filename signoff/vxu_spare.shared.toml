@@ -9,6 +9,7 @@ views = "build/vxu_tile_spare/views"
 name = "vxu_tile"
 lef = "$views/vxu_tile.lef"
 gds = "build/vxu_tile_spare/vxu_tile.gds"
+report = "build/signoff/vxu_tile_spare/report.json"
 lib = { slow = "$views/vxu_tile_SS.lib", typical = "$views/vxu_tile_TT.lib", fast = "$views/vxu_tile_FF.lib" }
 
 # MODES

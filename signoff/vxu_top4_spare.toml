@@ -20,8 +20,7 @@ keep = ["ports", "pins", "pin_order", "outline"]
 reason = "new build of the derivative in its released outline, with its released pins"
 
 # TARGETS
-# The derivative's bounds of release 1.5 (the plan's section The four-tile derivative). The placed cells may exceed
-# its bound by the top's spare cells alone (SPARE_CELLS of them), and by nothing else.
+# The derivative's bounds of release 1.5 (the plan's section The four-tile derivative).
 [[goal]]
 figure = "die_area_um2"            # 484.272 x 75.6 um
 max = 36611

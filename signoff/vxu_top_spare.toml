@@ -21,8 +21,7 @@ keep = ["ports", "pins", "pin_order", "outline"]
 reason = "new build of the eight-tile block in the respin's outline, with the respin's pins"
 
 # TARGETS
-# The respin's bounds, the plan's section The respin's clock and repair plan. The placed cells may exceed the
-# respin's bound by the top's spare cells alone (SPARE_CELLS of them), and by nothing else.
+# The respin's bounds, the plan's section The respin's clock and repair plan.
 [[goal]]
 figure = "placed_cells"
 max = 23000

@@ -22,6 +22,20 @@ if { ![llength $logic] } {
   utl::error FLW 950 "No logic to place spare cells over."
 }
 
+# ROWS TO COVER
+# With spare_rows set, every row is covered too, sampled every 2 um, and every sample is held to the radius. In the
+# tops the logic stands sparse along the bands and channels, and repair behind the clusters put buffers on long
+# wires where no cell stood, 23 um from the nearest cluster.
+if { [info exists spare_rows] && $spare_rows } {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [to_um [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    for { set x [expr { [to_um [$box xMin]] + 1.0 }] } { $x < [to_um [$box xMax]] } { set x [expr { $x + 2.0 }] } {
+      lappend logic [list $x $y]
+    }
+  }
+}
+
 # CLUSTER SITES
 # The fewest cell positions that leave no cell of the level's logic farther than spare_radius (Manhattan) from one,
 # chosen greedily on the legal placement. Global placement still spreads the top's cells over the tiles, which would
@@ -31,7 +45,8 @@ set sites_file $::env(RESULTS_DIR)/spare_cells_sites.txt
 set file [open $cells_file w]
 foreach point $logic { puts $file $point }
 close $file
-puts [exec python3 flow/common/spare_sites.py --cells $cells_file --radius $spare_radius --out $sites_file]
+set exact [expr { [info exists spare_rows] && $spare_rows ? "--exact" : "" }]
+puts [exec python3 flow/common/spare_sites.py --cells $cells_file --radius $spare_radius --out $sites_file {*}$exact]
 set file [open $sites_file]
 set sites [lmap line [split [string trim [read $file]] \n] { string trim $line }]
 close $file

@@ -7,4 +7,5 @@ include flow/vxu_top4/config.mk
 
 # PLACEMENT AND CLOCK TREE
 export POST_DETAIL_PLACE_TCL = $(abspath flow/vxu_top_spare/spares.tcl)
+export SPARE_TOP_CTS_TCL = $(TOP4_FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(abspath flow/vxu_top_spare/cts.tcl)

@@ -124,7 +124,7 @@ $(TOP4_SPARE)/vxu_top4.gds: $(TOP4_SPARE_RESULTS)/6_final.def $(TILE_SPARE_GDS)
 # Supply bumps as sign-off sources, read from the straps of the derivative's floorplan
 $(TOP4_SPARE)/vxu_top4.sources.toml: $(TOP4_SPARE_RESULTS)/2_floorplan.odb flow/vxu_top/bumps.tcl
 	DATABASE=$< SOURCES=$@ $(call pnr_script,flow/vxu_top/bumps.tcl,$(TOP4_SPARE)/bumps.log)
-	sed -i 's/(make top-sources)/(make top4-spare-sources)/' $@
+	sed -i 's/(make top-sources)/(make top4-sources)/' $@
 
 # Picture of the routed derivative
 $(TOP4_SPARE)/vxu_top4_routed.png: $(TOP4_SPARE)/vxu_top4_final.def flow/vxu_top/layout_image.tcl

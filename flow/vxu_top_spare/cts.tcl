@@ -1,4 +1,4 @@
-source $::env(TOP4_FLOW_DIR)/cts.tcl
+source $::env(SPARE_TOP_CTS_TCL)
 
 # SPARE CELLS FIXED
 # The trunk's buffers and gates are held where they are drawn, so the spares are fixed only once the tree and its

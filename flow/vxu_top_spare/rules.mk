@@ -64,10 +64,10 @@ $(TOP_SPARE_RESULTS)/3_place.odb: $(TOP_SPARE)/stamps/place
 $(TOP_SPARE)/vxu_top_placed.def: $(TOP_SPARE_RESULTS)/3_place.odb
 	DATABASE=$< DEF=$@ $(call pnr_script,flow/common/write_def.tcl,$(TOP_SPARE)/write_def.log)
 
-# Clock tree: the respin's trunk, the derivative's balance of each tile and of the register clock, then repair
+# Clock tree: the respin's trunk and balance, then repair
 TOP_SPARE_CTS_INPUTS = $(TOP_SPARE_RESULTS)/3_place.odb $(TOP_SPARE_CONFIG) tools/flow.mk flow/vxu_top/outline.tcl \
 	$(TILE_SPARE_VIEWS)/vxu_tile_SS.latency $(TILE_SPARE_VIEWS)/vxu_tile_FF.latency flow/vxu_top/clock_trunk.tcl \
-	flow/vxu_top_respin/clock_trunk.tcl flow/vxu_top4/cts.tcl flow/vxu_top_respin/issue_delay.tcl \
+	flow/vxu_top_respin/clock_trunk.tcl flow/vxu_top_respin/cts.tcl flow/vxu_top_respin/issue_delay.tcl \
 	constraints/vxu_top_flow.sdc constraints/vxu_top4_flow.sdc $(TOP_SPARE_HOOKS)
 
 $(TOP_SPARE)/stamps/cts: $(TOP_SPARE_CTS_INPUTS) FORCE

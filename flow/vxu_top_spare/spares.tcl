@@ -14,5 +14,6 @@ set spare_kinds {
   {xor2 XOR2xp5_ASAP7_75t_R 1}
   {flop SDFHx1_ASAP7_75t_R 1}
 }
-set spare_radius 17.5
+set spare_radius 17
+set spare_rows 1
 source flow/common/spare_cells.tcl
