@@ -336,8 +336,13 @@ class Circuit:
                 self.fault_sites += [(instance, enable, SLOT_FAULT, self.slot(instance, enable)),
                                      (instance, test, SLOT_FAULT, self.slot(instance, test))]
             elif cell.state is not None:
-                clock_pin = next(pin for pin in pins if self.cells[cell_name].directions.get(pin) == "input"
-                                 and pins[pin] in clock_nets)
+                clock_pin = next((pin for pin in pins if self.cells[cell_name].directions.get(pin) == "input"
+                                  and pins[pin] in clock_nets), None)
+                if clock_pin is None:
+                    # A flop off every clock with no output net (a spare) holds no state of the design.
+                    if any(pins.get(pin) for pin, way in cell.directions.items() if way == "output"):
+                        raise SystemExit(f"{instance}: a flop on no clock drives a net")
+                    continue
                 path, gate = clock_path(pins[clock_pin])
                 index = len(self.flops)
                 for site in [(instance, clock_pin)] + path:
