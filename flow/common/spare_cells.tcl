@@ -45,16 +45,49 @@ set sites_file $::env(RESULTS_DIR)/spare_cells_sites.txt
 set file [open $cells_file w]
 foreach point $logic { puts $file $point }
 close $file
-set exact [expr { [info exists spare_rows] && $spare_rows ? "--exact" : "" }]
-puts [exec python3 flow/common/spare_sites.py --cells $cells_file --radius $spare_radius --out $sites_file {*}$exact]
+set options [expr { [info exists spare_rows] && $spare_rows ? "--exact" : "" }]
+
+# FREE ROW SPACE
+# With spare_fixed_logic set, a site must stand in a free stretch of row at least spare_gap um long, so that its
+# cluster is legalized beside it without moving the logic.
+if { [info exists spare_fixed_logic] && $spare_fixed_logic } {
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] || [string match ${spare_prefix}_* [$inst getName]] } { continue }
+    set box [$inst getBBox]
+    for { set y [$box yMin] } { $y < [$box yMax] } { incr y $row_height } {
+      dict lappend taken $y [list [$box xMin] [$box xMax]]
+    }
+  }
+  set free_file $::env(RESULTS_DIR)/spare_cells_free.txt
+  set file [open $free_file w]
+  set gap [ord::microns_to_dbu $spare_gap]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set spans [expr { [dict exists $taken [$box yMin]] ? [lsort -integer -index 0 [dict get $taken [$box yMin]]] : {} }]
+    set x [$box xMin]
+    foreach span [concat $spans [list [list [$box xMax] [$box xMax]]]] {
+      lassign $span start end
+      set stop [expr { min($start, [$box xMax]) }]
+      for { set left $x } { $stop - $left >= $gap } { incr left [ord::microns_to_dbu 2] } {
+        puts $file "[to_um [expr { $left + $gap / 2 }]] [to_um [expr { ([$box yMin] + [$box yMax]) / 2 }]]"
+      }
+      set x [expr { max($x, $end) }]
+    }
+  }
+  close $file
+  lappend options --free $free_file
+}
+puts [exec python3 flow/common/spare_sites.py --cells $cells_file --radius $spare_radius --out $sites_file {*}$options]
 set file [open $sites_file]
 set sites [lmap line [split [string trim [read $file]] \n] { string trim $line }]
 close $file
 
 # CLUSTERS
-# Two rows of cells at each site, gates in one and the wide cells with the tie cell in the other. The detailed
-# placer legalizes them next to the site. They are fixed once every cell that the flow itself fixes is placed. Every input takes the cluster's tie-low
-# net, so nothing toggles, and every output stays open for a metal-only change to pick up.
+# Two rows of cells at each site, gates in one and the wide cells with the tie cell in the other, or one row where
+# the site is a free stretch of row. The detailed placer legalizes them next to the site. Every input takes the
+# cluster's tie-low net, so nothing toggles, and every output stays open for a metal-only change to pick up.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set tie_master [$db findMaster $spare_tie]
 set cluster 0
@@ -87,7 +120,9 @@ foreach site $sites {
   }
 
   set row_y [expr { [ord::microns_to_dbu $y] - $row_height / 2 }]
-  foreach row [list $gates $wide] {
+  set rows [list $gates $wide]
+  if { [info exists spare_fixed_logic] && $spare_fixed_logic } { set rows [list [concat $gates $wide]] }
+  foreach row $rows {
     set width 0
     foreach inst $row { incr width [[$inst getMaster] getWidth] }
     set left [expr { [ord::microns_to_dbu $x] - $width / 2 }]
@@ -107,7 +142,20 @@ foreach site $sites {
 close $report
 
 # SUPPLY AND LEGAL PLACES
+# With spare_fixed_logic set, every other cell is held while the spares are legalized, so that they take the free
+# sites nearest their own and the logic does not move.
 global_connect
+set held {}
+if { [info exists spare_fixed_logic] && $spare_fixed_logic } {
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] ne "PLACED" || [string match ${spare_prefix}_* [$inst getName]] } { continue }
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 utl::info FLW 953 "$spares spare cells in $cluster clusters."

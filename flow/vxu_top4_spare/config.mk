@@ -5,7 +5,10 @@ export TILE_GDS = build/vxu_tile_spare/vxu_tile.gds
 export TOP4_NETLIST = build/vxu_top4_spare/synth/vxu_top4.v
 include flow/vxu_top4/config.mk
 
-# PLACEMENT AND CLOCK TREE
+# PLACEMENT
 export POST_DETAIL_PLACE_TCL = $(abspath flow/vxu_top_spare/spares.tcl)
-export SPARE_TOP_CTS_TCL = $(TOP4_FLOW_DIR)/cts.tcl
-export POST_CTS_TCL = $(abspath flow/vxu_top_spare/cts.tcl)
+
+# CLOCK TREE
+# The derivative's trunk, with its held cells legalized around the fixed spares.
+export SPARE_TOP_TRUNK_TCL = $(TOP4_FLOW_DIR)/clock_trunk.tcl
+export PRE_CTS_TCL = $(abspath flow/vxu_top_spare/clock_trunk.tcl)

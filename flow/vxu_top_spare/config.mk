@@ -21,9 +21,9 @@ export POST_DETAIL_PLACE_TCL = $(TOP_SPARE_FLOW_DIR)/spares.tcl
 # tile, put two stages at six of the eight tiles and raised the top's clock power by 1.0 mW under the virus, over
 # the respin's power goal.
 export TOP4_FLOW_DIR := $(abspath flow/vxu_top4)
+export SPARE_TOP_TRUNK_TCL = $(RESPIN_FLOW_DIR)/clock_trunk.tcl
 export PRE_CTS_TCL = $(TOP_SPARE_FLOW_DIR)/clock_trunk.tcl
-export SPARE_TOP_CTS_TCL = $(RESPIN_FLOW_DIR)/cts.tcl
-export POST_CTS_TCL = $(TOP_SPARE_FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(RESPIN_FLOW_DIR)/cts.tcl
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(TOP4_FLOW_DIR)/grt.tcl

@@ -1,14 +1,13 @@
 # EIGHT-TILE TOP WITH SPARE CELLS
 # Release 1.6 builds the eight-tile top as the respin does, from the release 1.1 RTL (the ECO's patched copy) in the
-# released outline, tile places and pins, on the spare tile and with spare clusters of its own. Synthesis reads the
-# spare tile's view. The cell stays vxu_top.
+# released outline, tile places and pins, on the spare tile and with spare clusters of its own. The cell stays vxu_top.
 TOP_SPARE          := $(BUILD)/vxu_top_spare
 TOP_SPARE_CONFIG   := flow/vxu_top_spare/config.mk
 TOP_SPARE_SIGNOFF  ?= signoff/vxu_top_spare.toml
 TOP_SPARE_RESULTS  := $(call orfs_results,$(TOP_SPARE),vxu_top)
 TOP_SPARE_NETLIST  := $(TOP_SPARE)/synth/vxu_top.v
 TOP_SPARE_LEFS      = $(ASAP7_LEFS) $(TILE_SPARE_VIEWS)/vxu_tile.lef
-TOP_SPARE_HOOKS    := flow/vxu_top_spare/spares.tcl flow/vxu_top_spare/clock_trunk.tcl flow/vxu_top_spare/cts.tcl \
+TOP_SPARE_HOOKS    := flow/vxu_top_spare/spares.tcl flow/vxu_top_spare/clock_trunk.tcl \
 	flow/common/spare_cells.tcl \
 	flow/common/spare_sites.py flow/common/spare_fix.tcl
 
@@ -26,15 +25,15 @@ top-spare-gds: $(TOP_SPARE)/vxu_top.gds
 top-spare-image: $(TOP_SPARE)/vxu_top_routed.png
 top-spare-sources: $(TOP_SPARE)/vxu_top.sources.toml
 
-# Synthesis of the patched RTL against the spare tile's view, with the release's script and settings
-TOP_SPARE_SYNTH_INPUTS = $(TOP_ECO_RTL) $(TILE_SPARE_VIEWS)/vxu_tile_SS.lib tools/synth.tcl constraints/vxu_top_flow.sdc \
-	$(TOP_CONFIG) $(TOP_SPARE_CONFIG)
-
-$(TOP_SPARE)/stamps/synth: $(TOP_SPARE_SYNTH_INPUTS) FORCE
-	@$(call content_stamp,$@,$(TOP_SPARE_SYNTH_INPUTS))
+# Synthesis: the ECO's netlist of the patched RTL, with its log and stages, as the respin takes it. A synthesis of its
+# own against the spare tile's view gave a placement on which the tree builder made 449 clock nets against the
+# respin's 270, and 1.0 mW more clock power under the virus.
+$(TOP_SPARE)/stamps/synth: $(TOP_ECO)/synth/vxu_top.v FORCE
+	@$(call content_stamp,$@,$(TOP_ECO)/synth/vxu_top.v)
 
 $(TOP_SPARE_NETLIST): $(TOP_SPARE)/stamps/synth
-	$(call synthesize,$(TOP_SPARE_CONFIG),$(TOP_SPARE),vxu_top,$(TOP_ECO_RTL),constraints/vxu_top_flow.sdc,$(TOP_KEEP),$(TOP_EFFORT))
+	rm -rf $(TOP_SPARE)/synth
+	cp -r $(TOP_ECO)/synth $(TOP_SPARE)/synth
 
 # Floorplan: tiles, pins, bands, scan flops and power grid, as released
 TOP_SPARE_FLOORPLAN_INPUTS = $(TOP_SPARE_NETLIST) $(TILE_SPARE_VIEWS)/vxu_tile.lef constraints/vxu_top_flow.sdc \

@@ -14,6 +14,15 @@ set spare_kinds {
   {xor2 XOR2xp5_ASAP7_75t_R 1}
   {flop SDFHx1_ASAP7_75t_R 1}
 }
-set spare_radius 17
+set spare_radius 16
 set spare_rows 1
+
+# The logic stays where placement left it, and clusters go only where a row has 6 um free. Legalized around the
+# spares, the operand registers gave a clock tree of 392 nets against 270, and 1.0 mW more clock power under the
+# virus. Held without that rule, clusters in the full north band were pushed up to 21 um from their sites.
+set spare_fixed_logic 1
+set spare_gap 6
 source flow/common/spare_cells.tcl
+
+# The trunk then legalizes its held cells around the fixed spares.
+source flow/common/spare_fix.tcl
