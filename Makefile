@@ -242,7 +242,7 @@ signoff:
 	$(MAKE) top-spare-signoff
 	$(MAKE) top4-spare-signoff
 	$(MAKE) -k tile-spare-checks top-spare-checks top4-spare-checks spare-cells-probe gds-tile-probe \
-	  tile-spare-trial top-spare-trial trial-moved-probe
+	  tile-spare-trial-signoff top-spare-trial-signoff trial-moved-probe
 
 # The sign-off of releases 1.0 to 1.5 as their release runs made it: the tile and the top to GDS, the ECO of the
 # top, the respin and the derivative, the sign-off command on each, and the project's checks on the four tops.

@@ -12,3 +12,8 @@ export POST_DETAIL_PLACE_TCL = $(abspath flow/vxu_top_spare/spares.tcl)
 # The derivative's trunk, with its held cells legalized around the fixed spares.
 export SPARE_TOP_TRUNK_TCL = $(TOP4_FLOW_DIR)/clock_trunk.tcl
 export PRE_CTS_TCL = $(abspath flow/vxu_top_spare/clock_trunk.tcl)
+
+# GLOBAL ROUTE
+# A port that repair left without a buffer gets one again ahead of the final global route.
+export SPARE_TOP_GRT_POST_TCL = $(TOP4_FLOW_DIR)/grt_post.tcl
+export POST_GLOBAL_ROUTE_TCL = $(abspath flow/vxu_top_spare/grt_post.tcl)

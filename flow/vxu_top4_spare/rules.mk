@@ -82,7 +82,7 @@ $(TOP4_SPARE)/vxu_top4_cts.def: $(TOP4_SPARE_RESULTS)/4_cts.odb
 TOP4_SPARE_GRT_INPUTS = $(TOP4_SPARE_RESULTS)/4_cts.odb $(TOP4_CONFIG) $(TOP4_SPARE_CONFIG) tools/flow.mk flow/vxu_top/grt.tcl \
 	flow/vxu_top_respin/grt.tcl flow/vxu_top_respin/issue_delay.tcl flow/vxu_top_respin/grt_post.tcl \
 	flow/vxu_top4/grt.tcl flow/vxu_top4/grt_post.tcl constraints/vxu_top_flow.sdc constraints/vxu_top4_flow.sdc \
-	scripts/timing_correlation.tcl
+	scripts/timing_correlation.tcl flow/vxu_top_spare/grt_post.tcl
 
 $(TOP4_SPARE)/stamps/grt: $(TOP4_SPARE_GRT_INPUTS) FORCE
 	@$(call content_stamp,$@,$(TOP4_SPARE_GRT_INPUTS))

@@ -27,4 +27,5 @@ export POST_CTS_TCL = $(RESPIN_FLOW_DIR)/cts.tcl
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(TOP4_FLOW_DIR)/grt.tcl
-export POST_GLOBAL_ROUTE_TCL = $(TOP4_FLOW_DIR)/grt_post.tcl
+export SPARE_TOP_GRT_POST_TCL = $(TOP4_FLOW_DIR)/grt_post.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_SPARE_FLOW_DIR)/grt_post.tcl
