@@ -56,6 +56,21 @@ vxu_top4,synth_cells,10528
 vxu_top4,timed_endpoints,27094
 vxu_top4,top_power_mw,12.4576
 vxu_top4,wire_length_um,146567
+vxu_top4_spare,bench_cycles,20000
+vxu_top4_spare,bench_ops_per_kcycle,500
+vxu_top4_spare,cell_area_um2,2910.28
+vxu_top4_spare,core_area_um2,35406.3
+vxu_top4_spare,die_area_um2,36611
+vxu_top4_spare,excepted_endpoints,44
+vxu_top4_spare,exceptions,3
+vxu_top4_spare,hold_slack_ns,0.001781
+vxu_top4_spare,period_ns,0.68
+vxu_top4_spare,power_mw,79.481
+vxu_top4_spare,setup_slack_ns,0.048134
+vxu_top4_spare,synth_cells,10557
+vxu_top4_spare,timed_endpoints,27094
+vxu_top4_spare,top_power_mw,12.5348
+vxu_top4_spare,wire_length_um,147709
 vxu_top_eco,bench_cycles,20000
 vxu_top_eco,bench_ops_per_kcycle,1000
 vxu_top_eco,cell_area_um2,3107.23
@@ -85,3 +100,18 @@ vxu_top_respin,synth_cells,10166
 vxu_top_respin,timed_endpoints,26050
 vxu_top_respin,top_power_mw,20.9341
 vxu_top_respin,wire_length_um,302490
+vxu_top_spare,bench_cycles,20000
+vxu_top_spare,bench_ops_per_kcycle,1000
+vxu_top_spare,cell_area_um2,3023.89
+vxu_top_spare,core_area_um2,65605.8
+vxu_top_spare,die_area_um2,66945.8
+vxu_top_spare,excepted_endpoints,76
+vxu_top_spare,exceptions,3
+vxu_top_spare,hold_slack_ns,0.00484
+vxu_top_spare,period_ns,0.68
+vxu_top_spare,power_mw,154.81
+vxu_top_spare,setup_slack_ns,0.025684
+vxu_top_spare,synth_cells,10166
+vxu_top_spare,timed_endpoints,26050
+vxu_top_spare,top_power_mw,20.918
+vxu_top_spare,wire_length_um,303193

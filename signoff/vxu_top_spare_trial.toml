@@ -22,9 +22,10 @@ reason = "metal-only ECO on the spare cells of the routed spare top"
 
 # TARGETS
 # The respin's bounds, the plan's section The respin's clock and repair plan.
+# The placed cells may exceed the respin's 23,000 by the top's 1,729 spare cells (133 clusters of 13) alone.
 [[goal]]
 figure = "placed_cells"
-max = 23000
+max = 24729
 
 [[goal]]
 figure = "power_mw"
