@@ -562,3 +562,178 @@ chain (+11.1 ps); and the outline (484.272 x 75.6 um = 36,611 um2). The
 reviewer did not cover sign-off extraction, the typical corner, flat timing
 with the tiles' netlists, power from the virus's own activity, DRC, LVS,
 equivalence or the bench.
+
+Spare cells and the metal-only ECO
+----------------------------------
+
+The plan's section on spare cells and the metal-only ECO was reviewed by
+one reviewer who had no part in it, with the requirements and the plan
+only. Findings S1 to S11 were worked out on concrete cases. S12 to S15
+came from the first builds of the spare levels, and S16 to S20 are the
+cases that the release asks its checks to catch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A metal fix in ``vxu_tile_spare`` writes the tile's database, DEF,
+       GDS and netlist only. Both tops would keep the unpatched tile's
+       views and GDS, and the GDS tile comparison would still pass,
+       because it compares against the tile level's own GDS.
+     - high
+     - The integration notes state that a tile ECO is followed by the
+       tile's views (``make tile-spare-views`` on the patched database),
+       the tops' GDS merge, their sign-off and flat timing, and the
+       comparison against the patched tile. Not built in this release,
+       because no real ECO is made.
+     - not covered until the first real tile ECO
+   * - S2
+     - The trial keeps the function with a NAND and two inverters. It
+       never uses the spare flop, never joins a clock leaf or a chain,
+       carries no RTL patch and no tile edit into a top, and leaves out
+       ``vxu_top4_spare``.
+     - high
+     - None in this release: the trial proves the stage's mechanics
+       (reconnection, metal-only rerouting, the frozen base layers and
+       equivalence). A flop, a clock leaf and a chain are the first real
+       ECO's cases, and the integration notes give the rules for them.
+     - metal-only ECO trial (both levels)
+   * - S3
+     - The cover was computed on the placement, and repair behind it put
+       buffers on long wires where no cell stood: the first build of the
+       eight-tile top had a buffer 23.08 um from the nearest cluster, and
+       the derivative two at 22.49 and 20.09 um.
+     - medium
+     - In the tops the cover takes every row as well as the cells, sampled
+       every 2 um, and holds every sample to a 16 um radius: 133 and 89
+       clusters, worst 17.12 and 18.12 um.
+     - spare-cell check, distance
+   * - S4
+     - A spare flop put to use sits off the chains, and the chain checks
+       pass it, because spare flops are exempt by name.
+     - medium
+     - The integration notes require a used flop to join the nearest chain
+       in metal (``SE`` to the scan enable, ``SI`` and ``QN`` into the
+       chain) and the ECO's records to list the spares used, which then
+       leave the exempt set.
+     - the first real ECO's scan shift
+   * - S5
+     - The nearest leaf clock net to a cluster can be a gated clock, the
+       register clock or the early operand branch, so a new register would
+       load on the wrong edges.
+     - medium
+     - The integration notes state that the clock leaf is chosen by
+       domain, gate and branch, not by distance.
+     - the first real ECO's equivalence and timing
+   * - S6
+     - In the tops a cluster has two BUFx2, about 24 ps at FF, where the
+       issue inputs' hold needs 33 to 49 ps over a plain buffer.
+     - medium
+     - None in this release: a hold fix there chains buffers of two
+       clusters. The mix stays as the release asks.
+     - not covered
+   * - S7
+     - A released scan register taken out of use with all its inputs tied
+       and its output open cuts its chain.
+     - medium
+     - The stage's rule is that a cell taken out of use keeps its scan and
+       clock connections, and only its functional inputs are tied. The
+       trial retires a buffer and an AND gate only.
+     - integration notes; scan shift after a real ECO
+   * - S8
+     - With the spares the tile's cells and taps take 69.2% of the core
+       less the keep-out, against the 68% of the outline.
+     - medium
+     - The outline stays as released, as the release asks. The figure is
+       reported with the spares in.
+     - spare-cell check, utilization
+   * - S9
+     - The check measures the distance to a cluster's centre, not to the
+       spare of the kind that a fix needs, and legalization spreads a
+       cluster over a few um.
+     - low
+     - None in this release: the clusters are legalized next to their
+       sites, so a cluster spans a few um at most. Listed as open.
+     - not covered
+   * - S10
+     - The plan's share for the derivative (about 2.4%) did not match the
+       check's count (3.6% in the final layout).
+     - low
+     - The plan gives the check's figures.
+     - spare-cell check
+   * - S11
+     - Spare cells serve no function of the RTL, and the plan did not say
+       where the 1%, 15 um and 20 um figures come from.
+     - low
+     - They are the release's targets for an ECO-ready base, and the plan
+       says so.
+     - plan
+   * - S12
+     - The first eight-tile build on the spare tile failed at the clock
+       tree: the respin's trunk holds each operand stage gate at the end
+       of its registers with no check of its neighbours, and two gates
+       and a tap cell overlapped.
+     - high
+     - The spare top legalizes the held trunk cells after the trunk and
+       holds them again.
+     - the flow's placement check
+   * - S13
+     - ``iss_valid`` to the operand stage gate of slice 1 missed setup by
+       7.4 ps at SS in sign-off (RVT gates, as in the respin).
+     - high
+     - The gates take the SLVT cell, as in the derivative.
+     - sign-off setup at SS
+   * - S14
+     - A tie cell and its net named alike made the netlist unreadable to
+       sign-off (a cell and a wire of one name), and the parasitics of the
+       tie nets went missing.
+     - high
+     - The tie cell is named ``..._tie_0``.
+     - sign-off parasitics and netlist
+   * - S15
+     - The eight-tile spare top drew 155.76 mW under the virus against the
+       respin's goal of 155.4 mW: its tree builder made about 450 clock nets
+       on a synthesis of its own, and 390 with the logic legalized around
+       the spares, against the respin's 270 (1.0 mW more clock power).
+     - high
+     - The spare top takes the ECO's netlist as the respin does, holds the
+       logic while the spares are legalized into free stretches of row,
+       and keeps the respin's one delay stage at every tile.
+     - sign-off power goal
+   * - S16
+     - A cluster removed from a level.
+     - medium
+     - The spare-cell check compares the clusters with the placement record.
+     - ``make spare-cells-probe`` (cluster removed)
+   * - S17
+     - A spare input left floating.
+     - medium
+     - The check requires every spare input on a net that only a tie cell
+       drives.
+     - ``make spare-cells-probe`` (input floating)
+   * - S18
+     - A spare flop stitched into a scan chain.
+     - medium
+     - The check requires the flop's ``SI``, ``SE`` and ``CLK`` tied and its
+       ``QN`` open, and no spare net reaching an ``SI``.
+     - ``make spare-cells-probe`` (scan chain)
+   * - S19
+     - A top whose GDS carries another tile than the one it was signed off
+       with (the release 1.0 tile).
+     - high
+     - The tops' hand-off compares the tile cell inside the top's GDS with
+       the spare tile's own GDS, layer by layer.
+     - ``make gds-tile-probe``
+   * - S20
+     - A metal-only ECO that moves a cell.
+     - high
+     - The ECO's sign-off keeps the base layers frozen against the level's
+       final DEF, and the stage itself refuses a moved, added, removed or
+       resized cell.
+     - ``make trial-moved-probe``

@@ -531,6 +531,130 @@ registers sit about 20 ps ahead of its other registers. Its mean clock
 arrival, from which its port budgets count, is 369.1 ps at SS and 224.3 ps
 at FF (released top: 370.1 and 225.6 ps).
 
+Spare cells
+-----------
+
+From release 1.6 the products hold spare cells for metal-only fixes: the
+tile (``vxu_tile_spare``, cell ``vxu_tile``), the eight-tile block
+(``vxu_top_spare``, cell ``vxu_top``) and the derivative
+(``vxu_top4_spare``, cell ``vxu_top4``). The tops' own clusters are named
+``spare_top_...``, and each tile inside them carries its own
+``spare_tile_...`` clusters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spare cells
+     - spare area
+     - farthest cell of the level's logic from a cluster
+   * - ``vxu_tile_spare``
+     - 35
+     - 455
+     - 50.5 um2
+     - 13.77 um (limit 15)
+   * - ``vxu_top_spare``
+     - 133
+     - 1,729
+     - 157.1 um2
+     - 17.12 um (limit 20)
+   * - ``vxu_top4_spare``
+     - 89
+     - 1,157
+     - 105.1 um2
+     - 18.12 um (limit 20)
+
+Every cluster holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - count
+     - tile cell
+     - top cell
+   * - ``nand2``
+     - 2
+     - ``NAND2x1_ASAP7_75t_R``
+     - ``NAND2xp33_ASAP7_75t_R``
+   * - ``nor2``
+     - 2
+     - ``NOR2x1_ASAP7_75t_R``
+     - ``NOR2xp33_ASAP7_75t_R``
+   * - ``inv``
+     - 2
+     - ``INVx1_ASAP7_75t_R``
+     - ``INVx1_ASAP7_75t_R``
+   * - ``buf``
+     - 2
+     - ``BUFx2_ASAP7_75t_R``
+     - ``BUFx2_ASAP7_75t_R``
+   * - ``aoi22``
+     - 1
+     - ``AOI22x1_ASAP7_75t_R``
+     - ``AOI22xp5_ASAP7_75t_R``
+   * - ``oai22``
+     - 1
+     - ``OAI22x1_ASAP7_75t_R``
+     - ``OAI22xp5_ASAP7_75t_R``
+   * - ``xor2``
+     - 1
+     - ``XOR2x2_ASAP7_75t_R``
+     - ``XOR2xp5_ASAP7_75t_R``
+   * - ``flop``
+     - 1
+     - ``SDFHx1_ASAP7_75t_R``
+     - ``SDFHx1_ASAP7_75t_R``
+   * - ``tie``
+     - 1
+     - ``TIELOx1_ASAP7_75t_R``
+     - ``TIELOx1_ASAP7_75t_R``
+
+Names follow ``spare_<level>_c<NN>_<kind>_<i>``, with level ``tile`` or
+``top``, so ``spare_tile_c07_nand2_1`` is the second NAND of the tile's
+cluster 7. The tie net of a cluster is ``spare_<level>_c<NN>_tie``, and it
+holds every input of the cluster, the flop's ``D``, ``SE``, ``SI`` and
+``CLK`` included. Every output is open. The spares are fixed and
+``dont_touch``, on no scan chain and on no clock tree. The flow's report
+``3_spare_cells.txt`` of each level gives every cluster's site, and these
+maps show them in red over the level's cells:
+
+.. image:: images/spare/vxu_tile_spare.png
+
+.. image:: images/spare/vxu_top_spare.png
+
+.. image:: images/spare/vxu_top4_spare.png
+
+Using them on metal only
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix is made with the metal-only ECO stage (``eco/metal_eco.mk``) on a
+copy of the routed level, from a list of edits. The stage reconnects pins,
+fails if any cell was added, removed, moved or resized, reroutes only the
+touched nets and writes the patched database, DEF, GDS and netlist. The
+rules for the edits:
+
+- A spare input is lifted off its tie net and joined to the function's
+  net. Unused inputs of a used spare stay tied.
+- A cell taken out of use stays where it is. Its functional inputs go to
+  the cluster's tie net and its output is left open. A register taken out
+  of use keeps its scan and clock connections, or its chain is cut.
+- A spare flop takes the clock leaf of its register's domain, gate and
+  branch (``core_clk`` or ``axi_clk``, gated or free, the early operand
+  branch or not), not the nearest leaf. Its ``SE`` joins the scan enable
+  net, and ``SI`` and ``QN`` join the nearest chain of its domain, whose
+  length and polarity then change for the scan shift.
+- Sign-off of the patched level runs with the level's own configuration
+  and ``[frozen]`` keeping ``base_layers`` against the level's final DEF,
+  so that any change below the first metal fails.
+
+A fix inside the tile changes the tile's views. The tile's views are then
+written again from the patched database, both tops' GDS are merged again
+with the patched tile, and the tops' sign-off, flat timing and the GDS
+tile comparison run on the patched tile. This release makes no real ECO,
+so that path is not built yet.
+
 The four-tile derivative
 ------------------------
 

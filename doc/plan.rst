@@ -1033,3 +1033,196 @@ every tile, equivalence with the patched RTL, hand-off views read back,
 the layout picture and timing excerpts of both modes. We report the top's
 synthesized and placed cells, hold buffers, power and the top's own share,
 the outline, and the hold at FF on the crossings between the clocks.
+
+Spare cells and the metal-only ECO
+----------------------------------
+
+Release 1.6 adds spare cells to the tile and to both tops, so that a
+functional fix found after the masks are made can be made on the metal
+layers alone. The products are rebuilt on them as three new levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cell
+     - built from
+   * - ``vxu_tile_spare``
+     - ``vxu_tile``
+     - the released tile's RTL and flow
+   * - ``vxu_top_spare``
+     - ``vxu_top``
+     - the release 1.1 RTL, in the respin's outline, tile places and pins,
+       on ``vxu_tile_spare``
+   * - ``vxu_top4_spare``
+     - ``vxu_top4``
+     - the derivative's patched copy, in its outline, tile places and pins,
+       on ``vxu_tile_spare``
+
+The RTL, bench and model are untouched. Spares are added by the flow, so
+they appear in no synthesized netlist, and equivalence with the RTL is
+proved on the routed netlist as before.
+
+Cluster mix
+~~~~~~~~~~~
+
+Every cluster holds two each of a 2-input NAND, a 2-input NOR, an inverter
+and a buffer, one AOI22, one OAI22, one 2-input XOR and one scan flop, with
+a tie-low cell that holds every input. The flop is the design's own
+register cell (``SDFHx1``, the scan twin of every register), so a register
+with its synchronous reset can be made from it and a NOR or AND of the
+cluster. The drive strengths are the ones that each level's netlist uses
+most for that function (counts from the final netlists of the tile's and
+the respin's release runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - tile
+     - tops
+   * - NAND2
+     - ``NAND2x1`` (508 of 512)
+     - ``NAND2xp33`` (56 of 83)
+   * - NOR2
+     - ``NOR2x1`` (742 of 757)
+     - ``NOR2xp33`` (82 of 142)
+   * - inverter
+     - ``INVx1`` (3,820 of 4,946)
+     - ``INVx1`` (1,961 of 3,944)
+   * - buffer
+     - ``BUFx2`` (862 of 2,289)
+     - ``BUFx2`` (6,017 of 8,554)
+   * - AOI22
+     - ``AOI22x1`` (34 of 34)
+     - ``AOI22xp5`` (21 of 24)
+   * - OAI22
+     - ``OAI22x1`` (67 of 67)
+     - ``OAI22xp5`` (10 of 22)
+   * - XOR2
+     - ``XOR2x2`` (1,607 of 1,973)
+     - ``XOR2xp5`` (147 of 208)
+   * - flop
+     - ``SDFHx1`` (2,678 of 2,714)
+     - ``SDFHx1`` (3,308 of 3,826)
+
+Every spare is RVT. An unused cell only leaks, RVT is the register cells'
+most common flavour in both levels, and it adds nothing to the SLVT share.
+A fix that puts a spare on a critical path loses some speed against an LVT
+cell, which the ECO's own timing run must show.
+
+Placement
+~~~~~~~~~
+
+The clusters follow the logic. Once the placement is legal, a greedy cover
+picks the fewest sites that leave no cell of the level's own logic farther
+than a design radius from one (Manhattan distance, centre to centre), and a
+cluster is placed at each and legalized. The radius is 13.5 um in the tile
+and 16 um in the tops, 1.5 and 4 um inside the release's limits of 15 and
+20 um, because the clock tree and the repairs add and move cells after the
+clusters are placed. The monitor keep-out holds no cell and no cluster.
+
+In the tile the logic fills the core, the sites are cell positions, and 35
+clusters cover it. The tops need three more rules, each found on an early
+build (run record ``Spare levels``):
+
+- The tops' logic lies in the north and south bands, the east band and the
+  channels, each under 20 um wide, and stands sparse there. Repair behind
+  the clusters put buffers on long wires where no cell stood, 23 um from
+  the nearest cluster, so the tops' cover takes every row as well as the
+  cells, sampled every 2 um, and holds each sample to the radius.
+- Legalizing the logic around the spares moved the operand registers
+  enough that the tree builder made about 390 clock nets against the
+  respin's 270, for 1.0 mW more clock power under the virus. In the tops the
+  logic is therefore held while the spares are legalized, and a site must
+  stand on a stretch of row with 6 um free, so that a cluster (4.4 um of
+  cells) lands beside its site in one row.
+- The spares are fixed at once, and the trunk's held buffers and gates are
+  legalized around them.
+
+Global placement still spreads the tops' cells over the tiles' outlines,
+which asked for 180 clusters, so the sites are taken from the legal
+placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spare cells
+     - spare area
+     - share of the level's cell area
+   * - ``vxu_tile_spare``
+     - 35
+     - 455
+     - 50.5 um2
+     - 1.4% of 3,709 um2
+   * - ``vxu_top_spare``
+     - 133
+     - 1,729
+     - 157.1 um2
+     - 5.2% of 3,024 um2
+   * - ``vxu_top4_spare``
+     - 89
+     - 1,157
+     - 105.1 um2
+     - 3.6% of 2,910 um2
+
+The cell areas are those of the final layouts, spares in, taps, fill and
+decap out. The tile meets the release's 1% of cell area within a few
+tenths. The tops are set by the release's 20 um reach over thin, sparse
+bands, not by area: at 1% the eight-tile top would hold 26 clusters, one
+every 80 um of band. The outlines, pins and tile places stay as released,
+so the tile's cells and taps take 69.2% of its core less the keep-out with
+the spares, where the outline was sized for 68%.
+
+Connection and keeping
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Every input of a cluster, the flop's ``D``, ``SE``, ``SI`` and ``CLK``
+  included, is on the cluster's tie-low net, so nothing floats or toggles,
+  and a metal change lifts a pin off that net. Outputs are left open.
+- The flop's clock is tied, not on the tree. It costs no clock power and
+  no skew, and the tree builder never sees it. A fix that uses it joins
+  ``CLK`` to the nearest leaf clock net, which the ECO's timing run must
+  cover.
+- No spare is on a scan chain. The chains are stitched before the spares
+  exist.
+- Spares and their tie nets are ``dont_touch``, so repair neither uses,
+  resizes nor removes them, and they are fixed in place once legalized.
+- Spare flops have no clock, so the tile's latency view counts only the
+  registers of a clock.
+
+Names follow ``spare_<level>_c<NN>_<kind>_<i>``, with level ``tile`` or
+``top`` and kind one of ``nand2``, ``nor2``, ``inv``, ``buf``, ``aoi22``,
+``oai22``, ``xor2``, ``flop`` and ``tie``. The tie net of cluster NN is
+``spare_<level>_c<NN>_tie``. The integration notes give the map.
+
+Checks
+~~~~~~
+
+The project's spare-cell check reads each level's final DEF and counts the
+spares by kind, checks the mix of every cluster, measures the worst
+distance from any cell of the level's logic to its nearest cluster, and
+checks that every spare input is on a tie net, no spare output is
+connected and no spare is on a chain. It is seen to fail on a copy with a
+cluster removed, one with a floating input and one with a spare flop
+stitched into a chain. The tops' GDS read-back also compares the tile cell
+inside the top's GDS with the tile level's own GDS, layer by layer, and is
+seen to fail on a top that carries the release 1.0 tile.
+
+The metal-only ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only ECO takes a routed level and a list of edits that use spare
+cells only. It reconnects the pins, checks that no cell was added, removed,
+moved or resized, reroutes only the touched nets on metal and vias, and
+writes the patched database, DEF, GDS and netlist. Cells that the edit
+takes out of use stay in place with their inputs tied and their outputs
+open. Its sign-off configuration holds the level's own with ``[frozen]``
+keeping the base layers against the level's final DEF, so that sign-off
+fails any change below the first metal.
+
+The stage is proved on a trial on scratch copies of ``vxu_tile_spare`` and
+``vxu_top_spare``, with one function-keeping change each that uses a spare
+NAND and two spare inverters. The trial is not a product.

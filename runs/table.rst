@@ -276,6 +276,86 @@ Runs
      - none
      - 0
      - 2,826.1 um2 (17,647 cells, 864 hold buffers and second delay cells)
+   * - spare tile, run A (grid of clusters after global placement, tie cell and net of one name)
+     - GDS, whole sign-off (SIGNOFF FAIL: netlist unreadable, tie nets without parasitics)
+     - not read
+     - not read
+     - not read
+     - none
+     - 0
+     - not read
+   * - spare tile, run B (greedy cover of the legal placement, 35 clusters)
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +9.2 ps
+     - 0
+     - +7.9 ps
+     - none
+     - 0
+     - 3,709.3 um2 (455 spare cells)
+   * - spare eight-tile top, run C (bins after global placement)
+     - placement
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read (219 clusters)
+   * - spare eight-tile top, run D (cover of the legal placement)
+     - clock tree (DPL-0033, overlapping trunk gates)
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read (97 clusters)
+   * - spare eight-tile top, run E (held trunk cells legalized)
+     - GDS, sign-off slack only
+     - -7.4 ps
+     - -8.3 ps
+     - not read
+     - none
+     - 0
+     - not read
+   * - spare eight-tile top, run F (SLVT operand gates, rows covered)
+     - GDS, whole sign-off (power not summed, a rebuilt tile GDS)
+     - +18.8 ps
+     - 0
+     - +2.4 ps
+     - none
+     - 0
+     - 2,986.8 um2 (103 clusters)
+   * - spare eight-tile top, run G (the respin's delay stages)
+     - GDS, whole sign-off (SIGNOFF FAIL: 155.76 mW)
+     - +27.8 ps
+     - 0
+     - +0.7 ps
+     - none
+     - 0
+     - not read (124 clusters)
+   * - spare eight-tile top, run H (the ECO's netlist, held logic on free rows)
+     - GDS, whole sign-off stopped once electrical failed (``s_axi_arvalid`` bare)
+     - +22.5 ps (flow)
+     - not read
+     - not read
+     - none
+     - 0
+     - not read (133 clusters)
+   * - spare eight-tile top, run I (a held buffer back on the bare port)
+     - GDS, whole sign-off (SIGNOFF FAIL: 23,522 placed cells over the unraised bound)
+     - +25.7 ps
+     - 0
+     - +4.8 ps
+     - none
+     - 0
+     - not read (133 clusters)
+   * - spare derivative, last development run
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +48.1 ps
+     - 0
+     - +1.8 ps
+     - none
+     - 0
+     - not read (89 clusters)
 
 Slacks of the routed runs are sign-off's. The others are the flow's own at the
 stage reached. The records behind them are "Tile clock tree and the SLVT share", "Tile
@@ -294,4 +374,5 @@ register port ECO", and the last of them in "Release 1.1 sign-off run". The resp
 in "Four-tile derivative"; runs A and C give the flow's slack at global
 route, the others sign-off's, and their cell area is sign-off's without
 taps. Run G was read by sign-off's slack check alone. Runs I and J build the derivative as ``vxu_top4``, and
-"Release 1.5 sign-off run" compares run J with run H.
+"Release 1.5 sign-off run" compares run J with run H. The spare levels' rows are in "Spare levels";
+their slacks are sign-off's where a sign-off run read the layout.
