@@ -105,7 +105,41 @@ if { [llength $unannotated] } {
 
 # CLOCKS
 # A clock gate whose enable is held at 1 passes no rising edge here, so its registers show up as unconstrained.
-if { ![check_setup -no_clock -unconstrained_endpoints] } { fail "registers without a clock or unconstrained endpoints" }
+# A register whose clock pin a tie cell holds (a spare flop) has no clock by design. Any other finding fails, as
+# does a finding that lists no pin.
+sta::redirect_string_begin
+set clean [check_setup -verbose -no_clock -unconstrained_endpoints]
+set text [sta::redirect_string_end]
+set tied 0
+set findings {}
+set counts [dict create]
+set section ""
+foreach line [split [string trim $text] "\n"] {
+  if { [regexp {^Warning: } $line] } {
+    set section [regsub {^Warning: (.*)\.$} $line {\1}]
+    dict set counts $section 0
+    continue
+  }
+  set pin [string trim $line]
+  if { [string match "*unclocked register/latch pins*" $section] } {
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $pin]] -filter "direction == output"]
+    if { [llength $drivers] == 1 && [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]] } {
+      incr tied
+      continue
+    }
+  }
+  dict incr counts $section
+  if { [dict get $counts $section] == 1 } { lappend findings "$section, first $pin" }
+}
+dict for {section count} $counts {
+  if { $count == 0 && ![string match "*unclocked register/latch pins*" $section] } { lappend findings $section }
+}
+if { !$clean && ([llength $findings] || !$tied) } {
+  fail "registers without a clock or unconstrained endpoints: [expr { [llength $findings] ? [lindex $findings 0] : [string trim $text] }]"
+}
+if { $tied } {
+  puts "note: $tied register clock pins held by a tie cell, taken as unclocked by design"
+}
 
 # SLACK
 set setup [sta::worst_slack -max]
