@@ -5,11 +5,14 @@ TOP4_SPARE_HANDOFF := $(HANDOFF)/vxu_top4_spare
 GDS_TILE_SCRIPT    := scripts/compare_tile_gds.py
 
 # The tops run the released top rules in a sub-make. Every view and read-back of theirs that times or links the tiles
-# takes TILE_VIEWS, so it must name the spare tile's views.
-TOP_SPARE_HANDOFF_SETTINGS = TOP_HANDOFF_DATABASE=$(TOP_SPARE_RESULTS)/6_final.odb \
+# takes TILE_VIEWS, so it must name the spare tile's views. The sub-make takes the level's layout as it stands (-o):
+# with the spare tile's views named, it would otherwise find the ECO's synthesis out of date and rebuild the level.
+TOP_SPARE_HANDOFF_SETTINGS = -o $(TOP_SPARE_RESULTS)/6_final.odb -o $(TOP_SPARE_RESULTS)/6_final.v \
+	-o $(TOP_SPARE)/vxu_top.gds TOP_HANDOFF_DATABASE=$(TOP_SPARE_RESULTS)/6_final.odb \
 	TOP_HANDOFF_NETLIST=$(TOP_SPARE_RESULTS)/6_final.v TOP_HANDOFF_GDS=$(TOP_SPARE)/vxu_top.gds \
 	TOP_HANDOFF=$(TOP_SPARE_HANDOFF) TILE_VIEWS=$(TILE_SPARE_VIEWS) TILE_GDS=$(TILE_SPARE_GDS)
-TOP4_SPARE_HANDOFF_SETTINGS = TOP_HANDOFF_DATABASE=$(TOP4_SPARE_RESULTS)/6_final.odb \
+TOP4_SPARE_HANDOFF_SETTINGS = -o $(TOP4_SPARE_RESULTS)/6_final.odb -o $(TOP4_SPARE_RESULTS)/6_final.v \
+	-o $(TOP4_SPARE)/vxu_top4.gds TOP_HANDOFF_DATABASE=$(TOP4_SPARE_RESULTS)/6_final.odb \
 	TOP_HANDOFF_NETLIST=$(TOP4_SPARE_RESULTS)/6_final.v TOP_HANDOFF_GDS=$(TOP4_SPARE)/vxu_top4.gds \
 	TOP_HANDOFF_NAME=vxu_top4 TOP_HANDOFF=$(TOP4_SPARE_HANDOFF) TILE_VIEWS=$(TILE_SPARE_VIEWS) \
 	TILE_GDS=$(TILE_SPARE_GDS)
