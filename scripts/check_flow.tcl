@@ -49,9 +49,38 @@ proc pending_key { item } {
 }
 
 # CONSTRAINTS
-# check_setup returns 1 when it finds nothing.
+# check_setup returns 1 when it finds nothing. A register whose clock pin a tie cell holds (a spare flop) has no
+# clock by design, and any other finding fails, as does a finding that lists no pin.
+sta::redirect_string_begin
 set clean [check_setup -verbose]
-check constrained [expr { $clean == 1 }] "check_setup on $::env(SDC)"
+set text [sta::redirect_string_end]
+puts -nonewline $text
+set tied 0
+set findings {}
+set counts [dict create]
+set section ""
+foreach line [split [string trim $text] "\n"] {
+  if { [regexp {^Warning: } $line] } {
+    set section $line
+    dict set counts $section 0
+    continue
+  }
+  set pin [string trim $line]
+  if { [string match "*unclocked register/latch pins*" $section] } {
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $pin]] -filter "direction == output"]
+    if { [llength $drivers] == 1 && [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]] } {
+      incr tied
+      continue
+    }
+  }
+  dict incr counts $section
+  if { [dict get $counts $section] == 1 } { lappend findings "$section $pin" }
+}
+dict for {section count} $counts {
+  if { $count == 0 && ![string match "*unclocked register/latch pins*" $section] } { lappend findings $section }
+}
+check constrained [expr { $clean == 1 || ([llength $findings] == 0 && $tied > 0) }] \
+  "check_setup on $::env(SDC)[expr { $tied ? ", $tied clock pins of spare flops held by a tie cell" : "" }]"
 
 # FLOW REPORTS
 set figures {}
