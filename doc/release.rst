@@ -1,3 +1,239 @@
+Release 1.6
+===========
+
+Release 1.6 makes the products ready for a metal-only fix. The tile and
+both tops hold clusters of spare cells, spread where their logic is, and
+the three products are rebuilt on them as new levels: ``vxu_tile_spare``
+(cell ``vxu_tile``), ``vxu_top_spare`` (cell ``vxu_top``, eight tiles, the
+release 1.1 RTL in the respin's outline, tile places and pins) and
+``vxu_top4_spare`` (cell ``vxu_top4``, the derivative's patched copy in its
+outline, tile places and pins), both tops on the spare tile. A scripted
+metal-only ECO stage reconnects spare cells on a routed level, and a trial
+on copies of the spare tile and the eight-tile spare top proves it. The
+RTL, bench and model are those of the earlier releases, and the levels of
+releases 1.0 to 1.5 rebuild to their recorded final DEFs.
+
+.. image:: images/vxu_top_spare_routed.png
+   :alt: Routed eight-tile block with spare cells, release 1.6
+
+The routed eight-tile block with spare cells, from the release 1.6 sign-off
+run on commit ``ded8a2c`` (484.272 x 138.24 um).
+
+What is signed off
+------------------
+
+One ``make signoff`` from a clean checkout of commit ``ded8a2c``, with
+``build/`` empty, rebuilt the final DEFs of releases 1.0 to 1.5 byte for
+byte, built the three spare levels, ran the sign-off command on each and
+the project's own checks on the spare tile and both spare tops, the probes
+and the trial. It took 86 minutes, with the landing check sharing the cores
+for its first 29, and ended with exit 0 (run record ``Release 1.6 sign-off
+run``, with the timing excerpts "Timing of the eight-tile spare top" and
+"Timing of the four-tile spare derivative").
+
+.. code-block:: text
+
+   SIGNOFF PASS vxu_tile_spare: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vxu_top_spare: 32 passed; not applicable: antenna, faults
+   SIGNOFF PASS vxu_top4_spare: 32 passed; not applicable: antenna, faults
+
+All three levels end SIGNOFF PASS, so release 1.6 is signed off. The landing
+check on a clean checkout of ``8f3fcac`` with an empty HOME took 28.9
+minutes beside that run (43 passed, 0 failed).
+
+What changed
+------------
+
+- Spare clusters: two each of a 2-input NAND, a 2-input NOR, an inverter
+  and a buffer, one AOI22, one OAI22, one 2-input XOR and one scan flop
+  (``SDFHx1``, the design's register cell), with a tie-low cell that holds
+  every input, the flop's clock included. Outputs are open, no spare is on
+  a chain or on the clock tree, and every spare is RVT, ``dont_touch`` and
+  fixed. The drive strengths are those that each level's netlist uses most
+  (the plan, section Spare cells and the metal-only ECO).
+- Placement: a greedy cover of the legal placement, 35 clusters in the
+  tile (every cell within 13.77 um of one, limit 15 um), 133 in the
+  eight-tile top and 89 in the derivative (17.12 and 18.12 um, limit
+  20 um). In the tops the cover also takes every row, the logic is held
+  while the spares are legalized into free stretches of row, the trunk's
+  held cells are legalized around them, and a port that repair left bare
+  gets a held buffer back. The spare area is 1.4% of the tile's cell area,
+  5.2% of the eight-tile top's and 3.6% of the derivative's. The tops'
+  share follows from the 20 um reach over sparse bands and channels, not
+  from the 1% of area.
+- The eight-tile spare top takes the ECO's netlist and the respin's trunk
+  and tile balance as the respin does, and the derivative's reading of hold
+  (port budgets moved per corner, read again on the global routes, delay
+  cells aimed at the margin itself), with SLVT operand stage gates as in
+  the derivative.
+- The project's spare-cell check counts the spares by kind, checks every
+  cluster's mix against the placement record, the worst distance, the tie
+  of every input, the open outputs and the chains. It was seen to fail on
+  a removed cluster, a floating input and a spare flop in a chain.
+- The tops' hand-off compares the tile cell inside the top's GDS with the
+  spare tile's own GDS, layer by layer, and was seen to fail on a top GDS
+  that carries the release 1.0 tile.
+- The metal-only ECO stage (``eco/metal_eco.tcl``) applies a list of edits
+  to spare cells, refuses any added, removed, moved or resized cell,
+  reroutes only the touched nets with every other wire held, and writes
+  the patched database, DEF, netlist and GDS. The trial replaced a buffer by
+  two spare inverters and an AND gate by a spare NAND and inverter on each
+  of the spare tile and the eight-tile spare top, and passed sign-off's
+  frozen (base layers), routing and equivalence checks. A trial copy with
+  one spare moved by three sites failed the frozen check (run record
+  ``Metal-only ECO trial on the spare levels``).
+- The timing read-back, flat timing, the tile's floorplan check and the
+  fault sampling take a flop whose clock pin a tie cell holds as a spare,
+  and still fail on any other register without a clock.
+- ``make signoff`` rebuilds the final DEFs of releases 1.0 to 1.5 and
+  compares them with ``runs/released_defs.sha256``, then signs off the
+  three new levels and runs the project's checks on both new tops, the
+  probes and the trial. ``make released-signoff`` signs off the earlier
+  levels as their releases did.
+
+What it holds
+-------------
+
+Each new level beside the one that it replaces, from the release runs of
+``00f8441`` (tile), ``5e4100c`` (respin), ``9b7557e`` (derivative) and
+``ded8a2c`` (release 1.6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile 1.0
+     - ``vxu_tile_spare``
+     - respin 1.2
+     - ``vxu_top_spare``
+     - derivative 1.5
+     - ``vxu_top4_spare``
+   * - setup at SS / hold at FF, func
+     - +10.7 / +9.0 ps
+     - +9.2 / +7.9 ps
+     - +16.3 / +0.1 ps
+     - +25.7 / +4.8 ps
+     - +35.1 / +1.7 ps
+     - +48.1 / +1.8 ps
+   * - hold at FF on the crossings, to the core / to the registers
+     -
+     -
+     - +0.1 / +21.9 ps
+     - +19.1 / +20.5 ps
+     - +11.3 / +23.2 ps
+     - +12.7 / +29.3 ps
+   * - flat timing, setup at SS / hold at FF
+     -
+     -
+     - +7.4 / +0.1 ps
+     - +11.1 / +4.8 ps
+     - +10.7 / +0.2 ps
+     - +11.2 / +0.2 ps
+   * - port registers from the mean clock arrival
+     - 8.6 ps
+     - 15.7 ps
+     - 18.8 ps
+     - 24.7 ps
+     - 23.7 ps
+     - 21.6 ps
+   * - SLVT share
+     - 29.1%
+     - 29.7%
+     - 9.3%
+     - 7.9%
+     - 9.7%
+     - 7.4%
+   * - power under the virus at SS (the top's own)
+     - 16.73 mW
+     - 16.74 mW
+     - 154.75 mW (20.93 mW)
+     - 154.81 mW (20.92 mW)
+     - 79.37 mW (12.46 mW)
+     - 79.48 mW (12.53 mW)
+   * - IR drop, own level at the virus power / worst tile and top at 1.25 x
+     - 0.28%
+     - 0.28%
+     - 1.34% / 2.03%
+     - 1.34% / 2.01%
+     - 1.19% / 1.84%
+     - 1.19% / 1.82%
+   * - hold cells in the top
+     -
+     -
+     - 767
+     - 1,461
+     - 864
+     - 534
+   * - placed cells (spares)
+     - 26,395
+     - 27,150 (455)
+     - 21,346
+     - 23,522 (1,729)
+     - 17,647
+     - 18,381 (1,157)
+   * - cell area (spares)
+     - 3,643.1 um2
+     - 3,709.3 um2 (50.5)
+     - 2,837.6 um2
+     - 3,023.9 um2 (157.1)
+     - 2,826.1 um2
+     - 2,910.3 um2 (105.1)
+   * - mutants, all / control
+     - 100% / 100%
+     - 100% / 100%
+     - 100% / 100%
+     - 100% / 100%
+     - 100% / 95.0%
+     - 100% / 95.0%
+   * - scan chains shifted
+     - 4 of 4
+     - 4 of 4
+     - 38 of 38
+     - 38 of 38
+     - 22 of 22
+     - 22 of 22
+   * - checker coverage of result-corrupting faults
+     - 87.48%
+     - 87.35%
+     -
+     -
+     -
+     -
+
+The tile's changes come from the clusters taking sites among its logic: its
+registers' mean clock latency came out 1.6 ps later at SS, its setup 1.5 ps
+lower, and its power 0.01 mW higher. The eight-tile block, under the
+derivative's reading of hold, spent 1,461 hold cells against the respin's
+767 (its bound is 2,900) and gained 19 ps of hold on the clear crossing. The
+derivative spent 534 against 864 on its new placement. We did not trace
+either change in hold cells to a cause. Every figure stays within the
+target of the level that it replaces, but the placed cells of the eight-tile
+block, whose bound is raised by its spare cells alone.
+
+What stays open
+---------------
+
+- The tops' spares take 5.2% and 3.6% of their cell area, not about 1%,
+  because the 20 um reach over sparse bands sets their count. The tile's
+  cells and taps take 69.2% of its core with the spares, where the outline
+  was sized for 68%.
+- The derivative holds +1.8 ps at FF at sign-off and +0.2 ps flat, under
+  the 2 ps that the release names (ends and causes in the run record).
+- The spare-cell check measures to a cluster's centre, not to the nearest
+  spare of each kind, and a top cluster's two buffers give about 24 ps at
+  FF for a hold fix (review S6, S9).
+- The trial keeps the function with a NAND and inverters only. No spare
+  flop, clock leaf, chain, RTL patch, tile edit carried into a top or
+  derivative trial was tried, and the trial's sign-off covers the frozen
+  base layers, routing and equivalence only (review S1, S2).
+- The rule that takes a tied clock pin as a spare flop was seen to fail on
+  a bad input in the landing flow check only, not in the timing read-back,
+  flat timing or fault sampling, which share its logic.
+- The levels of releases 1.0 to 1.5 are rebuilt to their DEFs but no longer
+  signed off by ``make signoff`` (``make released-signoff`` does).
+- Every release 1.5 item stays open but the tile comparison inside the
+  tops' GDS and the respin's +0.1 ps on the clear crossing (README).
+
 Release 1.5
 ===========
 

@@ -44,8 +44,11 @@ inputs on the cluster's tie net and their outputs open.
 Trial changes
 -------------
 
-The starts were the spare tile whose final DEF has the SHA-256 prefix
-``e3b7f5b7aa9b`` and the spare top with ``4d791c688747``.
+The figures below are those of the release 1.6 sign-off run on ``ded8a2c``,
+whose spare tile has the final DEF with the SHA-256 prefix ``e3b7f5b7aa9b``
+and whose spare top has ``8c48f053c106``. The tile trial picked the same
+cells in the development runs. The top trial picked other cells on each
+earlier build of the spare top, and is given here for the released one.
 
 .. list-table::
    :header-rows: 1
@@ -55,19 +58,19 @@ The starts were the spare tile whose final DEF has the SHA-256 prefix
      - top
    * - cluster
      - ``spare_tile_c04``
-     - ``spare_top_c31``
+     - ``spare_top_c14``
    * - buffer replaced
      - ``rebuffer885`` (BUFx2 R), 5.1 um from the cluster
-     - ``rebuffer4805`` (BUFx2 L), 5.2 um from the cluster
+     - ``max_length11680`` (BUFx2 R), 5.4 um from the cluster
    * - its inverters
      - ``spare_tile_c04_inv_1``, ``spare_tile_c32_inv_0``
-     - ``spare_top_c31_inv_1``, ``spare_top_c73_inv_0``
+     - ``spare_top_c14_inv_1``, ``spare_top_c76_inv_0``
    * - AND replaced
      - ``u_sum_across/remap11010`` (AND2x2 SL), 7.1 um away
-     - ``_15360_`` (AND2x2 R), 3.3 um away
+     - ``_11568_`` (AND2x2 R), 6.9 um away
    * - its NAND and inverter
      - ``spare_tile_c04_nand2_0``, ``spare_tile_c04_inv_0``
-     - ``spare_top_c31_nand2_0``, ``spare_top_c31_inv_0``
+     - ``spare_top_c14_nand2_0``, ``spare_top_c14_inv_0``
    * - cells reconnected
      - 6
      - 6
@@ -76,25 +79,25 @@ The starts were the spare tile whose final DEF has the SHA-256 prefix
      - 9
    * - wire of those nets, before / after
      - 38.1 / 99.3 um
-     - 44.2 / 88.7 um
+     - 141.0 / 168.1 um
    * - layers of the new wires
      - M2 to M6, VIA12 to VIA56
-     - M2 to M5, VIA12 to VIA45
+     - M2 to M6, VIA12 to VIA56
    * - other nets whose wires changed
      - 0
      - 0
    * - worst setup / hold, before and after
      - +3.8 / +8.1 ps, unchanged
-     - +19.7 / +3.3 ps, unchanged
+     - +26.5 / +5.4 ps, unchanged
    * - worst setup / hold through the reconnected cells
      - +139.6 / +84.9 ps
-     - +159.1 / +66.4 ps
+     - +365.6 / +66.0 ps
 
 The slacks are the stage's own, on its extraction of the start and of the
 patched layout at both corners. The tile's buffer input net grew from 2.0
 to 7.7 um and its output from 1.3 to 9.1 um, since the spares stand 5 and
 9 um from the buffer. The second inverter of each buffer comes from the
-nearest other cluster, 8.9 um (tile) and 15.7 um (top) from the buffer,
+nearest other cluster, 8.9 um (tile) and 4.5 um (top) from the buffer,
 because each cluster holds only two inverters.
 
 The router moved neighbours
@@ -162,16 +165,17 @@ Sign-off
 
 ``make tile-spare-trial-signoff top-spare-trial-signoff`` runs
 ``signoff run --only frozen,routing,equiv`` on each trial, with ``[frozen]``
-keeping the base layers against the level's final DEF::
+keeping the base layers against the level's final DEF. In the release 1.6
+run::
 
-   PASS  equiv        5 of 5 items passed, 34 s
-   PASS  frozen       1 of 1 items passed, 36 s
-   PASS  routing      5 of 5 items passed, 71 s
+   PASS  frozen       1 of 1 items passed, 43 s
+   PASS  equiv        5 of 5 items passed, 43 s
+   PASS  routing      5 of 5 items passed, 83 s
    SIGNOFF PARTIAL vxu_tile_spare_trial (not signed off): 3 passed; ...
 
-   PASS  equiv        6 of 6 items passed, 32 s
-   PASS  frozen       1 of 1 items passed, 36 s
-   PASS  routing      5 of 5 items passed, 114 s
+   PASS  equiv        6 of 6 items passed, 37 s
+   PASS  frozen       1 of 1 items passed, 42 s
+   PASS  routing      5 of 5 items passed, 125 s
    SIGNOFF PARTIAL vxu_top_spare_trial (not signed off): 3 passed; ...
 
 Frozen counted no cell added, removed, resized or moved and 9 nets
@@ -179,7 +183,7 @@ rerouted on each level, as the stage did. Equivalence proved 2,714
 registers and 160 outputs of the tile, and 3,826 registers, 1,197 outputs
 and 2,264 tile inputs of the top, against the levels' synthesized
 netlists. Routing found no open, short or rule violation, with 123,359 um
-of wire in the tile and 304,601 um in the top.
+of wire in the tile and 303,220 um in the top.
 
 Moved-cell probe
 ----------------

@@ -356,6 +356,30 @@ Runs
      - none
      - 0
      - not read (89 clusters)
+   * - spare tile, release 1.6 run (``make signoff`` from a clean checkout of ``ded8a2c``)
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +9.2 ps
+     - 0
+     - +7.9 ps
+     - none
+     - 0
+     - 3,709.3 um2 (27,150 cells, 455 spares)
+   * - spare eight-tile top, release 1.6 run
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +25.7 ps
+     - 0
+     - +4.8 ps
+     - none
+     - 0
+     - 3,023.9 um2 (23,522 cells, 1,729 spares, 1,461 hold cells)
+   * - spare derivative, release 1.6 run
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +48.1 ps
+     - 0
+     - +1.8 ps
+     - none
+     - 0
+     - 2,910.3 um2 (18,381 cells, 1,157 spares, 534 hold cells)
 
 Slacks of the routed runs are sign-off's. The others are the flow's own at the
 stage reached. The records behind them are "Tile clock tree and the SLVT share", "Tile
@@ -375,4 +399,5 @@ in "Four-tile derivative"; runs A and C give the flow's slack at global
 route, the others sign-off's, and their cell area is sign-off's without
 taps. Run G was read by sign-off's slack check alone. Runs I and J build the derivative as ``vxu_top4``, and
 "Release 1.5 sign-off run" compares run J with run H. The spare levels' rows are in "Spare levels";
-their slacks are sign-off's where a sign-off run read the layout.
+their slacks are sign-off's where a sign-off run read the layout, and the release rows are in
+"Release 1.6 sign-off run".

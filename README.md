@@ -9,128 +9,144 @@ injection, status, a first-error log and counters.
 
 The datapath is eight identical hardened 128-bit tiles (`vxu_tile`) in two rows of four, under a
 top that stages operands and results and holds the registers. A four-tile derivative
-(`vxu_top4`) takes each operation in two passes, for a core that needs half the throughput.
+(`vxu_top4`) takes each operation in two passes, for a core that needs half the throughput. From
+release 1.6 the tile and both tops hold clusters of spare cells, so that a fix after the masks are
+made can be made on the metal layers alone.
 
-![Routed eight-tile block of release 1.2](doc/images/vxu_top_respin_routed.png)
+![Routed eight-tile block of release 1.6](doc/images/vxu_top_spare_routed.png)
 
-The eight-tile block as handed off (the respin, 484.272 x 138.24 um), release 1.2 sign-off run on
-`5e4100c`: issue pins north, results south, registers east.
+The eight-tile block with spare cells, 484.272 x 138.24 um, release 1.6 sign-off run on `ded8a2c`:
+issue pins north, results south, registers east. The integration notes map its 133 spare clusters.
 
 ## What to take
 
-The design is signed off. One `make signoff` from a clean checkout of commit `9b7557e`, with `build/`
-empty, gave SIGNOFF PASS at every level, every project check passed on the four tops (release 1.5),
+The design is signed off at release 1.6: one `make signoff` from a clean checkout of `ded8a2c`, with
+`build/` empty, gave SIGNOFF PASS at the three levels below, every project check passed on both tops,
 and `signoff/pending` is empty.
 
 | product | level | release, commit | sign-off configuration | hand-off target |
 |---|---|---|---|---|
-| eight-tile block | `vxu_top_respin` (cell `vxu_top`) | 1.2, `5e4100c` | `signoff/vxu_top_respin.toml` | `make respin-handoff` |
-| four-tile derivative | `vxu_top4` (cell `vxu_top4`) | 1.5, `9b7557e` | `signoff/vxu_top4.toml` | `make top4-handoff` |
-| tile, in both | `vxu_tile` | 1.0, `00f8441` | `signoff/vxu_tile.toml` | `make tile-handoff` |
+| eight-tile block | `vxu_top_spare` (cell `vxu_top`) | 1.6, `ded8a2c` | `signoff/vxu_top_spare.toml` | `make top-spare-handoff` |
+| four-tile derivative | `vxu_top4_spare` (cell `vxu_top4`) | 1.6, `ded8a2c` | `signoff/vxu_top4_spare.toml` | `make top4-spare-handoff` |
+| tile, in both | `vxu_tile_spare` (cell `vxu_tile`) | 1.6, `ded8a2c` | `signoff/vxu_tile_spare.toml` | `make tile-spare-handoff` |
 
 A hand-off target writes the views (GDS, LEF, netlists, Liberty and SPEF per corner, SDC per mode),
-named after the level's cell, to `build/handoff/LEVEL/` and reads each back. The released top
-(`vxu_top`, 1.0) and its ECO (`vxu_top_eco`, 1.1) stay buildable and signed off by `make signoff`, and
-the derivative of 1.3 and 1.4 builds from `932b17a` and `eef168f`. The release note has their figures.
+named after the level's cell, to `build/handoff/LEVEL/` and reads each back. The earlier levels stay
+buildable: the tile (1.0, `00f8441`), the top (1.0) and its ECO (1.1, `d292e07`), the respin (1.2,
+`5e4100c`) and the derivative `vxu_top4` (1.5, `9b7557e`). `make released-defs` rebuilds their final
+DEFs and compares them byte for byte with `runs/released_defs.sha256`, and `make released-signoff`
+signs them off as their releases did. The release note has their figures.
 
 ## Targets and results
 
-Each column comes from the sign-off run of its release. Every later release run rebuilt the tile
-and the block to the same figures.
+Each column comes from the release 1.6 sign-off run on `ded8a2c`.
 
-| target | limit | tile, release 1.0 run, `00f8441` | eight-tile block, release 1.2 run, `5e4100c` | four-tile derivative, release 1.5 run, `9b7557e` | measured by |
+| target | limit | tile `vxu_tile_spare` | eight-tile block `vxu_top_spare` | four-tile derivative `vxu_top4_spare` | measured by |
 |---|---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | sign-off |
-| setup at SS / hold at FF with 5% OCV, func and shift | >= 0 | +10.7 / +9.0, +7,641.6 / +9.0 ps | +16.3 / +0.1, +5,888.2 / +0.1 ps | +35.1 / +1.7, +5,891.3 / +1.7 ps | sign-off |
-| hold at FF on the crossings, to the core / to the register domain | >= 0 |  | +0.1 / +21.9 ps | +11.3 / +23.2 ps | crossing script |
-| pass `s_axi_aresetn` to the ready outputs, SS | >= 0 |  | +48.2 ps | +51.3 ps | sign-off |
-| flat timing, setup at SS / hold at FF, func and shift | >= 0 |  | +7.4 / +0.1, +5,888.2 / +0.1 ps | +10.7 / +0.2, +5,891.3 / +0.2 ps | flat timing |
-| worst port register from the block's flat mean, SS / FF | within 34 ps |  | 23.0 / 23.6 ps | 28.8 / 20.6 ps | clock balance |
-| port registers from the level's mean clock arrival | <= 34 ps | 8.6 ps | 18.8 ps | 23.7 ps | sign-off |
-| clock-pin slew at TT | <= 60 ps | 26.2 ps | 33.7 ps | 31.5 ps | sign-off |
-| SLVT share of cells | <= 32% | 29.1% | 9.3% | 9.7% | SLVT count |
-| static IR drop, own level at the virus power / tile and top at 1.25 x | 0.6% tile, 1.8% top / 3% | 0.28% | 1.34% / 2.03% (VSS, `g_tile[4]`) | 1.19% / 1.84% (VSS, `g_tile[2]`) | sign-off, IR maps |
-| power-virus power at SS (the top's own) |  | 16.7 mW | 154.8 mW (20.9 mW) | 79.37 mW (12.46 mW) | sign-off |
+| setup at SS / hold at FF with 5% OCV, func and shift | >= 0 | +9.2 / +7.9, +7,650.6 / +7.9 ps | +25.7 / +4.8, +5,880.9 / +4.8 ps | +48.1 / +1.8, +5,888.5 / +1.8 ps | sign-off |
+| hold at FF on the crossings, to the core / to the register domain | >= 0 |  | +19.1 / +20.5 ps | +12.7 / +29.3 ps | crossing script |
+| pass `s_axi_aresetn` to the ready outputs, SS | >= 0 |  | +40.9 ps | +48.5 ps | sign-off (correlation table) |
+| flat timing, setup at SS / hold at FF, func and shift | >= 0 |  | +11.1 / +4.8, +5,880.9 / +4.8 ps | +11.2 / +0.2, +5,888.5 / +0.2 ps | flat timing |
+| port registers from the level's mean clock arrival | <= 34 ps | 15.7 ps | 24.7 ps | 21.6 ps | sign-off |
+| clock-pin slew at TT | <= 60 ps | 27.5 ps | 33.3 ps | 35.8 ps | sign-off |
+| SLVT share of cells | <= 32% | 29.7% | 7.9% | 7.4% | SLVT count |
+| static IR drop, own level at the virus power / tile and top at 1.25 x | 0.6% tile, 1.8% top / 3% | 0.28% | 1.34% / 2.01% (VSS, `g_tile[4]`) | 1.19% / 1.82% (VSS, `g_tile[2]`) | sign-off, IR maps |
+| power-virus power at SS (the top's own) | respin 155.4 mW, derivative 79.66 mW | 16.74 mW | 154.81 mW (20.92 mW) | 79.48 mW (12.53 mW) | sign-off |
 | router and deck DRC violations / global-route overflow | 0 / 0 | 0 / 0 | 0 / 0 | 0 / 0 | sign-off, the flow |
-| hold cells in the top | project's bound |  | 767 (at most 2,900) | 864 (at most 950) | hold-cell count |
+| hold cells in the top | project's bound |  | 1,461 (at most 2,900) | 534 (at most 950) | hold-cell count |
 | equivalence with the RTL | proved | proved | proved (patched RTL) | proved (patched RTL) | sign-off, equivalence |
 | results per 1,000 cycles, virus length, latency of add-class / long | 1,000 (four tiles 500), < 50,000 cycles, <= 5 / 7 | 1,000, 20,000 | 1,000, 20,000, 4 / 6 | 500, 20,000, 5 / 7 | bench |
-| mutants caught, all / control | 85% / 70% | 100% / 100% | 100% / 100% (own draw) | 100% / 95.0% (survivor 101), mutant 26 by `inject_sweep` | sign-off |
+| mutants caught, all / control | 85% / 70% | 100% / 100% | 100% / 100% | 100% / 95.0% (survivor 101) | sign-off |
 | RTL line / branch coverage | >= 90% | 100% / 100% | 99.6% / 98.5% | 99.6% / 99.2% | sign-off |
 | scan chains shifted | every chain | 4 of 4 | 38 of 38 | 22 of 22 | scan shift |
-| checker coverage of result-corrupting stuck-at faults | measured | 87.48% (86.85 to 88.14% at three sigma) |  |  | fault sampling |
-| outline | goal | 5,715.9 um2 | 66,945.8 um2 (released, frozen) | 36,611 um2 | sign-off |
-| cells: synthesized, placed, with the tiles | about 300,000 in all | 23,132, 26,395 | 10,166, 21,346, 194,619 | 10,528, 17,647, 102,749 | sign-off |
+| checker coverage of result-corrupting stuck-at faults | measured | 87.35% (86.71 to 88.02% at three sigma) |  |  | fault sampling |
+| spare clusters, cells, area and share of cell area | about 1% | 35, 455, 50.5 um2, 1.4% | 133, 1,729, 157.1 um2, 5.2% | 89, 1,157, 105.1 um2, 3.6% | spare-cell check |
+| farthest cell of the level's logic from a spare cluster | 15 um tile, 20 um top | 13.77 um | 17.12 um | 18.12 um | spare-cell check |
+| utilization, cells and taps over the core less keep-outs and tiles | tile sized for 68% | 69.2% | 16.0% | 23.9% | spare-cell check |
+| outline | as released | 5,715.9 um2 | 66,945.8 um2 | 36,611 um2 | sign-off |
+| cells: synthesized, placed, with the tiles | about 300,000 in all | 23,132, 27,150 | 10,166, 23,522, 194,619 | 10,557, 18,381, 102,778 | sign-off |
 
 ## What is closed and what is open
 
-Closed in release 1.5:
-- The derivative's module and cell name is `vxu_top4` in its netlist, DEF, GDS, LEF, Liberty, SPEF
-  and SDC. Its placement and routing are release 1.4's but for the design's name.
-- Every hand-off reads its GDS back: one top cell of the level's name, every cell defined and not
-  empty, the LEF outline and a label in its pin for every port (seen to fail on six bad copies).
-- `inject_sweep` arms all six units of `INJECT` in every slice (4,352 injections) at four tiles and,
-  in the respin's extra bench, at eight. The seed-43 run, kept only because its draw flipped mutant
-  26's bit, is dropped, so sign-off's mutant table credits `inject_sweep`, which catches it by design.
+Closed in release 1.6:
+- Spare clusters (two NAND2, NOR2, INV and BUF, AOI22, OAI22, XOR2 and a scan flop each, inputs on a
+  tie-low cell, outputs open, off the chains and the tree, fixed): 35 in the tile, 133 in the
+  eight-tile top, 89 in the derivative, found by `spare_<level>_c<NN>_<kind>_<i>` (integration notes).
+- The project's spare-cell check passes at all three levels and fails on a removed cluster, a floating
+  input and a spare flop in a chain (`make spare-cells-probe`).
+- The tops' hand-off compares the tile inside their GDS with the spare tile's own, and fails on a top
+  that carries the release 1.0 tile (`make gds-tile-probe`).
+- The metal-only ECO stage passes sign-off's frozen (base layers), routing and equivalence checks on
+  its trial at the tile and the eight-tile top, and fails the frozen check on a moved cell.
+- The eight-tile block's hold on the clear crossing is +19.1 ps (respin +0.1 ps).
+- The released levels rebuild to their recorded final DEFs in every `make signoff`.
 
-Closed earlier (release note): hold buffers of the respin and derivative (767, 864), ready outputs
-under each reset (1.1), meeting and reset rules in the bench, the `scan_en` multicycle, plan reviews.
+Closed earlier (release note): the derivative's own cell name, the GDS read-back, the injection sweep
+over every unit, hold buffers of the respin and derivative, ready outputs under each reset (1.1).
 
 Open, and weaknesses we know of:
-- Derivative mutant 101 (`tr_load` stuck at 1 in tile 3's checker) survives: the top reads a tile's
-  flags only while its TC stage holds a result (an invariant proof, not a full equivalence).
-- The derivative's repair reads hold ends up to 7.2 ps above sign-off, since the global routes
-  estimate clock nets about 10% light. The 8 ps margin covers it, and the flow keeps 10 ps of its
-  own hold between the clocks. Sign-off hold is +1.7 ps and flat hold +0.2 ps (`iss_src_a[499]`).
-  On the final layout the flow reads input setup up to 14 ps low and other outputs 7 to 29 ps high,
-  by the router's credit for a clock path shared with the output's reference.
-- The derivative's select path to the tiles' operand pins takes about 380 ps against the 300 ps
-  split (finding D2), judged only by the top's sign-off and flat timing.
-- The derivative's review was made on two early layouts of the plan, not on the released layout.
-- The respin holds +0.1 ps at FF on the clear crossing, since the early operand stage moves the core
-  mean 11 ps. Its flow reads the `s_axi_aresetn` pass at +0.9 ps against sign-off's +48.2 ps (the
-  ECO's stage +3.5 against +53.9 ps), and its hold-buffer target (2,900) lies far above its 767.
-- Control mutant 110 of the top (`tr_valid` held set in `g_tile[5]`) survives, since the top reads
-  `out_err` only in cycles that carry a check. The ECO's own draw of mutants does not hold it.
-- A handshake at edge f of a core reset is still taken, and a waiting response completes at edge a
-  of a register reset (finding E2), as specified. The functional constraints drop the setup check on
-  the scan ports, with the reason in the SDC.
+- The tops' spares take 5.2% and 3.6% of their cell area against about 1%: the 20 um reach over
+  sparse bands sets the count. The tile's cells and taps take 69.2% of its core with the spares,
+  where the outline was sized for 68%.
+- The derivative holds +1.8 ps at FF (`s_axi_wdata[5]` to `u_regs.data_q[5]`) and +0.2 ps flat
+  (`iss_src_b[371]` to `u_issue.g_slice[2].b[115]`), under the 2 ps that the release names, from
+  the flow's reading of port hold (run record "Release 1.6 sign-off run").
+- The spare-cell check measures to a cluster's centre, not to the nearest spare of each kind. A
+  cluster in a top holds two buffers for hold fixes (about 24 ps at FF), short of the issue inputs'
+  need (review S6, S9).
+- The trial keeps the function with a NAND and inverters only: no spare flop, clock leaf, chain, RTL
+  patch or tile edit carried into a top, and no derivative trial. Its sign-off covers the frozen base
+  layers, routing and equivalence, not timing, DRC or LVS. A tile ECO's path into the tops (views,
+  GDS merge, the tops' sign-off) is not built (review S1, S2).
+- The timing read-back, flat timing and the fault sampling take spare flops by their tied clock pin;
+  that rule was seen to fail on a bad input in the landing flow check only.
+- `make signoff` signs off the levels of 1.0 to 1.5 no longer, only their DEFs; their last sign-off
+  is release 1.5's (`make released-signoff`).
+- Derivative mutant 101 (`tr_load` stuck at 1 in tile 3's checker) and control mutant 110 of the top
+  (`tr_valid` held set in `g_tile[5]`) survive: the top reads a tile's flags only in cycles that carry
+  a check.
+- The derivative's repair reads hold ends up to 7.2 ps above sign-off (clock nets estimated about
+  10% light on the global routes), and its select path to the tiles' operand pins takes about 380 ps
+  against the 300 ps split (finding D2), judged only by the top's sign-off and flat timing.
+- A handshake at edge f of a core reset is still taken, and a waiting response completes at edge a of
+  a register reset (finding E2), as specified. The functional constraints drop the setup check on the
+  scan ports, with the reason in the SDC.
 - ASAP7's one set of extraction rules makes the three SPEF files equal. The DRC deck samples windows
-  (36 of 66 on the tile, 138 of 686 on the top), and the flow has no antenna or fill rules.
-- The GDS read-back does not compare the pin shapes with the LEF, nor the tile inside a top's GDS
-  with the tile's own.
-- The sweep takes 65,198 of the bench's 69,900-cycle watchdog. Its hand-made mutants ran in the
-  simulator only, and the landing check runs neither extra bench.
-- Some stated outcomes are tested only through what follows them, the order of the log across
-  slices is not tested, and resets are tested at their minimum length with fixed seeds.
-- The tile's power map caps activity at 0.5 a cycle and is not taken again after the clock buffers
-  move (C7, C8). The top's IR analysis lumps each tile into one current sink.
-- 5.6% of the tile's result-corrupting stuck-at faults alias under mod 15, and 6.0% sit in the
-  operand registers ahead of the residue generators.
+  and draws others from run to run. The flow has no antenna or fill rules. The GDS read-back does not
+  compare pin shapes with the LEF.
+- The sweep takes 65,198 of the bench's 69,900-cycle watchdog, and the landing check runs neither
+  extra bench. Some outcomes are tested only through what follows them, and resets at their minimum
+  length with fixed seeds.
+- The tile's power map caps activity at 0.5 a cycle, and the top's IR analysis lumps each tile into
+  one current sink. 5.9% of the tile's result-corrupting stuck-at faults alias under mod 15, and 6.0%
+  sit in the operand registers ahead of the residue generators.
 - The locked `cells` limits are twice the estimates, so `TILES` stays at 8 and the block holds about
   194,600 cells against 300,000.
-- The top's bump sources (`make top-sources`) were checked by hand against a fresh copy.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls: sign-off's lock, design and bench checks of
-every level (with mutants and coverage of the tile and the top), the flows of the tile, the top, the
-respin and the derivative at full size through detailed routing with flow checks, equivalence and
-`signoff --early`, the simulator scripts, scan shift and the tile's fault sampling. From a clean
-checkout of `9b7557e` with an empty HOME it took 29.9 minutes (30 passed, 0 failed) beside a whole
-`make signoff`.
+every level (with mutants and coverage of the tile and the top), the flows of every level at full
+size through detailed routing, the spare levels included, with flow checks, equivalence,
+`signoff --early` and the spare-cell check, the simulator scripts, scan shift and the tile's fault
+sampling. From a clean checkout of `8f3fcac` with an empty HOME it took 28.9 minutes (43 passed,
+0 failed) beside the release run of `make signoff`.
 
-`make signoff` builds every level from the sources to GDS, runs the sign-off command on each and
-then the project's own checks on the four tops. It took 143 minutes from a clean checkout of
-`9b7557e`. Build results go to `build/`.
+`make signoff` rebuilds the final DEFs of releases 1.0 to 1.5 and compares them with their record
+(`make released-defs`), builds the three spare levels from the sources to GDS, runs the sign-off
+command on each and then the project's own checks on the spare tile and both spare tops, the
+spare-cell check's bad copies, the GDS tile comparison's probe and the metal-only ECO trial.
+It took 86 minutes from a clean checkout of `ded8a2c` (run record "Release 1.6 sign-off run").
+Build results go to `build/`.
 
 | level | build | sign-off | own checks |
 |---|---|---|---|
-| `vxu_tile` | `make tile-final`, `make tile-gds` | `make tile-signoff` | `make tile-scan`, `make tile-faults`, `make tile-ir` |
-| `vxu_top` | `make top-final`, `make top-gds` | `make top-signoff` | `make flat-timing`, `make equiv`, `make top-scan`, `make top-ir`, `make top-handoff` (`make handoff` with the tile's) |
-| `vxu_top_eco` | `make top-eco-final` | `make top-eco-signoff` | `make top-eco-checks`, `make top-eco-equiv` |
-| `vxu_top_respin` | `make respin-final` | `make respin-signoff` | `make respin-checks`, `make respin-correlation`, `make respin-handoff` |
-| `vxu_top4` | `make top4-final` | `make top4-signoff` | `make top4-checks`, `make top4-two-pass`, `make top4-handoff` |
+| `vxu_tile_spare` | `make tile-spare-final`, `make tile-spare-gds` | `make tile-spare-signoff` | `make tile-spare-checks`, `make spare-cells-probe` |
+| `vxu_top_spare` | `make top-spare-final`, `make top-spare-gds` | `make top-spare-signoff` | `make top-spare-checks`, `make gds-tile-probe` |
+| `vxu_top4_spare` | `make top4-spare-final`, `make top4-spare-gds` | `make top4-spare-signoff` | `make top4-spare-checks` |
+| metal-only ECO trial | `make tile-spare-trial`, `make top-spare-trial` | `make tile-spare-trial-signoff`, `make top-spare-trial-signoff` | `make trial-moved-probe` |
+| levels of 1.0 to 1.5 | `make released-defs` | `make released-signoff` | the targets that `make released-signoff` names |
 
 The project needs the machine's installed tools: the `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD and its `sta`, Verilator, KLayout,
@@ -151,4 +167,4 @@ ImageMagick's `convert`, and the synthesis, layout, simulation and equivalence t
 | `designs/` | the design descriptions that sign-off reads |
 | `doc/` | specification, plan, review, integration notes, fault campaign, release note, pictures and IR maps |
 | `runs/` | the table of runs and the records of runs that decided something |
-| `eco/` | ECO stage scripts and the patches that make applies to copies of the RTL and bench |
+| `eco/` | ECO stage scripts, the metal-only ECO stage and its trial, and the patches that make applies to copies of the RTL and bench |
