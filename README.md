@@ -32,7 +32,7 @@ and `signoff/pending` is empty.
 
 A hand-off target writes the views (GDS, LEF, netlists, Liberty and SPEF per corner, SDC per mode),
 named after the level's cell, to `build/handoff/LEVEL/` and reads each back. The earlier levels stay
-buildable: the tile (1.0, `00f8441`), the top (1.0) and its ECO (1.1, `d292e07`), the respin (1.2,
+buildable: the tile and the top (1.0, `00f8441`), the ECO of the top (1.1, `d292e07`), the respin (1.2,
 `5e4100c`) and the derivative `vxu_top4` (1.5, `9b7557e`). `make released-defs` rebuilds their final
 DEFs and compares them byte for byte with `runs/released_defs.sha256`, and `make released-signoff`
 signs them off as their releases did. The release note has their figures.
