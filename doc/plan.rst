@@ -1198,6 +1198,21 @@ Names follow ``spare_<level>_c<NN>_<kind>_<i>``, with level ``tile`` or
 ``oai22``, ``xor2``, ``flop`` and ``tie``. The tie net of cluster NN is
 ``spare_<level>_c<NN>_tie``. The integration notes give the map.
 
+The eight-tile top on the spare tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``vxu_top_spare`` is built as the respin is, from the ECO's synthesized
+netlist, with the respin's trunk and its one delay stage ahead of every
+tile's clock pin, and it reads hold as the derivative does: the port
+budgets are moved per corner to the register nearest the mean, read again
+on the global routes, and the operand inputs' delay cells aim at the 8 ps
+margin itself. Its operand stage gates take the SLVT cell, as in the
+derivative, after ``iss_valid`` to a gate's enable missed setup by 7.4 ps
+in RVT. The derivative's tile-by-tile balance and a synthesis against the
+spare tile's view were tried and each cost about 1.0 mW of clock power,
+over the respin's power goal. A port that repair leaves without a buffer
+gets a held buffer back before the final global route.
+
 Checks
 ~~~~~~
 
