@@ -131,7 +131,7 @@ every level (with mutants and coverage of the tile and the top), the flows of ev
 size through detailed routing, the spare levels included, with flow checks, equivalence,
 `signoff --early` and the spare-cell check, the simulator scripts, scan shift and the tile's fault
 sampling. From a clean checkout of `8f3fcac` with an empty HOME it took 28.9 minutes (43 passed,
-0 failed) beside the release run of `make signoff`.
+0 failed) beside the release run of `make signoff`, and 27.6 minutes alone on `bc20f2e`.
 
 `make signoff` rebuilds the final DEFs of releases 1.0 to 1.5 and compares them with their record
 (`make released-defs`), builds the three spare levels from the sources to GDS, runs the sign-off
