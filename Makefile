@@ -241,7 +241,7 @@ signoff:
 	$(MAKE) tile-spare-signoff
 	$(MAKE) top-spare-signoff
 	$(MAKE) top4-spare-signoff
-	$(MAKE) -k tile-spare-checks top-spare-checks top4-spare-checks spare-cells-probe gds-tile-probe \
+	$(MAKE) -k tile-spare-checks top-spare-checks top4-spare-checks spare-cells-probe tied-clock-probe gds-tile-probe \
 	  tile-spare-trial-signoff top-spare-trial-signoff trial-moved-probe
 
 # The sign-off of releases 1.0 to 1.5 as their release runs made it: the tile and the top to GDS, the ECO of the

@@ -5,6 +5,7 @@ HANDOFF_RULES   := $(ASAP7_DIR)/rcx_patterns.rules
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SCRIPT  := flow/common/write_handoff.tcl
 READ_SCRIPT     := scripts/read_views.tcl
+READ_SCRIPTS    := $(READ_SCRIPT) scripts/tied_clock.tcl
 LEF_READ_SCRIPT := scripts/read_lef.tcl
 PHYSICAL_READ_SCRIPT := scripts/read_physical.tcl
 GDS_READ_SCRIPT := scripts/read_gds.py
@@ -201,7 +202,7 @@ $(TILE_HANDOFF)/vxu_tile_func.sdc: $(TILE)/stamps/handoff_sdc
 $(TILE_HANDOFF)/vxu_tile_shift.sdc: $(TILE_HANDOFF)/vxu_tile_func.sdc ;
 
 # Read-back, alone from its own netlist, parasitics and constraints, and inside the top from its Liberty
-TILE_READ_INPUTS = $(READ_SCRIPT) $(addprefix $(TILE_HANDOFF)/vxu_tile,$(HANDOFF_TIMING_VIEWS)) \
+TILE_READ_INPUTS = $(READ_SCRIPTS) $(addprefix $(TILE_HANDOFF)/vxu_tile,$(HANDOFF_TIMING_VIEWS)) \
 	$(addprefix $(TOP_HANDOFF)/$(TOP_HANDOFF_NAME),$(filter-out %.lib,$(HANDOFF_TIMING_VIEWS)))
 
 $(TILE)/stamps/handoff_read: $(TILE_READ_INPUTS) FORCE
@@ -312,7 +313,7 @@ $(TOP_HANDOFF)/$(TOP_HANDOFF_NAME).lef: $(TOP_HANDOFF_WORK)/stamps/handoff_views
 $(addprefix $(TOP_HANDOFF)/$(TOP_HANDOFF_NAME),_SS.lib _TT.lib _FF.lib): $(TOP_HANDOFF)/$(TOP_HANDOFF_NAME).lef ;
 
 # Read-back of the top alone, with the tiles by their Liberty
-TOP_READ_INPUTS = $(READ_SCRIPT) $(addprefix $(TOP_HANDOFF)/$(TOP_HANDOFF_NAME),$(HANDOFF_TIMING_VIEWS)) $(TOP_TILE_LIBS)
+TOP_READ_INPUTS = $(READ_SCRIPTS) $(addprefix $(TOP_HANDOFF)/$(TOP_HANDOFF_NAME),$(HANDOFF_TIMING_VIEWS)) $(TOP_TILE_LIBS)
 
 $(TOP_HANDOFF_WORK)/stamps/handoff_read: $(TOP_READ_INPUTS) FORCE
 	@$(call content_stamp,$@,$(TOP_READ_INPUTS),$(HANDOFF_CORNERS))

@@ -92,7 +92,7 @@ $(TILE_SPARE_HANDOFF)/vxu_tile_shift.sdc: $(TILE_SPARE_HANDOFF)/vxu_tile_func.sd
 # Read-back alone, and inside the eight-tile spare top from its Liberty
 # The top's timing views come from the top rules in a sub-make, so they are hashed into the stamp but have no rule here.
 TOP_SPARE_TIMING_VIEWS = $(addprefix $(TOP_SPARE_HANDOFF)/vxu_top,$(filter-out %.lib,$(HANDOFF_TIMING_VIEWS)))
-TILE_SPARE_READ_INPUTS = $(READ_SCRIPT) $(addprefix $(TILE_SPARE_HANDOFF)/vxu_tile,$(HANDOFF_TIMING_VIEWS))
+TILE_SPARE_READ_INPUTS = $(READ_SCRIPTS) $(addprefix $(TILE_SPARE_HANDOFF)/vxu_tile,$(HANDOFF_TIMING_VIEWS))
 
 top-spare-handoff-timing: $(TOP_SPARE)/vxu_top_final.def
 	$(MAKE) --no-print-directory $(TOP_SPARE_TIMING_VIEWS) $(TOP_SPARE_HANDOFF_SETTINGS)

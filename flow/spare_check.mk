@@ -52,3 +52,39 @@ spare-cells-probe: $(TILE_SPARE)/vxu_tile_final.def scripts/spare_probe.tcl scri
 	  fi; \
 	done; \
 	exit $$failed
+
+# SPARE FLOP CLOCKS
+# The landing flow check takes a register whose clock pin a tie cell holds as a spare flop only when its outputs drive
+# no net. Its constraints item must pass on the unchanged copy and fail on a spare flop whose clock pin floats and on
+# a design register whose clock pin was moved onto a spare cluster's tie net. The copies have no flow reports, so the
+# check's other items are not read here.
+TIED_CLOCK_PROBE := $(BUILD)/tied_clock_probe
+TIED_CLOCK_PROBE_CASES := unchanged:PASS clock_floating:FAIL design_clock_tied:FAIL
+
+.PHONY: tied-clock-probe
+tied-clock-probe: $(TILE_SPARE)/vxu_tile_final.def scripts/spare_probe.tcl scripts/check_flow.tcl scripts/tied_clock.tcl
+	rm -rf $(TIED_CLOCK_PROBE)
+	mkdir -p $(TIED_CLOCK_PROBE)
+	: > $(TIED_CLOCK_PROBE)/no_findings.txt
+	libs="$$($(call orfs_value,$(TILE_SPARE_CONFIG),$(TILE_SPARE),LIB_FILES))"; \
+	[ -n "$$libs" ] || { echo "FAIL tied-clock probe: no Liberty files from the tile's flow"; exit 1; }; \
+	failed=0; \
+	for entry in $(TIED_CLOCK_PROBE_CASES); do \
+	  case=$${entry%%:*}; expected=$${entry##*:}; \
+	  LEFS="$(ASAP7_LEFS)" DEF=$< SPARES=spare_tile CASE=$$case OUT=$(TIED_CLOCK_PROBE)/$$case.def \
+	    openroad -exit -no_splash -no_init -threads 1 scripts/spare_probe.tcl > $(TIED_CLOCK_PROBE)/$$case.probe.log 2>&1 \
+	    || { tail -5 $(TIED_CLOCK_PROBE)/$$case.probe.log; exit 1; }; \
+	  LEVEL=vxu_tile STAGE=final DEF=$(TIED_CLOCK_PROBE)/$$case.def LEFS="$(ASAP7_LEFS)" SDC=constraints/vxu_tile_flow.sdc \
+	    MACRO_ORIENTATION=R0 FINDINGS=$(TIED_CLOCK_PROBE)/no_findings.txt PENDING=signoff/pending LIBS="$$libs" \
+	    openroad -exit -no_splash -no_init -threads 1 scripts/check_flow.tcl > $(TIED_CLOCK_PROBE)/$$case.log 2>&1; \
+	  verdict="$$(grep -E '^(PASS|FAIL) +constrained ' $(TIED_CLOCK_PROBE)/$$case.log)"; \
+	  echo "$$case: $${verdict:-no constrained line}"; \
+	  if [ -z "$$verdict" ]; then \
+	    echo "FAIL probe $$case: the check printed no constrained line, see $(TIED_CLOCK_PROBE)/$$case.log"; failed=1; \
+	  elif [[ "$$verdict" != $$expected* ]]; then \
+	    echo "FAIL probe $$case: constrained gave $${verdict%% *}, $$expected expected"; failed=1; \
+	  else \
+	    echo "PASS probe $$case: constrained $$expected"; \
+	  fi; \
+	done; \
+	exit $$failed

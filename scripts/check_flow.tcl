@@ -2,6 +2,7 @@ foreach lef $::env(LEFS) { read_lef $lef }
 foreach lib $::env(LIBS) { read_liberty $lib }
 read_def $::env(DEF)
 read_sdc $::env(SDC)
+source [file join [file dirname [info script]] tied_clock.tcl]
 
 set level $::env(LEVEL)
 set stage $::env(STAGE)
@@ -49,8 +50,8 @@ proc pending_key { item } {
 }
 
 # CONSTRAINTS
-# check_setup returns 1 when it finds nothing. A register whose clock pin a tie cell holds (a spare flop) has no
-# clock by design, and any other finding fails, as does a finding that lists no pin.
+# check_setup returns 1 when it finds nothing. A register whose clock pin a tie cell holds and whose outputs drive
+# no net (a spare flop) has no clock by design, and any other finding fails, as does a finding that lists no pin.
 sta::redirect_string_begin
 set clean [check_setup -verbose]
 set text [sta::redirect_string_end]
@@ -67,8 +68,7 @@ foreach line [split [string trim $text] "\n"] {
   }
   set pin [string trim $line]
   if { [string match "*unclocked register/latch pins*" $section] } {
-    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $pin]] -filter "direction == output"]
-    if { [llength $drivers] == 1 && [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]] } {
+    if { [spare_clock_pin $pin] } {
       incr tied
       continue
     }

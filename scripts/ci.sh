@@ -124,6 +124,8 @@ after top4_flow top4_flow_check "$MAKE" --no-print-directory top4-flow-check
 after tile_spare_flow tile_spare_flow_check "$MAKE" --no-print-directory tile-spare-flow-check
 after top_spare_flow top_spare_flow_check "$MAKE" --no-print-directory top-spare-flow-check
 after top4_spare_flow top4_spare_flow_check "$MAKE" --no-print-directory top4-spare-flow-check
+# The flow check's spare-flop clock rule on the spare tile's bad copies.
+after tile_spare_flow tied_clock_probe "$MAKE" --no-print-directory tied-clock-probe
 
 # EQUIVALENCE
 after tile_flow tile_equiv "$MAKE" --no-print-directory tile-equiv

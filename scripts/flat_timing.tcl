@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] tied_clock.tcl]
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set reports $::env(FLAT_REPORTS)
@@ -105,8 +106,8 @@ if { [llength $unannotated] } {
 
 # CLOCKS
 # A clock gate whose enable is held at 1 passes no rising edge here, so its registers show up as unconstrained.
-# A register whose clock pin a tie cell holds (a spare flop) has no clock by design. Any other finding fails, as
-# does a finding that lists no pin.
+# A register whose clock pin a tie cell holds and whose outputs drive no net (a spare flop) has no clock by design.
+# Any other finding fails, as does a finding that lists no pin.
 sta::redirect_string_begin
 set clean [check_setup -verbose -no_clock -unconstrained_endpoints]
 set text [sta::redirect_string_end]
@@ -122,8 +123,7 @@ foreach line [split [string trim $text] "\n"] {
   }
   set pin [string trim $line]
   if { [string match "*unclocked register/latch pins*" $section] } {
-    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $pin]] -filter "direction == output"]
-    if { [llength $drivers] == 1 && [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]] } {
+    if { [spare_clock_pin $pin] } {
       incr tied
       continue
     }
@@ -138,7 +138,7 @@ if { !$clean && ([llength $findings] || !$tied) } {
   fail "registers without a clock or unconstrained endpoints: [expr { [llength $findings] ? [lindex $findings 0] : [string trim $text] }]"
 }
 if { $tied } {
-  puts "note: $tied register clock pins held by a tie cell, taken as unclocked by design"
+  puts "note: $tied clock pins of spare flops held by a tie cell, taken as unclocked by design"
 }
 
 # SLACK

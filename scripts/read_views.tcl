@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] tied_clock.tcl]
 set label $::env(READ_LABEL)
 set design $::env(READ_DESIGN)
 set reports $::env(READ_REPORTS)
@@ -108,8 +109,8 @@ set text [sta::redirect_string_end]
 set file [open $reports/check_setup.rpt w]
 puts -nonewline $file $text
 close $file
-# A register whose clock pin is held by a tie cell (a spare flop) has no clock by design. Any other finding fails,
-# as does a finding that lists no pin.
+# A register whose clock pin is held by a tie cell and whose outputs drive no net (a spare flop) has no clock by
+# design. Any other finding fails, as does a finding that lists no pin.
 set tied 0
 set findings {}
 set counts [dict create]
@@ -122,8 +123,7 @@ foreach line [split [string trim $text] "\n"] {
   }
   set pin [string trim $line]
   if { [string match "*unclocked register/latch pins*" $section] } {
-    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $pin]] -filter "direction == output"]
-    if { [llength $drivers] == 1 && [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]] } {
+    if { [spare_clock_pin $pin] } {
       incr tied
       continue
     }
@@ -138,7 +138,7 @@ if { !$clean && ([llength $findings] || !$tied) } {
   fail "check_setup: [expr { [llength $findings] ? [lindex $findings 0] : [string trim $text] }]"
 }
 if { $tied } {
-  puts "note: $tied register clock pins held by a tie cell, taken as unclocked by design"
+  puts "note: $tied clock pins of spare flops held by a tie cell, taken as unclocked by design"
 }
 
 set clock_sources {}

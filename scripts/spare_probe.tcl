@@ -64,6 +64,32 @@ switch $case {
     $next_si connect $spare_net
     puts "chain [$driver getName]/QN -> [$spare getName]/SI, QN -> [[$next_si getInst] getName]/SI"
   }
+  clock_floating {
+    set pin [[$block findInst ${first}_flop_0] findITerm CLK]
+    drop_wire [$pin getNet]
+    $pin disconnect
+    puts "disconnected ${first}_flop_0/CLK"
+  }
+  design_clock_tied {
+    # A design register keeps its output net and loses its clock to a spare cluster's tie cell.
+    set register ""
+    foreach inst [$block getInsts] {
+      if { ![string match SDFH* [[$inst getMaster] getName]] || [string match ${prefix}_* [$inst getName]] } { continue }
+      set clock [$inst findITerm CLK]
+      if { [$clock getNet] eq "NULL" || [[$inst findITerm QN] getNet] eq "NULL" } { continue }
+      set register $inst
+      break
+    }
+    if { $register eq "" } { error "no clocked design register with an output net" }
+    set clock [$register findITerm CLK]
+    drop_wire [$clock getNet]
+    $clock disconnect
+    set tie [$block findNet ${first}_tie]
+    if { $tie eq "NULL" } { error "no net ${first}_tie" }
+    drop_wire $tie
+    $clock connect $tie
+    puts "connected [$register getName]/CLK to ${first}_tie"
+  }
   default { error "unknown case $case" }
 }
 
