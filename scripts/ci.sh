@@ -66,6 +66,23 @@ after() {
   fi
 }
 
+# DISK
+# The landing check writes about 7.5 GB under build/. With less than 12 GB free it stops here, where a full disk
+# would fail every flow on a write error.
+disk_free_kb="$(df -Pk build/ 2>/dev/null | awk 'NR == 2 { print $4 }')"
+disk_free_gb="$(awk -v kb="${disk_free_kb:-0}" 'BEGIN { printf "%.1f", kb / 1048576 }')"
+if [ -z "$disk_free_kb" ]; then
+  report FAIL disk 0 "free space under build/ unknown: df gave nothing"
+elif [ "$disk_free_kb" -lt $((12 * 1048576)) ]; then
+  report FAIL disk 0 "$disk_free_gb GB free under build/, 12 GB needed"
+else
+  report PASS disk 0 "$disk_free_gb GB free under build/"
+fi
+if [ "$failed" -ne 0 ]; then
+  echo "$passed passed, $failed failed"
+  exit 1
+fi
+
 # FUNCTION
 # The sign-off runs on the RTL share no files with the flows, so they run beside them on their own threads.
 signoff_step lock signoff lock
