@@ -84,7 +84,11 @@ What changed
   ``Metal-only ECO trial on the spare levels``).
 - The timing read-back, flat timing, the tile's floorplan check and the
   fault sampling take a flop whose clock pin a tie cell holds as a spare,
-  and still fail on any other register without a clock.
+  and still fail on any other register without a clock. From commit
+  ``c7687fb``, after the release run, the read-back, flat timing and the
+  landing flow check share one rule that also asks that the flop's outputs drive no net, and
+  ``make tied-clock-probe`` sees the flow check fail on two bad copies
+  (run record ``Spare-flop clock rule``).
 - ``make signoff`` rebuilds the final DEFs of releases 1.0 to 1.5 and
   compares them with ``runs/released_defs.sha256``, then signs off the
   three new levels and runs the project's checks on both new tops, the

@@ -99,8 +99,12 @@ Open, and weaknesses we know of:
   patch or tile edit carried into a top, and no derivative trial. Its sign-off covers the frozen base
   layers, routing and equivalence, not timing, DRC or LVS. A tile ECO's path into the tops (views,
   GDS merge, the tops' sign-off) is not built (review S1, S2).
-- The timing read-back, flat timing and the fault sampling take spare flops by their tied clock pin;
-  that rule was seen to fail on a bad input in the landing flow check only.
+- The landing flow check, the timing read-back and flat timing take a register as a spare flop only
+  when a tie cell holds its clock pin and its outputs drive no net (one shared rule). `make
+  tied-clock-probe` sees the flow check fail on a floating spare clock pin and on a design
+  register's clock moved onto a tie net; the read-back and flat timing, which parse the findings in
+  their own copies of the loop, were not run on bad copies, and the fault sampling's own rule was
+  not probed (run record "Spare-flop clock rule").
 - `make signoff` signs off the levels of 1.0 to 1.5 no longer, only their DEFs; their last sign-off
   is release 1.5's (`make released-signoff`).
 - Derivative mutant 101 (`tr_load` stuck at 1 in tile 3's checker) and control mutant 110 of the top
@@ -136,13 +140,14 @@ sampling. From a clean checkout of `8f3fcac` with an empty HOME it took 28.9 min
 `make signoff` rebuilds the final DEFs of releases 1.0 to 1.5 and compares them with their record
 (`make released-defs`), builds the three spare levels from the sources to GDS, runs the sign-off
 command on each and then the project's own checks on the spare tile and both spare tops, the
-spare-cell check's bad copies, the GDS tile comparison's probe and the metal-only ECO trial.
+spare-cell check's bad copies, the spare-flop clock rule's probe, the GDS tile comparison's probe
+and the metal-only ECO trial.
 It took 86 minutes from a clean checkout of `ded8a2c` (run record "Release 1.6 sign-off run").
 Build results go to `build/`.
 
 | level | build | sign-off | own checks |
 |---|---|---|---|
-| `vxu_tile_spare` | `make tile-spare-final`, `make tile-spare-gds` | `make tile-spare-signoff` | `make tile-spare-checks`, `make spare-cells-probe` |
+| `vxu_tile_spare` | `make tile-spare-final`, `make tile-spare-gds` | `make tile-spare-signoff` | `make tile-spare-checks`, `make spare-cells-probe`, `make tied-clock-probe` |
 | `vxu_top_spare` | `make top-spare-final`, `make top-spare-gds` | `make top-spare-signoff` | `make top-spare-checks`, `make gds-tile-probe` |
 | `vxu_top4_spare` | `make top4-spare-final`, `make top4-spare-gds` | `make top4-spare-signoff` | `make top4-spare-checks` |
 | metal-only ECO trial | `make tile-spare-trial`, `make top-spare-trial` | `make tile-spare-trial-signoff`, `make top-spare-trial-signoff` | `make trial-moved-probe` |
