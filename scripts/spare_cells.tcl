@@ -134,6 +134,8 @@ check cluster_mix [expr { [llength $short] == 0 }] "[llength $short] kinds short
 # Manhattan distance from each logic cell's centre to the centre of the nearest cluster's bounding box.
 set limit $::env(LIMIT)
 set centres {}
+set spans {}
+set cluster_members {}
 dict for { cluster insts } $clusters {
   set x0 1e12
   set y0 1e12
@@ -147,7 +149,25 @@ dict for { cluster insts } $clusters {
     set y1 [expr { max($y1, [um [$box yMax]]) }]
   }
   lappend centres [expr { ($x0 + $x1) / 2 }] [expr { ($y0 + $y1) / 2 }]
+  lappend spans [expr { ($x1 - $x0 + $y1 - $y0) / 2 }]
+  if { ![info exists widest] || $x1 - $x0 + $y1 - $y0 > [lindex $widest 1] + [lindex $widest 2] } {
+    set widest [list $cluster [expr { $x1 - $x0 }] [expr { $y1 - $y0 }]]
+  }
+  set members [dict create]
+  foreach inst $insts {
+    if { ![regexp {_([a-z0-9]+)_\d+$} [$inst getName] -> kind] || ![dict exists $kinds $kind] } { continue }
+    set box [$inst getBBox]
+    dict lappend members $kind [um [expr { ([$box xMin] + [$box xMax]) / 2 }]] [um [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  }
+  lappend cluster_members $members
 }
+# By kind, the same measure to the nearest spare of that kind, centre to centre, for an ECO that needs one kind more
+# than a cluster holds. These are figures: the limit is set on the distance to a cluster. A spare lies within its
+# cluster's span of the cluster's centre, so only clusters whose centre is within the nearest cluster's distance and
+# the two largest spans can hold a nearer one, and only those are searched.
+set max_span [expr { [llength $spans] ? [tcl::mathfunc::max {*}$spans] : 0.0 }]
+set kind_worst [dict create]
+set kind_beyond [dict create]
 set worst 0.0
 set worst_cell none
 foreach inst $logic {
@@ -155,12 +175,33 @@ foreach inst $logic {
   set x [um [expr { ([$box xMin] + [$box xMax]) / 2 }]]
   set y [um [expr { ([$box yMin] + [$box yMax]) / 2 }]]
   set nearest Inf
+  set distances {}
   foreach { cx cy } $centres {
-    set nearest [expr { min($nearest, abs($x - $cx) + abs($y - $cy)) }]
+    set d [expr { abs($x - $cx) + abs($y - $cy) }]
+    lappend distances $d
+    set nearest [expr { min($nearest, $d) }]
   }
   if { $nearest > $worst } {
     set worst $nearest
     set worst_cell [$inst getName]
+  }
+  set bound [expr { $nearest + 2 * $max_span }]
+  set kind_nearest [dict create]
+  foreach d $distances members $cluster_members {
+    if { $d > $bound } { continue }
+    dict for { kind points } $members {
+      set best [expr { [dict exists $kind_nearest $kind] ? [dict get $kind_nearest $kind] : Inf }]
+      foreach { px py } $points {
+        set best [expr { min($best, abs($x - $px) + abs($y - $py)) }]
+      }
+      dict set kind_nearest $kind $best
+    }
+  }
+  dict for { kind best } $kind_nearest {
+    if { $best > $limit } { dict incr kind_beyond $kind }
+    if { ![dict exists $kind_worst $kind] || $best > [lindex [dict get $kind_worst $kind] 0] } {
+      dict set kind_worst $kind [list $best [$inst getName]]
+    }
   }
 }
 if { [llength $centres] && [llength $logic] } {
@@ -243,6 +284,21 @@ figure utilization [format "%.1f%% (cells and taps over the core less keep-outs 
   [expr { 100 * $utilized_area / $free_area }]]
 figure logic_cells [llength $logic]
 figure worst_distance_um [format "%.2f at %s, limit %.1f" $worst $worst_cell $limit]
+if { [info exists widest] } {
+  figure largest_cluster_box_um [format "%.2f x %.2f (%s), cell edge to cell edge" \
+    [lindex $widest 1] [lindex $widest 2] [lindex $widest 0]]
+}
+foreach kind [dict keys $kinds] {
+  if { $kind eq "tie" } { continue }
+  if { [dict exists $kind_worst $kind] } {
+    lassign [dict get $kind_worst $kind] distance cell
+    set beyond [expr { [dict exists $kind_beyond $kind] ? [dict get $kind_beyond $kind] : 0 }]
+    figure "worst_distance_um $kind" \
+      [format "%.2f at %s, to the nearest spare of the kind; cells beyond %.1f: %d" $distance $cell $limit $beyond]
+  } else {
+    figure "worst_distance_um $kind" "none: no spare of the kind"
+  }
+}
 
 set report [open $::env(REPORT) w]
 puts $report [join $figures "\n"]
