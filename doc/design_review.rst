@@ -658,9 +658,15 @@ cases that the release asks its checks to catch.
        spare of the kind that a fix needs, and legalization spreads a
        cluster over a few um.
      - low
-     - None in this release: the clusters are legalized next to their
-       sites, so a cluster spans a few um at most. Listed as open.
-     - not covered
+     - The check reports the worst distance to the nearest spare of each
+       kind and the largest cluster box as figures. Those figures show the
+       premise wrong at one cluster: ``spare_top_c78`` of the eight-tile top
+       lies in two parts about 28 um apart, and one or two cells are 20.1 to
+       23.3 um from the nearest spare of seven kinds (limit 20 um). The tile
+       and the derivative keep every kind within their limits. The split
+       cluster stays in this release, listed as open.
+     - spare-cell check, figures by kind (run record "Spare distance by
+       kind")
    * - S10
      - The plan's share for the derivative (about 2.4%) did not match the
        check's count (3.6% in the final layout).

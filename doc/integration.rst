@@ -620,6 +620,15 @@ holds every input of the cluster, the flop's ``D``, ``SE``, ``SI`` and
 ``3_spare_cells.txt`` of each level gives every cluster's site, and these
 maps show them in red over the level's cells:
 
+The check also gives the worst distance to the nearest spare of each kind
+(run record "Spare distance by kind", release 1.6 build): within 14.31 um
+in the tile and 19.33 um in the derivative. In the eight-tile top one
+cluster, ``spare_top_c78`` at (253.67, 128.12 um), lies in two parts about
+28 um apart (NAND2, NOR2, inverters and AOI22 at about x = 239 um; buffers,
+OAI22, XOR2, flop and tie cell at about x = 267 um), and one or two cells
+between them are up to 23.3 um from a spare of seven of the kinds. An ECO
+there takes the part that holds the kind it needs.
+
 .. image:: images/spare/vxu_tile_spare.png
 
 .. image:: images/spare/vxu_top_spare.png

@@ -223,16 +223,21 @@ What stays open
   was sized for 68%.
 - The derivative holds +1.8 ps at FF at sign-off and +0.2 ps flat, under
   the 2 ps that the release names (ends and causes in the run record).
-- The spare-cell check measures to a cluster's centre, not to the nearest
-  spare of each kind, and a top cluster's two buffers give about 24 ps at
-  FF for a hold fix (review S6, S9).
+- The spare-cell check limits the distance to a cluster's centre and
+  reports the distance to the nearest spare of each kind as a figure. In
+  the eight-tile top the cluster ``spare_top_c78`` lies in two parts about
+  28 um apart, and one or two cells lie 20.1 to 23.3 um from the nearest
+  spare of seven kinds (run record ``Spare distance by kind``). A top
+  cluster's two buffers give about 24 ps at FF for a hold fix (review S6,
+  S9).
 - The trial keeps the function with a NAND and inverters only. No spare
   flop, clock leaf, chain, RTL patch, tile edit carried into a top or
   derivative trial was tried, and the trial's sign-off covers the frozen
   base layers, routing and equivalence only (review S1, S2).
 - The rule that takes a tied clock pin as a spare flop was seen to fail on
-  a bad input in the landing flow check only, not in the timing read-back,
-  flat timing or fault sampling, which share its logic.
+  bad inputs in the landing flow check only (``make tied-clock-probe``),
+  not in the timing read-back or flat timing, which share it, nor in the
+  fault sampling's own rule.
 - The levels of releases 1.0 to 1.5 are rebuilt to their DEFs but no longer
   signed off by ``make signoff`` (``make released-signoff`` does).
 - Every release 1.5 item stays open but the tile comparison inside the

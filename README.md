@@ -92,9 +92,12 @@ Open, and weaknesses we know of:
 - The derivative holds +1.8 ps at FF (`s_axi_wdata[5]` to `u_regs.data_q[5]`) and +0.2 ps flat
   (`iss_src_b[371]` to `u_issue.g_slice[2].b[115]`), under the 2 ps that the release names, from
   the flow's reading of port hold (run record "Release 1.6 sign-off run").
-- The spare-cell check measures to a cluster's centre, not to the nearest spare of each kind. A
-  cluster in a top holds two buffers for hold fixes (about 24 ps at FF), short of the issue inputs'
-  need (review S6, S9).
+- The spare-cell check limits the distance to a cluster's centre; by kind it reports figures only.
+  In the eight-tile top the cluster `spare_top_c78` was legalized in two parts about 28 um apart,
+  and one or two cells between them lie 20.1 to 23.3 um from the nearest spare of seven kinds
+  (limit 20 um; run record "Spare distance by kind"); the tile and the derivative keep every kind
+  within their limits. A cluster in a top holds two buffers for hold fixes (about 24 ps at FF),
+  short of the issue inputs' need (review S6, S9).
 - The trial keeps the function with a NAND and inverters only: no spare flop, clock leaf, chain, RTL
   patch or tile edit carried into a top, and no derivative trial. Its sign-off covers the frozen base
   layers, routing and equivalence, not timing, DRC or LVS. A tile ECO's path into the tops (views,
