@@ -74,7 +74,9 @@ x = 267 um, over rows from y = 124.5 to 129.3 um. Its box centre lies
 between the parts, so the cells near it (``max_length11696`` and one more)
 are within 17 um of the cluster's centre but 20.1 to 23.3 um from the
 nearest spare of seven kinds. The placement record lists the site in a
-stretch of row that was free before legalization; why the detailed placer
-took the cluster out of it was not traced. The tie cell in the right-hand
+stretch of row that was free before legalization, and the placed database
+of the spare stage (``3_5_place_dp.odb``) still holds only a tap cell in
+that row from x = 245 to 262 um; why the detailed placer moved the
+cluster's cells up to 15.8 um out of it was not traced. The tie cell in the right-hand
 part drives the inputs of the left-hand part over about 28 um, which is
 legal and keeps them tied.
