@@ -77,6 +77,6 @@ nearest spare of seven kinds. The placement record lists the site in a
 stretch of row that was free before legalization, and the placed database
 of the spare stage (``3_5_place_dp.odb``) still holds only a tap cell in
 that row from x = 245 to 262 um; why the detailed placer moved the
-cluster's cells up to 15.8 um out of it was not traced. The tie cell in the right-hand
+cluster's cells about 14 um to each side was not traced. The tie cell in the right-hand
 part drives the inputs of the left-hand part over about 28 um, which is
 legal and keeps them tied.
