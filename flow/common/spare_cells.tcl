@@ -92,7 +92,27 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set tie_master [$db findMaster $spare_tie]
 set cluster 0
 set spares 0
+set joined 0
 set report [open $::env(REPORTS_DIR)/3_spare_cells.txt w]
+
+# A fence region (INCLUSIVE) keeps every cell that is not in its group out, so the legalizer would push a cluster
+# sited inside it over the fence's edge, up to 14 um from its site, or split it. A cluster whose site lies in such a
+# region joins the region's group and is legalized inside it.
+proc site_group { block x y } {
+  set x [ord::microns_to_dbu $x]
+  set y [ord::microns_to_dbu $y]
+  foreach region [$block getRegions] {
+    if { [$region getRegionType] ne "INCLUSIVE" } { continue }
+    foreach box [$region getBoundaries] {
+      if { $x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax] } { continue }
+      foreach group [$block getGroups] {
+        if { [$group getRegion] eq $region } { return $group }
+      }
+      utl::error FLW 955 "Region [$region getName] has no group for the spares sited in it."
+    }
+  }
+  return ""
+}
 puts $report "cluster x_um y_um"
 foreach site $sites {
   set name [format "%s_c%02d" $spare_prefix $cluster]
@@ -117,6 +137,12 @@ foreach site $sites {
       if { [$master getWidth] > 2 * $row_height } { lappend wide $inst } else { lappend gates $inst }
       incr spares
     }
+  }
+
+  set group [site_group $block $x $y]
+  if { $group ne "" } {
+    foreach inst [concat $gates $wide] { $group addInst $inst }
+    incr joined
   }
 
   set row_y [expr { [ord::microns_to_dbu $y] - $row_height / 2 }]
@@ -158,4 +184,4 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement
-utl::info FLW 953 "$spares spare cells in $cluster clusters."
+utl::info FLW 953 "$spares spare cells in $cluster clusters, $joined of them in the group of the fence region at their site."
