@@ -96,8 +96,8 @@ set joined 0
 set report [open $::env(REPORTS_DIR)/3_spare_cells.txt w]
 
 # A fence region (INCLUSIVE) keeps every cell that is not in its group out, so the legalizer would push a cluster
-# sited inside it over the fence's edge, up to 14 um from its site, or split it. A cluster whose site lies in such a
-# region joins the region's group and is legalized inside it.
+# sited inside it over the fence's edge, up to 14 um from its site, or split it. With spare_fence_groups set, a
+# cluster whose site lies in such a region joins the region's group and is legalized inside it.
 proc site_group { block x y } {
   set x [ord::microns_to_dbu $x]
   set y [ord::microns_to_dbu $y]
@@ -139,7 +139,7 @@ foreach site $sites {
     }
   }
 
-  set group [site_group $block $x $y]
+  set group [expr { [info exists spare_fence_groups] && $spare_fence_groups ? [site_group $block $x $y] : "" }]
   if { $group ne "" } {
     foreach inst [concat $gates $wide] { $group addInst $inst }
     incr joined

@@ -6,7 +6,12 @@ export TOP4_NETLIST = build/vxu_top4_spare/synth/vxu_top4.v
 include flow/vxu_top4/config.mk
 
 # PLACEMENT
+# The derivative keeps the placement of its release run: its clusters sited in the east band or the issue control
+# region stay outside the fence, as the legalizer put them. With them inside (SPARE_FENCE_GROUPS = 1) its repair read
+# the hold of a scan link 9.54 ps above sign-off's 2.44 ps, over the 8 ps margin, and spent 888 hold cells
+# against 534.
 export POST_DETAIL_PLACE_TCL = $(abspath flow/vxu_top_spare/spares.tcl)
+export SPARE_FENCE_GROUPS = 0
 
 # CLOCK TREE
 # The derivative's trunk, with its held cells legalized around the fixed spares.

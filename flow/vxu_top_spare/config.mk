@@ -14,7 +14,10 @@ export SDC_FILE = constraints/vxu_top4_flow.sdc
 export TOP_FLOW_SDC = $(SDC_FILE)
 
 # PLACEMENT
+# Spare clusters sited in the east band or the issue control region join that fence region's group, so that the
+# legalizer keeps them at their sites.
 export POST_DETAIL_PLACE_TCL = $(TOP_SPARE_FLOW_DIR)/spares.tcl
+export SPARE_FENCE_GROUPS = 1
 
 # CLOCK TREE
 # The respin's trunk and balance: one delay stage ahead of every tile's clock pin. The derivative's balance, tile by

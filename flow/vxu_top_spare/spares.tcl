@@ -22,6 +22,9 @@ set spare_rows 1
 # virus. Held without that rule, clusters in the full north band were pushed up to 21 um from their sites.
 set spare_fixed_logic 1
 set spare_gap 6
+
+# Clusters sited in the east band or the issue control region join its group (the level's configuration decides).
+set spare_fence_groups [expr { [info exists ::env(SPARE_FENCE_GROUPS)] && $::env(SPARE_FENCE_GROUPS) }]
 source flow/common/spare_cells.tcl
 
 # The trunk then legalizes its held cells around the fixed spares.
