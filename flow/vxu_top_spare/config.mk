@@ -14,10 +14,12 @@ export SDC_FILE = constraints/vxu_top4_flow.sdc
 export TOP_FLOW_SDC = $(SDC_FILE)
 
 # PLACEMENT
-# Spare clusters sited in the east band or the issue control region join that fence region's group, so that the
-# legalizer keeps them at their sites.
+# The clusters sited in the east band or the issue control region stay outside those fence regions, where the
+# legalizer puts them, as in the release run. With them in the regions' groups (SPARE_FENCE_GROUPS = 1) every
+# cluster stood at its site, but the metal-only ECO trial found no AND gate with its margins within 10 um of a
+# cluster, and at 20 um its route left seven spacing violations at the cluster's pins.
 export POST_DETAIL_PLACE_TCL = $(TOP_SPARE_FLOW_DIR)/spares.tcl
-export SPARE_FENCE_GROUPS = 1
+export SPARE_FENCE_GROUPS = 0
 
 # CLOCK TREE
 # The respin's trunk and balance: one delay stage ahead of every tile's clock pin. The derivative's balance, tile by
