@@ -663,8 +663,12 @@ cases that the release asks its checks to catch.
        premise wrong at one cluster: ``spare_top_c78`` of the eight-tile top
        lies in two parts about 28 um apart, and one or two cells are 20.1 to
        23.3 um from the nearest spare of seven kinds (limit 20 um). The tile
-       and the derivative keep every kind within their limits. The split
-       cluster stays in this release, listed as open.
+       and the derivative keep every kind within their limits. The cause
+       is the fence regions, which keep the spares out. A flow option that
+       puts such clusters into the regions' groups was tried and left off
+       at both tops (it cost the derivative hold cells and its correlation
+       check, and the eight-tile trial a routable pick). The split cluster
+       stays in this release, listed as open.
      - spare-cell check, figures by kind (run record "Spare distance by
        kind")
    * - S10

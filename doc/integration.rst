@@ -627,7 +627,10 @@ cluster, ``spare_top_c78`` at (253.67, 128.12 um), lies in two parts about
 28 um apart (NAND2, NOR2, inverters and AOI22 at about x = 239 um; buffers,
 OAI22, XOR2, flop and tie cell at about x = 267 um), and one or two cells
 between them are up to 23.3 um from a spare of seven of the kinds. An ECO
-there takes the part that holds the kind it needs.
+there takes the part that holds the kind it needs. The tops' fence regions
+(the east band and the issue control region) keep spares out, so 17
+clusters of each top stand just outside them, up to about 14 um from their
+sites; the maps show where.
 
 .. image:: images/spare/vxu_tile_spare.png
 

@@ -1139,6 +1139,13 @@ build (run record ``Spare levels``):
   cells) lands beside its site in one row.
 - The spares are fixed at once, and the trunk's held buffers and gates are
   legalized around them.
+- The east band and the issue control logic are fence regions, which the
+  legalizer keeps every cell outside their groups out of, so it pushes a
+  cluster sited in one over the edge: 17 clusters of each top, up to about
+  14 um, and one cluster of the eight-tile top split in two parts 28 um
+  apart. The flow can put such clusters into the regions' groups
+  (``SPARE_FENCE_GROUPS``); it is off at both tops, for the reasons in the
+  run record ``Spare distance by kind``.
 
 Global placement still spreads the tops' cells over the tiles' outlines,
 which asked for 180 clusters, so the sites are taken from the legal

@@ -227,9 +227,13 @@ What stays open
   reports the distance to the nearest spare of each kind as a figure. In
   the eight-tile top the cluster ``spare_top_c78`` lies in two parts about
   28 um apart, and one or two cells lie 20.1 to 23.3 um from the nearest
-  spare of seven kinds (run record ``Spare distance by kind``). A top
-  cluster's two buffers give about 24 ps at FF for a hold fix (review S6,
-  S9).
+  spare of seven kinds (run record ``Spare distance by kind``). The cause
+  is the tops' fence regions, which keep the spares out; a flow option
+  that puts such clusters into the regions' groups kept every cluster at
+  its site but cost the derivative hold cells and its correlation check,
+  and left the eight-tile trial without a routable pick, so it is off at
+  both tops. A top cluster's two buffers give about 24 ps at FF for a hold
+  fix (review S6, S9).
 - The trial keeps the function with a NAND and inverters only. No spare
   flop, clock leaf, chain, RTL patch, tile edit carried into a top or
   derivative trial was tried, and the trial's sign-off covers the frozen

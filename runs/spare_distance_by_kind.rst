@@ -76,7 +76,49 @@ are within 17 um of the cluster's centre but 20.1 to 23.3 um from the
 nearest spare of seven kinds. The placement record lists the site in a
 stretch of row that was free before legalization, and the placed database
 of the spare stage (``3_5_place_dp.odb``) still holds only a tap cell in
-that row from x = 245 to 262 um; why the detailed placer moved the
-cluster's cells about 14 um to each side was not traced. The tie cell in the right-hand
+that row from x = 245 to 262 um. The cause, a fence region, and the runs
+that tried a change follow. The tie cell in the right-hand
 part drives the inputs of the left-hand part over about 28 um, which is
 legal and keeps them tied.
+
+Cause and change
+----------------
+
+The site of ``spare_top_c78`` lies inside the issue control region, a fence
+(``INCLUSIVE``) region that the eight-tile top's floorplan sets for the
+decode logic, as the east band is for the register domain. The legalizer
+keeps every cell that is not in a fence region's group out of it, so it
+moved the cluster's cells to the nearest free sites outside: below the
+fence at about x = 239 um and east of it at x = 267.3 um. A single spare
+cell put back at the site and legalized again went to the same places.
+The same rule had moved 17 clusters of each top, those sited in the east
+band or the issue control region, up to about 14 um, most in one piece
+just outside the east band's west edge.
+
+From commit ``cdbad72`` a cluster sited in a fence region can join the
+region's group (``flow/common/spare_cells.tcl``, set by the level's
+``SPARE_FENCE_GROUPS``). Two runs of ``make signoff`` tried it; neither
+gives the released layouts, and both levels now leave it off.
+
+- Run on ``cdbad72``, both tops with the rule. The eight-tile top passed
+  sign-off (154.84 mW, setup +23.2 ps, hold +5.3 ps, 1,504 hold cells) and
+  every project check. Every cluster stood within 1.5 um of its site, the
+  largest box was 3.24 x 1.62 um, the farthest logic cell lay 16.28 um from
+  a cluster and every kind within 18.14 um. The derivative passed sign-off
+  (79.51 mW, +42.5 ps, +2.4 ps) but spent 888 hold cells against 534, and
+  its correlation check failed: its repair read the hold of a scan link
+  (``u_control_cross.copy[3]`` from
+  ``u_result.g_slice[4].g_first_pass.hold_data[26]``) 9.54 ps above
+  sign-off's 2.44 ps, over the 8 ps margin that the check holds.
+- Run on ``0065143``, the rule in the eight-tile top only. Every level
+  passed sign-off and every project check on the tops, but the metal-only
+  ECO trial on the eight-tile top found no cluster with an AND gate of its
+  margins within 10 um: only 2 AND gates in the top have them. With a
+  20 um search it picked ``spare_top_c80``, and the route of the new AND
+  net left seven spacing and end-of-line violations on M2 at the cluster's
+  pins, against a held neighbour and the tie net; a second router call,
+  tried once by hand on a copy of the stage, left the same seven.
+
+The released layouts keep the clusters where the first run put them. The
+rule, with a trial that finds its cells in such a layout, is left for a
+later release.

@@ -96,7 +96,12 @@ Open, and weaknesses we know of:
   In the eight-tile top the cluster `spare_top_c78` was legalized in two parts about 28 um apart,
   and one or two cells between them lie 20.1 to 23.3 um from the nearest spare of seven kinds
   (limit 20 um; run record "Spare distance by kind"); the tile and the derivative keep every kind
-  within their limits. A cluster in a top holds two buffers for hold fixes (about 24 ps at FF),
+  within their limits. The cause is the tops' fence regions (east band, issue control), which keep
+  the spares out and pushed 17 clusters of each top up to about 14 um from their sites. Putting
+  those clusters into the regions' groups (`SPARE_FENCE_GROUPS`, off at both tops) kept every
+  cluster at its site, but raised the derivative's hold cells from 534 to 888 and failed its
+  correlation check, and in the eight-tile top left the ECO trial without an AND gate near a
+  cluster and, searched farther, with seven router violations. A cluster in a top holds two buffers for hold fixes (about 24 ps at FF),
   short of the issue inputs' need (review S6, S9).
 - The trial keeps the function with a NAND and inverters only: no spare flop, clock leaf, chain, RTL
   patch or tile edit carried into a top, and no derivative trial. Its sign-off covers the frozen base
