@@ -94,6 +94,14 @@ What changed
   three new levels and runs the project's checks on both new tops, the
   probes and the trial. ``make released-signoff`` signs off the earlier
   levels as their releases did.
+- After the release run, without changing a product: the spare-cell check
+  reports the distance to the nearest spare of each kind and the largest
+  cluster box (run record ``Spare distance by kind``); the landing check
+  stops at once, with the figure, when less than 12 GB is free under
+  ``build/``; and a flow option puts the tops' clusters sited in a fence
+  region into its group, tried in two further runs and left off (run
+  record ``Release 1.6 sign-off run``, Runs after the release run). The
+  three levels rebuild to the release run's final DEFs byte for byte.
 
 What it holds
 -------------

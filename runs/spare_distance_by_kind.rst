@@ -109,7 +109,8 @@ gives the released layouts, and both levels now leave it off.
   its correlation check failed: its repair read the hold of a scan link
   (``u_control_cross.copy[3]`` from
   ``u_result.g_slice[4].g_first_pass.hold_data[26]``) 9.54 ps above
-  sign-off's 2.44 ps, over the 8 ps margin that the check holds.
+  sign-off's 2.44 ps, over the 8 ps margin that the check holds. The
+  eight-tile trial stopped at its pick, as in the next run.
 - Run on ``0065143``, the rule in the eight-tile top only. Every level
   passed sign-off and every project check on the tops, but the metal-only
   ECO trial on the eight-tile top found no cluster with an AND gate of its

@@ -22,7 +22,9 @@ issue pins north, results south, registers east. The integration notes map its 1
 
 The design is signed off at release 1.6: one `make signoff` from a clean checkout of `ded8a2c`, with
 `build/` empty, gave SIGNOFF PASS at the three levels below, every project check passed on both tops,
-and `signoff/pending` is empty.
+and `signoff/pending` is empty. Later commits change no product: the three levels rebuild to that
+run's final DEFs byte for byte (checked on development rebuilds), and the checks added since (the
+spare-flop clock rule's probe, the spare distance by kind) were run on that run's build.
 
 | product | level | release, commit | sign-off configuration | hand-off target |
 |---|---|---|---|---|
@@ -150,7 +152,9 @@ sampling. From a clean checkout of `8f3fcac` with an empty HOME it took 28.9 min
 command on each and then the project's own checks on the spare tile and both spare tops, the
 spare-cell check's bad copies, the spare-flop clock rule's probe, the GDS tile comparison's probe
 and the metal-only ECO trial.
-It took 86 minutes from a clean checkout of `ded8a2c` (run record "Release 1.6 sign-off run").
+It took 86 minutes from a clean checkout of `ded8a2c` (run record "Release 1.6 sign-off run"), before
+the probe was added; runs on `cdbad72` and `0065143`, which tried a flow option since left off, took
+85 and 93 minutes.
 Build results go to `build/`.
 
 | level | build | sign-off | own checks |
