@@ -144,8 +144,9 @@ The test command is `make ci`, which `.ci/run` calls: sign-off's lock, design an
 every level (with mutants and coverage of the tile and the top), the flows of every level at full
 size through detailed routing, the spare levels included, with flow checks, equivalence,
 `signoff --early` and the spare-cell check, the simulator scripts, scan shift and the tile's fault
-sampling. From a clean checkout of `8f3fcac` with an empty HOME it took 28.9 minutes (43 passed,
-0 failed) beside the release run of `make signoff`, and 27.6 minutes alone on `bc20f2e`.
+sampling. It first checks that 12 GB are free under `build/`. From a clean checkout of `ecdb620`
+with an empty HOME it took 33.2 minutes (45 passed, 0 failed) beside a run of `make signoff`
+(later commits are documents only); on `8f3fcac`, beside the release run, 28.9 minutes (43 passed).
 
 `make signoff` rebuilds the final DEFs of releases 1.0 to 1.5 and compares them with their record
 (`make released-defs`), builds the three spare levels from the sources to GDS, runs the sign-off
