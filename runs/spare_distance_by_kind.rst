@@ -118,7 +118,8 @@ gives the released layouts, and both levels now leave it off.
   20 um search it picked ``spare_top_c80``, and the route of the new AND
   net left seven spacing and end-of-line violations on M2 at the cluster's
   pins, against a held neighbour and the tie net; a second router call,
-  tried once by hand on a copy of the stage, left the same seven.
+  tried once on a copy of the stage outside the committed flow, left the
+  same seven.
 
 The released layouts keep the clusters where the first run put them. The
 rule, with a trial that finds its cells in such a layout, is left for a

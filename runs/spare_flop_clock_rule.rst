@@ -30,7 +30,7 @@ Run on the final DEF of the release 1.6 sign-off run (commit ``ded8a2c``):
 ``design_clock_tied`` moves the clock pin of the design register
 ``t0_a[0]$_DFF_P_`` onto ``spare_tile_c00_tie``: the new rule counts 35 spare
 clock pins, not 36, and fails on the register. The rule before this change,
-run once by hand on the same copy, counted 36 and still failed the item, on
+run once on the same copy, counted 36 and still failed the item, on
 the four endpoints (``D``, ``SE``, ``SI`` and one more) that the lost clock
 leaves unconstrained; the new rule fails on the clock pin itself.
 
