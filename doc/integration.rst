@@ -44,10 +44,13 @@ synchronizers.
 
 The skew rule is the one figure that the chip must hold at the block's pins.
 The two rising edges must lie within 20 ps of each other at every corner, in
-either direction. The block's constraints add these 20 ps to the setup and
-hold uncertainty of every path between the two clocks (40 ps of setup and
-28 ps of hold in all). Chip timing must check the rule, because the Liberty
-view of the top has no internal paths between its two clock pins.
+either direction, and so must the falling edge of ``s_axi_aclk`` and the
+``clk`` rising edge between its rising edges. The falling edge matters
+because a latch on the path from ``rst_n`` to the AXI ready outputs closes
+on it. The block's constraints add these 20 ps to the setup and hold
+uncertainty of every path between the two clocks (40 ps of setup and 28 ps
+of hold in all). Chip timing must check the rule, because the Liberty view
+of the top has no internal paths between its two clock pins.
 
 Inside the block, the top's clock tree balances its own core registers onto
 the latency of the tiles' registers, so that the paths into and out of the
@@ -96,11 +99,25 @@ We derived the lengths from the reset paths in the RTL:
   testbench applies, alone, together and in every cycle of a transfer
   between the clocks, and shorter ones are not tested.
 
-The AXI ready outputs fall at the first register edge that samples
-``s_axi_aresetn`` low, and within three core cycles of ``rst_n`` falling, so
-the slave stops taking transfers while either domain is in reset. The
-interface specification, section Requests that meet, gives which writes
-close to a reset still act.
+The AXI ready outputs, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low in
+every cycle in which ``s_axi_aresetn`` is low. They take it through a
+combinational path, which the top's Liberty view carries as an arc from
+``s_axi_aresetn`` to each of the five outputs. The chip's reset controller
+must drive ``s_axi_aresetn`` to arrive within its input budget of 600 ps
+after the register edge, and the outputs must be valid 600 ps before the
+next one. That leaves 160 ps of the register cycle for the arc, less the
+clock uncertainty.
+
+``rst_n`` reaches ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
+through a latch that is open while ``s_axi_aclk`` is high, and the Liberty
+view carries that path as an arc from ``rst_n`` to the three outputs. The
+chip must drive ``rst_n`` to arrive within its input budget of 300 ps after
+the core edge. Where that edge is a register edge, the latch is open and the
+ready outputs must be valid 600 ps before the next register edge, which
+leaves 460 ps for the arc, less the uncertainty between the clocks. The
+edges at which the ready outputs fall and rise under each reset are given in
+the interface specification, section Resets, and the writes close to a reset
+that still act in its section Requests that meet.
 
 Scheduling
 ----------

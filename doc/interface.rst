@@ -78,7 +78,7 @@ Ports
    * - ``err_irq``
      - out
      - 1
-     - level interrupt: any status bit set while ``CTRL.IRQ_EN`` is 1
+     - level interrupt: any ``STATUS`` error bit [4:0] set while ``CTRL.IRQ_EN`` is 1
    * - ``s_axi_aclk``
      - in
      - 1
@@ -134,16 +134,22 @@ Clocks
 ------
 
 ``s_axi_aclk`` is made from ``clk`` by the core's clock controller. Each of its
-rising edges coincides with every other rising edge of ``clk``. At the block
-pins the two rising edges must lie within 20 ps of each other at every
-corner, in both directions. The block's constraints add this figure to the
-setup and hold uncertainty of every path between the two clocks, and chip
-integration must check it. Transfers between the two domains are timed
-paths, with no synchronizers.
+rising edges coincides with every other rising edge of ``clk``, and it is
+high for the first core cycle of each register cycle and low for the
+second. At the block pins, every rising edge of ``s_axi_aclk`` must lie
+within 20 ps of its ``clk`` rising edge at every corner, in both directions.
+Its falling edge must lie within 20 ps of the ``clk`` rising edge between
+its rising edges, because a latch on the path from ``rst_n`` to the ready
+outputs closes on it. The block's constraints model ``s_axi_aclk`` with a
+waveform of 0 and 680 ps on a 1,360 ps period and add the 20 ps to the
+setup and hold uncertainty of every path between the two clocks. Chip
+integration must check both rules. Transfers between the two domains are
+timed paths, with no synchronizers.
 
 Because the register clock runs at half the core rate, a register-domain
-output holds for two core cycles and the register domain samples a
-core-domain value on alternate core edges only.
+output holds for two core cycles, except the ready outputs under a core
+reset (see Resets), and the register domain samples a core-domain value on
+alternate core edges only.
 
 Operations
 ----------
@@ -336,7 +342,7 @@ once, on the next accepted operation of the unit's class.
    * - 4
      - ``CHECK``
      - any
-     - the predicted residue of the element holding bit ``BIT`` is off by one
+     - the predicted residue of the result element holding bit ``BIT`` is off by one
    * - 5
      - ``PARITY``
      - any
@@ -356,9 +362,12 @@ in reads accepted after edge b. When the operation that takes the fault is
 issued in cycle n, they read 0 in reads accepted at edge n + 3 or later.
 
 An arming write while an injection is pending is ignored whole, fields
-included. A write with ``ARM`` at 0 while one is pending changes the fields
-that read back, and the pending injection keeps the fields it was armed
-with. A write that arms unit 6 or 7 stores the fields and arms nothing.
+included, whatever its unit. A write with ``ARM`` at 0 while one is pending
+changes the fields that read back, and the pending injection keeps the
+fields it was armed with. A write that arms unit 6 or 7 while none is
+pending stores the fields and arms nothing. An arm that a reset stops reads
+1, and refuses a second arm, until the reset cancels it. The edges are
+given in the section Requests that meet.
 
 Errors
 ------
@@ -402,14 +411,15 @@ one edge:
 An event that reaches collection at edge e sets its ``STATUS`` bit at edge
 e + 1, and is written to the first-error log at the same edge if the log is
 empty. Its counter takes it at edge e + 2. ``OPS`` counts a result at edge
-m + 2, where m is the cycle in which its check flag is driven, and
-``err_irq`` follows ``STATUS`` one edge later.
+m + 2, where m is the cycle in which its check flag is driven. ``err_irq``
+follows ``STATUS`` one edge later, and follows an ``IRQ_EN`` written at
+edge b from edge b + 5.
 
 Several events that reach collection at one edge are all counted, and the
 log takes the one with the lowest kind. Among residue errors it takes the
 lowest slice, then the lowest element. For a parity error the log names the
 lowest failing byte: its slice, and as element the byte's lane within the
-slice divided by the element's size in bytes.
+slice divided by the result element's size in bytes.
 
 Registers
 ---------
@@ -500,8 +510,11 @@ Field notes:
 - ``ID`` [7:4] holds ``TILES`` (8 reads 0x5658_0180).
 - ``STATUS`` [4:0] bits are set by events and cleared by writing 1.
 - ``LOG`` is cleared by writing 1 to bit 31. Its element field is the index of
-  the failing element within its slice (0 to 15). For issue-time errors, slice
-  and element are 0, and opcode and width are those of the dropped issue.
+  the failing result element within its slice (0 to 15), and the result
+  element is ``2w`` bits for multiply and the sum's width for sum-across. For
+  check errors, opcode and width code are those of the operation whose
+  result failed. For issue-time errors, slice and element are 0, and opcode
+  and width are those of the dropped issue.
 - ``INJECT`` reads back its fields, and ``ARM`` equals ``STATUS.INJ_PENDING``.
 - ``OPS`` is 48 bits and wraps. The ``OPS_HI`` copy is taken at the edge that
   accepts the ``OPS_LO`` read, so the two reads form one value.
@@ -516,8 +529,8 @@ A ``CTRL`` write that takes effect at edge b is used by the core from cycle
 b + 4. Operations in flight when ``CTRL`` changes have their check flags
 formed under whichever setting the core holds at that time. A software
 clear (``STATUS``, ``LOG`` or ``COUNT_CLEAR``) that takes effect at edge b
-acts on ``STATUS`` and ``LOG`` at edge b + 6 and on the counters and ``OPS``
-at edge b + 7.
+acts on ``STATUS`` and ``LOG`` at edge b + 2 and on the counters and ``OPS``
+at edge b + 3.
 
 AXI4-Lite behaviour
 -------------------
@@ -527,7 +540,7 @@ AXI4-Lite behaviour
   and no response is waiting, and ``s_axi_wready`` likewise for data. The
   write takes effect at the register edge at which the later of the two is
   accepted (edge b), and ``s_axi_bvalid`` is high from edge b until
-  ``s_axi_bready``.
+  ``s_axi_bready``, so the earliest B handshake is at edge b + 2.
 - A read address is accepted while no read data is waiting. ``s_axi_rvalid``
   is high from the edge that accepts the address and holds the data until
   ``s_axi_rready``.
@@ -536,6 +549,8 @@ AXI4-Lite behaviour
 - The slave completes at most one write in two register cycles, so a clear,
   arm or counter clear written back to back is seen as two requests, and each
   ``CTRL`` value lasts at least four core cycles.
+- Either reset holds the ready outputs low, and a register reset holds
+  ``s_axi_bvalid`` and ``s_axi_rvalid`` low as well (see Resets).
 
 Resets
 ------
@@ -561,23 +576,29 @@ Core reset alone:
 - ``CTRL`` and the ``INJECT`` fields keep their values. The core uses the
   default ``CTRL`` from cycle r + 2 and ``CTRL`` again from cycle q + 4.
 - The AXI ready outputs (``s_axi_awready``, ``s_axi_wready`` and
-  ``s_axi_arready``) are low from edge f, the first register edge after edge
-  r (r + 1 or r + 2). A handshake at edge f is still accepted where the ready
-  output was high in cycle f - 1, and it is the last one until the ready
-  outputs rise again. They rise at the first register edge e with ``rst_n``
-  high in cycles e - 2 and e - 1, which is the first register edge after
-  edge q + 1.
+  ``s_axi_arready``) take ``rst_n`` through a latch that is open while
+  ``s_axi_aclk`` is high and holds while it is low. In the first core cycle
+  of a register cycle they follow ``rst_n`` of that cycle once it arrives,
+  and in the second they keep ``rst_n`` of the first. Edge f is the first
+  register edge after edge r (r + 1 or r + 2).
+- Where f is r + 2, the ready outputs fall in cycle r once ``rst_n``
+  arrives and are low in cycle r + 1, so no handshake happens at edge f.
+  Where f is r + 1, they stay high through cycle r, and a handshake at edge
+  f is still accepted. It is the last one until the ready outputs rise
+  again.
+- The ready outputs rise at the first register edge e with ``rst_n`` high
+  in cycles e - 2 and e - 1, which is the first register edge after edge
+  q + 1.
 - An issue in cycle q is accepted and completes with the latency above, and
   its check flag is formed under ``CTRL``.
 
 Register reset alone:
 
-- The ready outputs are low in every cycle in which ``s_axi_aresetn`` is low,
-  so no address or data handshake happens at edge a. ``bvalid`` and
-  ``rvalid`` are registers, so a response still waiting completes at edge a
-  if its ready input is high in the cycle before, and is dropped otherwise.
-  From edge a until edge z every AXI output is low, and the ready outputs can
-  rise at edge z.
+- The ready outputs, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low in every
+  cycle in which ``s_axi_aresetn`` is low, so no handshake of any channel
+  happens at edge a. A response still waiting never completes at edge a and
+  is dropped. From edge a until edge z every AXI output is low, and the
+  ready outputs can rise at edge z.
 - A write channel accepted before edge a and still held is dropped, and the
   ``OPS_HI`` copy takes its reset value at edge a.
 - ``CTRL`` and the ``INJECT`` fields take their reset values at edge a, and
@@ -596,7 +617,7 @@ Requests that meet
 The table gives the outcome wherever two requests can meet on one register
 or resource. The design fixes every one of them, so no order is free. Edges
 are core edges, b or x is the edge at which the write named takes effect,
-and r, q, a and z are as in the section Resets.
+and r, q, f, a and z are as in the section Resets.
 
 .. list-table::
    :header-rows: 1
@@ -607,9 +628,12 @@ and r, q, a and z are as in the section Resets.
    * - a read and a write of one register, accepted at one edge
      - The read returns the value from before the write, for ``CTRL``, the
        ``INJECT`` fields and ``ARM`` alike.
-   * - reads of ``STATUS``, ``LOG`` or a counter after a clear of it at edge b
-     - Reads accepted at edges b to b + 6 return the value without the
-       clear, and reads accepted at edge b + 8 or later see it.
+   * - reads of ``STATUS``, ``LOG``, a counter or ``OPS`` after a clear of it
+       at edge b
+     - Reads accepted at edges b and b + 2 return the value without the
+       clear, and reads accepted at edge b + 4 or later see it. The earliest
+       B handshake is at edge b + 2, so every read accepted after the
+       write's response sees the clear.
    * - write address and write data in different cycles
      - The write takes effect at the edge of the later handshake, with the
        data and strobes of the write data channel. The held channel's ready
@@ -621,15 +645,15 @@ and r, q, a and z are as in the section Resets.
        by a read accepted at edge e + 2, and in its counter by a read
        accepted at edge e + 3.
    * - a ``STATUS`` clear and an event of a kind that it clears
-     - An event that reaches collection at edge b + 5 or later keeps its bit
-       set. One that reached collection at edge b + 4 or earlier is cleared.
+     - An event that reaches collection at edge b + 1 or later keeps its bit
+       set. One that reached collection at edge b or earlier is cleared.
    * - a ``LOG`` clear and an event
-     - An event that reaches collection at edge b + 5 is written to the log
-       at edge b + 6. The log entry of an earlier event is cleared.
+     - An event that reaches collection at edge b + 1 is written to the log
+       at edge b + 2. The log entry of an earlier event is cleared.
    * - a ``COUNT_CLEAR`` and an event or a result
      - Each counter then holds exactly the increments of events that reach
-       collection at edge b + 5 or later, and ``OPS`` the results whose check
-       flag is driven in cycle b + 5 or later.
+       collection at edge b + 1 or later, and ``OPS`` the results whose check
+       flag is driven in cycle b + 1 or later.
    * - several events at one edge
      - All are counted, and the log takes the lowest kind, as in the section
        Errors.
@@ -642,29 +666,40 @@ and r, q, a and z are as in the section Resets.
        This holds close to a reset as well, where the rows below say that
        the values are written. The injection is no longer pending once an
        operation issued in cycle x - 3 or earlier has taken it, or from
-       edge r + 2 of a core reset, which cancels it. A write that is not
-       refused writes its fields and arms, unless a reset stops the arm as
-       the rows below state.
-   * - a clear, counter clear or arm written at edge x, and a core reset
-     - It acts only if ``rst_n`` is high in cycles x - 2 to x + 3. An arm
-       that acts can be taken by an operation issued in cycles x + 4 to
-       r - 1. Where an injection is pending when the reset starts, an arm
-       at edge f is therefore refused whole if f is r + 1, and writes its
-       fields without arming if f is r + 2. No write takes effect after
-       edge f until the ready outputs rise, and an arm that takes effect
-       then acts normally.
-   * - a clear, counter clear or arm written at edge x, and a register reset
-     - It acts only if edges x + 2 and x + 4 sample ``s_axi_aresetn`` high.
-       An arm that acts can be taken by an operation issued in cycles x + 4
-       to a - 1.
-   * - a clear, counter clear or arm written at edge x, and both resets
-     - It acts only if both conditions above hold.
-   * - a write or read whose handshake is at edge f of a core reset
-     - A register reset that holds the ready outputs low in cycle f - 1
-       refuses it. Otherwise the write takes effect at edge f. Its ``CTRL`` and ``INJECT`` values
-       are written, and a clear, counter clear or arm in it does not act,
-       because ``rst_n`` is low in cycle f - 1. A read returns the
-       registers as they were just before edge f.
+       edge r + 2 of a core reset or edge a of a register reset, which
+       cancel it. A write that is not refused writes its fields and arms,
+       unless a reset stops the arm as the rows below state.
+   * - a clear or counter clear written at edge x, and a core reset
+     - It acts only if ``rst_n`` is high in cycles x - 2 and x - 1. A core
+       reset that starts later clears those registers itself at its edge
+       r + 2.
+   * - an arm written at edge x, and a core reset
+     - It acts only if ``rst_n`` is high in cycles x - 2 to x + 3, and can
+       then be taken by an operation issued in cycles x + 4 to r - 1. An arm
+       that the reset stops reads 1, and refuses a second arm, until the
+       reset cancels it at edge r + 2. Where f is r + 1, an arm at edge f is
+       therefore refused whole if an injection is pending, and is stopped
+       otherwise. No other write takes effect after edge r until the ready
+       outputs rise, and an arm that takes effect then acts normally.
+   * - a clear or counter clear written at edge x, and a register reset
+     - It acts. A register reset never stops a clear or counter clear once
+       its write has taken effect.
+   * - an arm written at edge x, and a register reset
+     - It acts only if edges x + 2 and x + 4 sample ``s_axi_aresetn`` high,
+       and can then be taken by an operation issued in cycles x + 4 to
+       a - 1. An arm that the reset stops reads 1, and refuses a second arm,
+       until the reset cancels it at edge a.
+   * - a clear or counter clear written at edge x, and both resets
+     - It acts only if the condition for a core reset holds.
+   * - an arm written at edge x, and both resets
+     - It acts only if the conditions for both resets hold.
+   * - a write or read at edge f of a core reset
+     - Where f is r + 2, no handshake happens at edge f. Where f is r + 1,
+       the handshake is accepted unless a register reset holds the ready
+       outputs low in cycle r. The write then takes effect at edge f. Its
+       ``CTRL`` and ``INJECT`` values are written, and a clear, counter clear
+       or arm in it does not act, because ``rst_n`` is low in cycle r. A
+       read returns the registers as they were just before edge f.
    * - a ``CTRL`` or ``INJECT`` write close to a core reset
      - The values are written at edge x wherever the later handshake is
        accepted, even where a clear or arm in the same write does not act.
@@ -676,17 +711,22 @@ and r, q, a and z are as in the section Resets.
      - Each has its own effects above. The AXI ready outputs rise at the
        later of the two edges given for each reset alone.
 
-Release 1.0
------------
+Earlier releases
+----------------
 
-The register port of release 1.0 differs at two edges, and is otherwise as
-specified here. Under a core reset its ready outputs fall at the first
-register edge after edge r + 1, so where r + 1 is a register edge a handshake
-is still accepted at edge r + 3. Under a register reset a handshake at edge a
-is accepted and lost. Release 1.1 closes both, and edge f of a core reset is
-the earliest edge at which the ready outputs can fall within the port
-budgets (``rst_n`` arrives 300 ps into cycle r, and the ready outputs must
-be valid 600 ps before edge f).
+The register port of release 1.0 differs from that of release 1.1 at two
+edges, and is otherwise the same. Under a core reset its ready outputs fall
+at the first register edge after edge r + 1, so where r + 1 is a register
+edge a handshake is still accepted at edge r + 3. Under a register reset a
+handshake at edge a is accepted and lost. Release 1.1 closes both.
+
+The register port of releases 1.1 to 1.6 differs from the one specified
+here in three ways. A software clear that takes effect at edge b acts on
+``STATUS`` and ``LOG`` at edge b + 6 and on the counters and ``OPS`` at edge
+b + 7, and reads accepted up to edge b + 6 return the value without it.
+Under a core reset a handshake at edge f is accepted where f is r + 2 as
+well as r + 1. Under a register reset a response still waiting completes at
+edge a if its ready input is high in the cycle before.
 
 Tile partition
 --------------
