@@ -84,3 +84,15 @@ top-spare-equiv: $(TOP_SPARE)/vxu_top_final.def $(TOP_SPARE_NETLIST)
 
 top4-spare-equiv: $(TOP4_SPARE)/vxu_top4_final.def $(TOP4_SPARE_NETLIST)
 	$(call prove,$(TOP4_SPARE_CONFIG),$(TOP4_SPARE),vxu_top4,$(TOP4_EQUIV_FILES),$(TOP4_SPARE_RESULTS)/6_final.odb,clk s_axi_aclk,vxu_tile)
+
+# RELEASE 1.7 TOPS
+# The tops of release 1.7 are proved against their own patched copies, the latch of the register port included.
+TOP_PORT_EQUIV_FILES  = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/vxu_top_port.json 2>/dev/null)
+TOP4_PORT_EQUIV_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/vxu_top4_port.json 2>/dev/null)
+
+.PHONY: top-port-equiv top4-port-equiv
+top-port-equiv: $(TOP_PORT)/vxu_top_final.def $(TOP_PORT_NETLIST)
+	$(call prove,$(TOP_PORT_CONFIG),$(TOP_PORT),vxu_top,$(TOP_PORT_EQUIV_FILES),$(TOP_PORT_RESULTS)/6_final.odb,clk s_axi_aclk,vxu_tile)
+
+top4-port-equiv: $(TOP4_PORT)/vxu_top4_final.def $(TOP4_PORT_NETLIST)
+	$(call prove,$(TOP4_PORT_CONFIG),$(TOP4_PORT),vxu_top4,$(TOP4_PORT_EQUIV_FILES),$(TOP4_PORT_RESULTS)/6_final.odb,clk s_axi_aclk,vxu_tile)

@@ -51,3 +51,11 @@ top-spare-flow-check: $(TOP_SPARE)/vxu_top_final.def
 
 top4-spare-flow-check: $(TOP4_SPARE)/vxu_top4_final.def
 	$(call check_flow,$(TOP4_SPARE_CONFIG),$(TOP4_SPARE),vxu_top4,final,$(TOP4_SPARE_LEFS),constraints/vxu_top4_flow.sdc,R0)
+
+.PHONY: top-port-flow-check top4-port-flow-check
+
+top-port-flow-check: $(TOP_PORT)/vxu_top_final.def
+	$(call check_flow,$(TOP_PORT_CONFIG),$(TOP_PORT),vxu_top,final,$(TOP_PORT_LEFS),constraints/vxu_top4_flow.sdc,R0)
+
+top4-port-flow-check: $(TOP4_PORT)/vxu_top4_final.def
+	$(call check_flow,$(TOP4_PORT_CONFIG),$(TOP4_PORT),vxu_top4,final,$(TOP4_PORT_LEFS),constraints/vxu_top4_flow.sdc,R0)
