@@ -184,6 +184,9 @@ tile-ci: tile-check tile-early tile-final
 -include flow/spare_check.mk
 -include flow/handoff_spare.mk
 -include eco/metal_eco.mk
+-include flow/vxu_top_port/rules.mk
+-include flow/vxu_top4_port/rules.mk
+-include flow/handoff_port.mk
 
 # CHECKS
 include tools/flow_checks.mk
@@ -231,21 +234,22 @@ ci:
 
 # SIGN-OFF
 # The earlier levels' final DEFs are rebuilt and compared byte for byte with their release runs' (released-defs).
-# Then the three levels of release 1.6 go from their sources to GDS, with the sign-off command on each, the tile
-# first, and the project's own checks run on the spare tile and both spare tops, with the bad copies of the
-# spare-cell check and the GDS tile comparison, and the metal-only ECO trial. The project's own checks all run,
-# whichever fails, and the target fails if one did.
+# Then the three levels of release 1.7 go from their sources to GDS, with the sign-off command on each, the tile
+# first, and the project's own checks run on the spare tile and both tops, with the bad copies of the spare-cell check
+# and the GDS tile comparison, and the metal-only ECO trial on the tile. The project's own checks all run, whichever
+# fails, and the target fails if one did.
 .PHONY: signoff released-signoff released-defs released-record timing-excerpts
 signoff:
 	$(MAKE) released-defs
 	$(MAKE) tile-spare-signoff
-	$(MAKE) top-spare-signoff
-	$(MAKE) top4-spare-signoff
-	$(MAKE) -k tile-spare-checks top-spare-checks top4-spare-checks spare-cells-probe tied-clock-probe gds-tile-probe \
-	  tile-spare-trial-signoff top-spare-trial-signoff trial-moved-probe
+	$(MAKE) top-port-signoff
+	$(MAKE) top4-port-signoff
+	$(MAKE) -k tile-spare-checks top-port-checks top4-port-checks spare-cells-probe tied-clock-probe gds-tile-probe \
+	  tile-spare-trial-signoff trial-moved-probe
 
 # The sign-off of releases 1.0 to 1.5 as their release runs made it: the tile and the top to GDS, the ECO of the
 # top, the respin and the derivative, the sign-off command on each, and the project's checks on the four tops.
+# Release 1.6's sign-off is that of make signoff at its release, on the spare levels (release-1.6-signoff).
 released-signoff:
 	$(MAKE) tile-signoff
 	$(MAKE) top-signoff
@@ -255,9 +259,18 @@ released-signoff:
 	$(MAKE) -k flat-timing slvt-share four-state two-pass top4-two-pass tile-scan top-scan tile-faults tile-ir \
 	  top-ir handoff timing-excerpts top-eco-checks top-eco-image respin-checks top4-checks
 
-# Final DEFs of the released levels, against the record written from release 1.5's release run (released-record)
+.PHONY: release-1.6-signoff
+release-1.6-signoff:
+	$(MAKE) tile-spare-signoff
+	$(MAKE) top-spare-signoff
+	$(MAKE) top4-spare-signoff
+	$(MAKE) -k tile-spare-checks top-spare-checks top4-spare-checks spare-cells-probe tied-clock-probe gds-tile-probe \
+	  tile-spare-trial-signoff top-spare-trial-signoff trial-moved-probe
+
+# Final DEFs of the released levels, against the record written from release 1.7's release run (released-record)
 RELEASED_DEFS = $(TILE)/vxu_tile_final.def $(TOP)/vxu_top_final.def $(TOP_ECO)/vxu_top_final.def \
-	$(RESPIN)/vxu_top_final.def $(TOP4)/vxu_top4_final.def
+	$(RESPIN)/vxu_top_final.def $(TOP4)/vxu_top4_final.def $(TILE_SPARE)/vxu_tile_final.def \
+	$(TOP_SPARE)/vxu_top_final.def $(TOP4_SPARE)/vxu_top4_final.def
 
 released-defs: $(RELEASED_DEFS)
 	sha256sum --check --strict runs/released_defs.sha256

@@ -133,6 +133,13 @@ after tile_spare_flow tile_spare_cells "$MAKE" --no-print-directory tile-spare-c
 after top_spare_flow top_spare_cells "$MAKE" --no-print-directory top-spare-cells
 after top4_spare_flow top4_spare_cells "$MAKE" --no-print-directory top4-spare-cells
 
+# RELEASE 1.7 TOPS
+# Both tops from the register port's patched copies, on the spare tile's views, with the spare-cell check on each.
+after tile_spare_flow top_port_flow "$MAKE" --no-print-directory top-port-ci
+after tile_spare_flow top4_port_flow "$MAKE" --no-print-directory top4-port-ci
+after top_port_flow top_port_cells "$MAKE" --no-print-directory top-port-cells
+after top4_port_flow top4_port_cells "$MAKE" --no-print-directory top4-port-cells
+
 # FLOW CHECKS
 after tile_flow tile_flow_check "$MAKE" --no-print-directory tile-flow-check
 after top_flow top_flow_check "$MAKE" --no-print-directory top-flow-check
@@ -141,6 +148,8 @@ after top4_flow top4_flow_check "$MAKE" --no-print-directory top4-flow-check
 after tile_spare_flow tile_spare_flow_check "$MAKE" --no-print-directory tile-spare-flow-check
 after top_spare_flow top_spare_flow_check "$MAKE" --no-print-directory top-spare-flow-check
 after top4_spare_flow top4_spare_flow_check "$MAKE" --no-print-directory top4-spare-flow-check
+after top_port_flow top_port_flow_check "$MAKE" --no-print-directory top-port-flow-check
+after top4_port_flow top4_port_flow_check "$MAKE" --no-print-directory top4-port-flow-check
 # The flow check's spare-flop clock rule on the spare tile's bad copies.
 after tile_spare_flow tied_clock_probe "$MAKE" --no-print-directory tied-clock-probe
 
@@ -153,6 +162,8 @@ after top4_flow top4_equiv "$MAKE" --no-print-directory top4-equiv
 after tile_spare_flow tile_spare_equiv "$MAKE" --no-print-directory tile-spare-equiv
 after top_spare_flow top_spare_equiv "$MAKE" --no-print-directory top-spare-equiv
 after top4_spare_flow top4_spare_equiv "$MAKE" --no-print-directory top4-spare-equiv
+after top_port_flow top_port_equiv "$MAKE" --no-print-directory top-port-equiv
+after top4_port_flow top4_port_equiv "$MAKE" --no-print-directory top4-port-equiv
 
 # FUNCTION RESULTS
 wait "$function_job" "$tile_function_job"
@@ -181,6 +192,12 @@ signoff_step top_spare_function signoff run signoff/vxu_top_spare.toml --only lo
 step top4_src "$MAKE" --no-print-directory top4-src
 signoff_step top4_spare_function signoff run signoff/vxu_top4_spare.toml --only lock,design,bench -j 4 \
   --out build/signoff/ci_top4_spare_function
+# The release 1.7 tops run their benches with the register port's directed tests on their own patched copies.
+step top_port_src "$MAKE" --no-print-directory top-port-src top4-port-src
+signoff_step top_port_function signoff run signoff/vxu_top_port.toml --only lock,design,bench -j 4 \
+  --out build/signoff/ci_top_port_function
+signoff_step top4_port_function signoff run signoff/vxu_top4_port.toml --only lock,design,bench -j 4 \
+  --out build/signoff/ci_top4_port_function
 
 # SIMULATION
 step sim_two_pass tools/sim/two_pass.sh
