@@ -56,6 +56,20 @@ vxu_top4,synth_cells,10528
 vxu_top4,timed_endpoints,27094
 vxu_top4,top_power_mw,12.4576
 vxu_top4,wire_length_um,146567
+vxu_top4_port,bench_cycles,20000
+vxu_top4_port,bench_ops_per_kcycle,500
+vxu_top4_port,cell_area_um2,2927.3
+vxu_top4_port,core_area_um2,35406.3
+vxu_top4_port,die_area_um2,36611
+vxu_top4_port,excepted_endpoints,44
+vxu_top4_port,exceptions,3
+vxu_top4_port,hold_slack_ns,0.002071
+vxu_top4_port,period_ns,0.68
+vxu_top4_port,power_mw,79.3225
+vxu_top4_port,setup_slack_ns,0
+vxu_top4_port,synth_cells,10487
+vxu_top4_port,top_power_mw,12.3763
+vxu_top4_port,wire_length_um,143786
 vxu_top4_spare,bench_cycles,20000
 vxu_top4_spare,bench_ops_per_kcycle,500
 vxu_top4_spare,cell_area_um2,2910.28
@@ -85,6 +99,20 @@ vxu_top_eco,setup_slack_ns,0.015358
 vxu_top_eco,synth_cells,10166
 vxu_top_eco,timed_endpoints,26050
 vxu_top_eco,wire_length_um,306143
+vxu_top_port,bench_cycles,20000
+vxu_top_port,bench_ops_per_kcycle,1000
+vxu_top_port,cell_area_um2,3098.02
+vxu_top_port,core_area_um2,65605.8
+vxu_top_port,die_area_um2,66945.8
+vxu_top_port,excepted_endpoints,76
+vxu_top_port,exceptions,3
+vxu_top_port,hold_slack_ns,0.001522
+vxu_top_port,period_ns,0.68
+vxu_top_port,power_mw,155.229
+vxu_top_port,setup_slack_ns,0
+vxu_top_port,synth_cells,10220
+vxu_top_port,top_power_mw,21.3363
+vxu_top_port,wire_length_um,310627
 vxu_top_respin,bench_cycles,20000
 vxu_top_respin,bench_ops_per_kcycle,1000
 vxu_top_respin,cell_area_um2,2837.63

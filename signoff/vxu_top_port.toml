@@ -31,10 +31,11 @@ reason = "the ready outputs take rst_n of a register cycle's first core cycle th
 
 # TARGETS
 # The respin's bounds, the plan's section The respin's clock and repair plan.
-# The placed cells may exceed the respin's 23,000 by the top's 1,729 spare cells (133 clusters of 13) alone.
+# The placed cells may exceed the respin's 23,000 by the top's spare cells alone: 1,820 (140 clusters of 13), where
+# release 1.6's top held 133, because its clusters sited in the fence regions now keep their sites.
 [[goal]]
 figure = "placed_cells"
-max = 24729
+max = 24820
 
 [[goal]]
 figure = "power_mw"
