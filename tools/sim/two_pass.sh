@@ -10,7 +10,8 @@ SIZES=("$@")
 if [[ ${#SIZES[@]} -eq 0 ]]; then
   SIZES=(4 6)
 fi
-TESTS=(schedule inject errors random registers resets workload meet core_reset axi_reset both_resets ${EXTRA_TESTS:-})
+# BASE_TESTS set, even empty, replaces the bench's usual list, so that a few directed tests can run alone.
+TESTS=(${BASE_TESTS-schedule inject errors random registers resets workload meet core_reset axi_reset both_resets} ${EXTRA_TESTS:-})
 
 # The bench is told the tile count by +tiles and checks it against the ID register.
 passed=0
