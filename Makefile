@@ -236,7 +236,8 @@ ci:
 # The earlier levels' final DEFs are rebuilt and compared byte for byte with their release runs' (released-defs).
 # Then the three levels of release 1.7 go from their sources to GDS, with the sign-off command on each, the tile
 # first, and the project's own checks run on the spare tile and both tops, with the bad copies of the spare-cell check
-# and the GDS tile comparison, and the metal-only ECO trial on the tile. The project's own checks all run, whichever
+# and the GDS tile comparison, the register port's tests on the released RTL, and the metal-only ECO trial on the
+# tile. The project's own checks all run, whichever
 # fails, and the target fails if one did.
 .PHONY: signoff released-signoff released-defs released-record timing-excerpts
 signoff:
@@ -245,7 +246,7 @@ signoff:
 	$(MAKE) top-port-signoff
 	$(MAKE) top4-port-signoff
 	$(MAKE) -k tile-spare-checks top-port-checks top4-port-checks spare-cells-probe tied-clock-probe gds-tile-probe \
-	  tile-spare-trial-signoff trial-moved-probe
+	  port-tests-probe tile-spare-trial-signoff trial-moved-probe
 
 # The sign-off of releases 1.0 to 1.5 as their release runs made it: the tile and the top to GDS, the ECO of the
 # top, the respin and the derivative, the sign-off command on each, and the project's checks on the four tops.

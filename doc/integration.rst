@@ -109,12 +109,15 @@ next one. That leaves 160 ps of the register cycle for the arc, less the
 clock uncertainty.
 
 ``rst_n`` reaches ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
-through a latch that is open while ``s_axi_aclk`` is high, and the Liberty
-view carries that path as an arc from ``rst_n`` to the three outputs. The
-chip must drive ``rst_n`` to arrive within its input budget of 300 ps after
-the core edge. Where that edge is a register edge, the latch is open and the
-ready outputs must be valid 600 ps before the next register edge, which
-leaves 460 ps for the arc, less the uncertainty between the clocks. The
+through a latch that is open while ``s_axi_aclk`` is high. The chip must
+drive ``rst_n`` to arrive within its input budget of 300 ps after the core
+edge. Where that edge is a register edge, the latch is open and the ready
+outputs must be valid 600 ps before the next register edge, which leaves
+460 ps for the path, less the uncertainty between the clocks. The block's
+sign-off closes that path against the two budgets. The Liberty view has no
+arc from ``rst_n`` to the outputs: it gives ``rst_n`` setup and hold checks
+against both edges of ``s_axi_aclk``, and the outputs their arcs from the
+rising edge, so chip timing must hold ``rst_n`` to its budget. The
 edges at which the ready outputs fall and rise under each reset are given in
 the interface specification, section Resets, and the writes close to a reset
 that still act in its section Requests that meet.

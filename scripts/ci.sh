@@ -194,6 +194,7 @@ signoff_step top4_spare_function signoff run signoff/vxu_top4_spare.toml --only 
   --out build/signoff/ci_top4_spare_function
 # The release 1.7 tops run their benches with the register port's directed tests on their own patched copies.
 step top_port_src "$MAKE" --no-print-directory top-port-src top4-port-src
+step top_port_tests "$MAKE" --no-print-directory top-port-tests top4-port-tests port-tests-probe
 signoff_step top_port_function signoff run signoff/vxu_top_port.toml --only lock,design,bench -j 4 \
   --out build/signoff/ci_top_port_function
 signoff_step top4_port_function signoff run signoff/vxu_top4_port.toml --only lock,design,bench -j 4 \

@@ -166,7 +166,7 @@ top4-port-ci: top4-port-early top4-port-final
 
 # CHECKS
 # The project's own checks, as on release 1.6's spare derivative, against the spare tile's sign-off run and views
-.PHONY: top4-port-flat-timing top4-port-slvt-share top4-port-four-state top4-port-two-pass top4-port-scan
+.PHONY: top4-port-tests top4-port-flat-timing top4-port-slvt-share top4-port-four-state top4-port-two-pass top4-port-scan
 .PHONY: top4-port-ir top4-port-hold-cells top4-port-crossings top4-port-correlation top4-port-timing-excerpts
 .PHONY: top4-port-checks
 
@@ -186,6 +186,11 @@ top4-port-four-state: $(TOP4_PORT)/stamps/src
 top4-port-two-pass: $(TOP4_PORT)/stamps/src
 	DESIGN=$(abspath designs/vxu_top4_port.json) BENCH_INCLUDE=$(abspath $(TOP4_PORT_SRC)/tb) \
 	EXTRA_TESTS="cancelled_arm inject_sweep $(PORT_TESTS)" OUT=$(abspath $(BUILD)/sim/two_pass_top4_port) tools/sim/two_pass.sh 4
+
+# The register port's directed tests alone at the level's own tile count, each passing or failing on its own
+top4-port-tests: $(TOP4_PORT)/stamps/src
+	DESIGN=$(abspath designs/vxu_top4_port.json) BENCH_INCLUDE=$(abspath $(TOP4_PORT_SRC)/tb) BASE_TESTS= \
+	EXTRA_TESTS="$(PORT_TESTS)" OUT=$(abspath $(BUILD)/sim/port_tests_top4_port) tools/sim/two_pass.sh 4
 
 top4-port-scan: $(TOP4_PORT)/vxu_top4_final.def $(TILE_SPARE)/vxu_tile_final.def
 	TOP_NETLIST=$(abspath $(TOP4_PORT)/vxu_top4_final.v) \
@@ -229,7 +234,7 @@ top4-port-timing-excerpts: top4-port-flat-timing
 	  --top-name vxu_top4_port --flat $(BUILD)/flat/top4_port --title "Timing of the four-tile derivative of release 1.7" \
 	  --commit "$$(git rev-parse --short HEAD)" --out $(BUILD)/signoff/timing_excerpts_top4_port.rst
 
-top4-port-checks: top4-port-flat-timing top4-port-slvt-share top4-port-four-state top4-port-two-pass \
+top4-port-checks: top4-port-tests top4-port-flat-timing top4-port-slvt-share top4-port-four-state top4-port-two-pass \
 	top4-port-scan top4-port-ir top4-port-handoff top4-port-hold-cells top4-port-crossings \
 	top4-port-correlation top4-port-equiv top4-port-timing-excerpts top4-port-image top4-port-cells
 

@@ -171,7 +171,7 @@ top-port-ci: top-port-early top-port-final
 
 # CHECKS
 # The project's own checks, as on release 1.6's spare top, against the spare tile's sign-off run and views
-.PHONY: top-port-flat-timing top-port-slvt-share top-port-four-state top-port-two-pass top-port-scan top-port-ir
+.PHONY: top-port-tests top-port-flat-timing top-port-slvt-share top-port-four-state top-port-two-pass top-port-scan top-port-ir
 .PHONY: top-port-hold-cells top-port-crossings top-port-correlation top-port-timing-excerpts top-port-checks
 
 top-port-flat-timing:
@@ -190,6 +190,11 @@ top-port-four-state: $(TOP_PORT)/stamps/src
 top-port-two-pass: $(TOP_PORT)/stamps/src
 	DESIGN=$(abspath designs/vxu_top_port.json) BENCH_INCLUDE=$(abspath $(TOP_PORT_SRC)/tb) \
 	EXTRA_TESTS="cancelled_arm inject_sweep $(PORT_TESTS)" OUT=$(abspath $(BUILD)/sim/two_pass_top_port) tools/sim/two_pass.sh
+
+# The register port's directed tests alone at the level's own tile count, each passing or failing on its own
+top-port-tests: $(TOP_PORT)/stamps/src
+	DESIGN=$(abspath designs/vxu_top_port.json) BENCH_INCLUDE=$(abspath $(TOP_PORT_SRC)/tb) BASE_TESTS= \
+	EXTRA_TESTS="$(PORT_TESTS)" OUT=$(abspath $(BUILD)/sim/port_tests_top_port) tools/sim/two_pass.sh 8
 
 top-port-scan: $(TOP_PORT)/vxu_top_final.def $(TILE_SPARE)/vxu_tile_final.def
 	TOP_NETLIST=$(abspath $(TOP_PORT)/vxu_top_final.v) TOP_LOGS=$(abspath $(TOP_PORT)/orfs/logs/asap7/vxu_top/base) \
@@ -234,7 +239,7 @@ top-port-timing-excerpts: top-port-flat-timing
 	  --top-name vxu_top_port --flat $(BUILD)/flat/top_port --title "Timing of the eight-tile top of release 1.7" \
 	  --commit "$$(git rev-parse --short HEAD)" --out $(BUILD)/signoff/timing_excerpts_top_port.rst
 
-top-port-checks: top-port-flat-timing top-port-slvt-share top-port-four-state top-port-two-pass top-port-scan \
+top-port-checks: top-port-tests top-port-flat-timing top-port-slvt-share top-port-four-state top-port-two-pass top-port-scan \
 	top-port-ir top-port-handoff top-port-hold-cells top-port-crossings top-port-correlation top-port-equiv \
 	top-port-timing-excerpts top-port-image top-port-cells
 
@@ -243,3 +248,26 @@ $(TOP_PORT)/spare_map.png: $(TOP_PORT)/vxu_top_final.def scripts/spare_map.py
 	python3 scripts/spare_map.py --def $< --prefix spare_top_ --macro-size vxu_tile 106.92 53.46 --width 960 --out $@
 
 top-port-image: $(TOP_PORT)/spare_map.png
+
+# PORT TESTS ON THE RELEASED RTL
+# The register port's directed tests, with the level's bench, on the release 1.6 RTL (the ECO's copy without the
+# port's RTL patch). Each of them must fail there.
+PORT_PROBE := $(BUILD)/port_probe
+
+.PHONY: port-tests-probe
+port-tests-probe: $(TOP_PORT)/stamps/src $(TOP_ECO)/stamps/src
+	rm -rf $(PORT_PROBE)
+	mkdir -p $(PORT_PROBE)/designs
+	cp -r $(TOP_PORT_SRC) $(PORT_PROBE)/src
+	rm -rf $(PORT_PROBE)/src/rtl
+	cp -r $(TOP_ECO_SRC)/rtl $(PORT_PROBE)/src/rtl
+	sed -e 's#"build/vxu_top_port/src/#"src/#' -e '/vxu_latch.sv/d' designs/vxu_top_port.json \
+	  > $(PORT_PROBE)/designs/vxu_top_released_rtl.json
+	DESIGN=$(abspath $(PORT_PROBE)/designs/vxu_top_released_rtl.json) BENCH_INCLUDE=$(abspath $(PORT_PROBE)/src/tb) \
+	  BASE_TESTS= EXTRA_TESTS="$(PORT_TESTS)" OUT=$(abspath $(PORT_PROBE)/sim) tools/sim/two_pass.sh 8 \
+	  | tee $(PORT_PROBE)/runs.txt || true
+	grep -q '^0 passed, 3 failed$$' $(PORT_PROBE)/runs.txt || { echo "FAIL port tests probe: a test passed on the released RTL"; exit 1; }
+	for test in $(PORT_TESTS); do \
+	  grep -q '^ERROR cycle' $(PORT_PROBE)/sim/tiles8_$$test.log || { echo "FAIL port tests probe: $$test failed without a bench error"; exit 1; }; \
+	done
+	echo "PASS port tests probe: every port test fails on the release 1.6 RTL" | tee $(PORT_PROBE)/verdict.txt
