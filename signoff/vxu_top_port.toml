@@ -32,7 +32,7 @@ reason = "the ready outputs take rst_n of a register cycle's first core cycle th
 # TARGETS
 # The respin's bounds, the plan's section The respin's clock and repair plan.
 # The placed cells may exceed the respin's 23,000 by the top's spare cells alone: 1,820 (140 clusters of 13), where
-# release 1.6's top held 133, because its clusters sited in the fence regions now keep their sites.
+# release 1.6's top held 133, on a placement of its own.
 [[goal]]
 figure = "placed_cells"
 max = 24820

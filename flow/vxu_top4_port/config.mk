@@ -1,5 +1,5 @@
-# The four-tile derivative of release 1.7, with every layout setting of release 1.6's spare derivative and the
-# netlist of the register port's patched copy.
+# The four-tile derivative of release 1.7, from the register port's patched copy, on the layout settings of release
+# 1.6's spare derivative with the changes below.
 export TILE_VIEWS = build/vxu_tile_spare/views
 export TILE_LEF = $(TILE_VIEWS)/vxu_tile.lef
 export TILE_GDS = build/vxu_tile_spare/vxu_tile.gds
@@ -7,7 +7,8 @@ export TOP4_NETLIST = build/vxu_top4_port/synth/vxu_top4.v
 include flow/vxu_top4/config.mk
 
 # PLACEMENT
-# Spare clusters sited in a fence region join its group, so that the legalizer keeps them at their sites.
+# Spare clusters sited in a fence region join its group, so that the legalizer keeps them at their sites. Outside the
+# regions, a repair buffer on a scan link lay 21.17 um from the nearest cluster.
 export POST_DETAIL_PLACE_TCL = $(abspath flow/vxu_top_spare/spares.tcl)
 export SPARE_FENCE_GROUPS = 1
 
