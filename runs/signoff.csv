@@ -68,6 +68,7 @@ vxu_top4_port,period_ns,0.68
 vxu_top4_port,power_mw,79.3225
 vxu_top4_port,setup_slack_ns,0
 vxu_top4_port,synth_cells,10487
+vxu_top4_port,timed_endpoints,26956
 vxu_top4_port,top_power_mw,12.3763
 vxu_top4_port,wire_length_um,143786
 vxu_top4_spare,bench_cycles,20000
@@ -111,6 +112,7 @@ vxu_top_port,period_ns,0.68
 vxu_top_port,power_mw,155.229
 vxu_top_port,setup_slack_ns,0
 vxu_top_port,synth_cells,10220
+vxu_top_port,timed_endpoints,25932
 vxu_top_port,top_power_mw,21.3363
 vxu_top_port,wire_length_um,310627
 vxu_top_respin,bench_cycles,20000
