@@ -555,9 +555,11 @@ Spare cells
 -----------
 
 From release 1.6 the products hold spare cells for metal-only fixes: the
-tile (``vxu_tile_spare``, cell ``vxu_tile``), the eight-tile block
-(``vxu_top_spare``, cell ``vxu_top``) and the derivative
-(``vxu_top4_spare``, cell ``vxu_top4``). The tops' own clusters are named
+tile (``vxu_tile_spare``, cell ``vxu_tile``), and in release 1.7 the
+eight-tile block (``vxu_top_port``, cell ``vxu_top``) and the derivative
+(``vxu_top4_port``, cell ``vxu_top4``). Their views come from ``make
+tile-spare-handoff``, ``make top-port-handoff`` and ``make
+top4-port-handoff`` into ``build/handoff/LEVEL/``. The tops' own clusters are named
 ``spare_top_...``, and each tile inside them carries its own
 ``spare_tile_...`` clusters.
 
@@ -574,16 +576,16 @@ tile (``vxu_tile_spare``, cell ``vxu_tile``), the eight-tile block
      - 455
      - 50.5 um2
      - 13.77 um (limit 15)
-   * - ``vxu_top_spare``
-     - 133
-     - 1,729
-     - 157.1 um2
-     - 17.12 um (limit 20)
-   * - ``vxu_top4_spare``
+   * - ``vxu_top_port``
+     - 140
+     - 1,820
+     - 165.3 um2
+     - 16.28 um (limit 20)
+   * - ``vxu_top4_port``
      - 89
      - 1,157
      - 105.1 um2
-     - 18.12 um (limit 20)
+     - 16.04 um (limit 20)
 
 Every cluster holds:
 
@@ -640,23 +642,18 @@ holds every input of the cluster, the flop's ``D``, ``SE``, ``SI`` and
 ``3_spare_cells.txt`` of each level gives every cluster's site, and these
 maps show them in red over the level's cells:
 
-The check also gives the worst distance to the nearest spare of each kind
-(run record "Spare distance by kind", release 1.6 build): within 14.31 um
-in the tile and 19.33 um in the derivative. In the eight-tile top one
-cluster, ``spare_top_c78`` at (253.67, 128.12 um), lies in two parts about
-28 um apart (NAND2, NOR2, inverters and AOI22 at about x = 239 um; buffers,
-OAI22, XOR2, flop and tie cell at about x = 267 um), and one or two cells
-between them are up to 23.3 um from a spare of seven of the kinds. An ECO
-there takes the part that holds the kind it needs. The tops' fence regions
-(the east band and the issue control region) keep spares out, so 17
-clusters of each top stand just outside them, up to about 14 um from their
-sites; the maps show where.
+The check also gives the worst distance to the nearest spare of each kind:
+within 14.31 um in the tile, 18.01 um in the eight-tile block and 16.25 um
+in the derivative (release 1.7 run). The clusters that the tops site in a
+fence region (the east band and the issue control region) join its group,
+so every cluster stands at its site, within a box of at most 4.4 x 1.6 um
+from cell edge to cell edge.
 
 .. image:: images/spare/vxu_tile_spare.png
 
-.. image:: images/spare/vxu_top_spare.png
+.. image:: images/spare/vxu_top_port.png
 
-.. image:: images/spare/vxu_top4_spare.png
+.. image:: images/spare/vxu_top4_port.png
 
 Using them on metal only
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -184,7 +184,9 @@ values over the timed path. Only ``CTRL`` (a level), software clears, counter
 clears and the injection arm (toggles that the core detects by change)
 cross from the register domain. Both ends of every toggle pair are cleared
 when either domain is reset, and ``CTRL`` itself stays in the register domain
-across a core reset.
+across a core reset. The clears cross in one core cycle (release 1.7), so the
+error collection applies them at edge b + 2, ahead of the write response.
+``CTRL`` and the arm keep their four core stages.
 
 Resets
 ------
@@ -491,14 +493,18 @@ edge r.
 - Where edge r is a register edge, f is r + 2. A core register loaded with
   ``rst_n`` at edge r + 1 would leave 680 - 600 - 40 = 40 ps for its clock to
   output, the gates and the run to the pins, less about 36 ps of derate on
-  the two clock references, so it cannot refuse the handshake at r + 2
-  either. A path from the pin would have two cycles here, but the same path
-  starting in the other phase corrupts the handshake at r + 1, so no
-  exception on it would be true.
+  the two clock references, so it cannot refuse the handshake at r + 2.
+  A path from the pin has 1,360 - 300 - 600 - 40 = 420 ps here, but the
+  same path starting in the other phase would reach the outputs 380 ps
+  before edge r + 1. From release 1.7 the path runs through a latch that is
+  open while ``s_axi_aclk`` is high, in the first core cycle of a register
+  cycle, and holds in the second: where f is r + 2 the outputs fall in
+  cycle r and stay low in cycle r + 1, and where f is r + 1 they hold
+  through cycle r. The latch's timing is ordinary time borrowing, with no
+  exception.
 
-So edge f is the earliest edge at which the ready outputs can fall, and the
-handshake at f is the one that stays open. Release 1.0 took ``rst_n`` through
-the east reset register (``rst_east_n``) and let the outputs fall one core
+So the handshake at f stays open only where f is r + 1. Release 1.0 took
+``rst_n`` through the east reset register (``rst_east_n``) and let the outputs fall one core
 cycle later, at the first register edge after edge r + 1. That is the same
 edge where r is a register edge, and r + 3 where it is not. The ECO adds
 ``rst_n`` at the pin to the ready register's input and keeps
@@ -522,10 +528,12 @@ with a reset) or read only after a later handshake (the held address, data
 and strobes). The change then stays within the ready register and the three
 outputs.
 
-``bvalid`` and ``rvalid`` stay registers. A response that waits at edge a
-therefore still completes there when the master's ready input is high, and
-the interface states it. Gating them too would add two more pin-to-pin passes
-for a case in which the master is in reset as well.
+Release 1.1 left ``bvalid`` and ``rvalid`` as registers, so a response that
+waited at edge a still completed there. From release 1.7 both outputs are
+gated by the pin as the ready outputs are, because a slave must drive them
+low during reset, and their port buffers are the ready outputs' strong ones.
+The two added passes run about 60 and 80 um from the pin, where the ready
+outputs' run up to 70 um, and close with about the same slack.
 
 Stage and targets
 ~~~~~~~~~~~~~~~~~

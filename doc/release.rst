@@ -1,3 +1,150 @@
+Release 1.7
+===========
+
+Release 1.7 mends three faults of the register port and rebuilds both tops
+on the mended RTL. A software clear now acts before its write response, so
+every read accepted after the response sees it and every error that
+reaches collection after the response is kept. The ready outputs are low
+in the cycle before the edge where a core reset first resets the logic
+behind the port, and ``s_axi_bvalid`` and ``s_axi_rvalid``
+are low while ``s_axi_aresetn`` is low. The new levels are ``vxu_top_port``
+(cell ``vxu_top``, eight tiles) and ``vxu_top4_port`` (cell ``vxu_top4``),
+both on the spare tile of release 1.6, which is unchanged. The levels of
+releases 1.0 to 1.6 rebuild to their recorded final DEFs.
+
+.. image:: images/vxu_top_port_routed.png
+   :alt: Routed eight-tile block, release 1.7
+
+The routed eight-tile block of release 1.7, from the release 1.7 sign-off
+run on commit ``a1b215a`` (484.272 x 138.24 um).
+
+What is signed off
+------------------
+
+``make signoff`` ran on a clean clone of commit ``53dbf96`` with
+``build/`` empty. It rebuilt the final DEFs of releases 1.0 to 1.6 byte for
+byte and signed off the spare tile, and stopped at the eight-tile top,
+whose sign-off failed only its record check: the record had no row for the
+timed endpoints. Commit ``a1b215a`` adds the two rows and changes nothing
+else. On the same clone, pulled to it, with its build in place, the rest of
+``make signoff`` ran: the sign-off of both tops, the project's checks, the
+probes and the tile's trial (run record ``Release 1.7 sign-off run``).
+
+.. code-block:: text
+
+   SIGNOFF PASS vxu_tile_spare: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vxu_top_port: 32 passed; not applicable: antenna, faults
+   SIGNOFF PASS vxu_top4_port: 32 passed; not applicable: antenna, faults
+
+All three levels end SIGNOFF PASS, so release 1.7 is signed off. Every
+project check passed but the correlation check of both tops (see Known
+weaknesses), so ``make signoff`` ended with exit 2. The landing check on a
+clean checkout of ``53dbf96`` with an empty HOME took 54.6 minutes beside
+the first run (57 passed, 0 failed).
+
+What changed
+------------
+
+- RTL: a patch on the copies of the release 1.1 RTL
+  (``eco/vxu_top_port_rtl.patch``) changes ``vxu_top_regs`` and
+  ``vxu_top_toggle_cross`` and adds ``vxu_latch``. The clear crossing
+  takes the register-domain toggle at the next core edge, so ``STATUS`` and
+  ``LOG`` clear at edge b + 2 and the counters and ``OPS`` at b + 3, where
+  the earliest B handshake is at b + 2. ``rst_n`` reaches the ready outputs
+  through a latch open in the first core cycle of each register cycle,
+  and the slave's own handshakes read the same value from ``rst_east_n``.
+  ``s_axi_bvalid`` and ``s_axi_rvalid`` are gated by ``s_axi_aresetn``.
+  The interface specification states the new edges, and its section
+  Earlier releases how releases 1.1 to 1.6 differ.
+- Bench: three directed tests (``tb/vxu_tb_port.svh``: ``port_clear``,
+  ``port_core_reset``, ``port_axi_reset``) and a bench patch that moves the
+  reference model and the copies of the meet and reset tests to the new
+  edges. The locked bench files are unchanged. ``make top-port-tests`` and
+  ``make top4-port-tests`` run the new tests at eight and four tiles, and
+  ``make port-tests-probe`` sees each fail on the release 1.6 RTL.
+- Layout: release 1.6's settings, with two changes. ``s_axi_bvalid`` and
+  ``s_axi_rvalid`` take the ready outputs' strong port buffers, because
+  the pass from ``s_axi_aresetn`` now reaches them, and the spare clusters
+  sited in a fence region join its group, so that every cluster stands at
+  its site. The eight-tile top holds 140 clusters (1.6: 133), the derivative
+  89. Sign-off lists the latch, and the eight-tile top's placed-cell goal
+  counts the seven added clusters (24,820 cells).
+- ``make signoff`` rebuilds the final DEFs of releases 1.0 to 1.6 (the
+  1.6 DEFs added to ``runs/released_defs.sha256``), signs off the spare tile
+  and both new tops, and runs the project's checks on them, the probes and
+  the tile's metal-only trial. ``make release-1.6-signoff`` signs off the
+  levels of release 1.6 as its release run did, the top's metal-only ECO
+  trial included.
+
+What it holds
+-------------
+
+Each new top beside the one that it replaces, from the release runs of
+``ded8a2c`` (release 1.6) and ``a1b215a``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``vxu_top_spare``
+     - ``vxu_top_port``
+     - ``vxu_top4_spare``
+     - ``vxu_top4_port``
+   * - setup at SS, func (1.7: worst register end but the latch's)
+     - +25.7 ps
+     - +30.7 ps
+     - +48.1 ps
+     - +33.3 ps
+   * - hold at FF, func
+     - +4.8 ps
+     - +1.5 ps
+     - +1.8 ps
+     - +2.1 ps
+   * - hold at FF on the crossings, to the core / to the registers
+     - +19.1 / +20.5 ps
+     - +13.7 / +31.3 ps
+     - +12.7 / +29.3 ps
+     - +17.5 / +25.6 ps
+   * - power under the virus at SS (the top's own)
+     - 154.81 mW (20.92)
+     - 155.23 mW (21.34)
+     - 79.48 mW (12.53)
+     - 79.32 mW (12.38)
+   * - hold cells
+     - 1,461
+     - 1,517
+     - 534
+     - 868
+   * - spare clusters, farthest cell from one / from each kind
+     - 133, 17.12 / 23.3 um
+     - 140, 16.28 / 18.01 um
+     - 89, 18.12 / 19.33 um
+     - 89, 16.04 / 16.25 um
+   * - cells: synthesized, placed
+     - 10,166, 23,522
+     - 10,220, 24,805
+     - 10,557, 18,381
+     - 10,487, 18,812
+
+Known weaknesses
+----------------
+
+- The project's correlation check fails on both tops: the flow's hold
+  repair read scan links 8.59 ps (eight tiles) and up to 10.57 ps (four
+  tiles) above sign-off, over the 8 ps margin. Sign-off passes at every
+  end. It comes with the spare clusters in the fence regions' groups, and
+  the clusters outside the regions failed the spare-cell check instead
+  (run record ``Register port of release 1.7``).
+- Hold at FF is +1.5 ps in the eight-tile top and +2.1 ps in the
+  derivative.
+- The ready outputs depend on the falling edge of ``s_axi_aclk``, and the
+  top's Liberty view has no arc from ``rst_n`` to them, so chip integration
+  must hold both to the interface's rules.
+- The new tops have had no metal-only ECO trial, and a handshake at edge f
+  is still taken where f is r + 1.
+- Every release 1.6 item but the split cluster and the displaced clusters
+  stays open (README).
+
 Release 1.6
 ===========
 

@@ -380,6 +380,38 @@ Runs
      - none
      - 0
      - 2,910.3 um2 (18,381 cells, 1,157 spares, 534 hold cells)
+   * - eight-tile top of release 1.7, run A (clusters outside the fence regions)
+     - GDS, sign-off's slack and parasitics
+     - +0.0 ps (latch)
+     - 0
+     - +2.8 ps
+     - none
+     - 0
+     - not read (spare check: 21.33 um)
+   * - eight-tile top of release 1.7, run C (issue control region's clusters in its group)
+     - GDS, sign-off's slack, parasitics and record figures
+     - +0.0 ps (latch)
+     - 0
+     - +3.0 ps
+     - none
+     - 0
+     - 3,069.2 um2 (155.97 mW, over the goal)
+   * - eight-tile top, release 1.7 run (run B)
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +0.0 ps (latch), +30.7 ps at registers
+     - 0
+     - +1.5 ps
+     - none
+     - 0
+     - 3,098.0 um2 (24,805 cells, 1,820 spares, 1,517 hold cells)
+   * - derivative, release 1.7 run (run B)
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +0.0 ps (latch), +33.3 ps at registers
+     - 0
+     - +2.1 ps
+     - none
+     - 0
+     - 2,927.3 um2 (18,812 cells, 1,157 spares, 868 hold cells)
 
 Slacks of the routed runs are sign-off's. The others are the flow's own at the
 stage reached. The records behind them are "Tile clock tree and the SLVT share", "Tile
@@ -400,4 +432,6 @@ route, the others sign-off's, and their cell area is sign-off's without
 taps. Run G was read by sign-off's slack check alone. Runs I and J build the derivative as ``vxu_top4``, and
 "Release 1.5 sign-off run" compares run J with run H. The spare levels' rows are in "Spare levels";
 their slacks are sign-off's where a sign-off run read the layout, and the release rows are in
-"Release 1.6 sign-off run".
+"Release 1.6 sign-off run". The rows of release 1.7 are in "Register port of release 1.7" and
+"Release 1.7 sign-off run". The worst setup end of those tops is the latch of the register port,
+which borrows and reads 0 ps.
