@@ -693,7 +693,10 @@ row, in its own outline of 484.272 x 75.6 um (36,611 um2). From release 1.5
 its module and cell name are ``vxu_top4``: the netlist module, the LEF
 macro, the Liberty library and cell, the GDS top cell, the SPEF design and
 the SDC's design all carry it, so one library can hold the eight-tile and
-the four-tile block side by side. The tile keeps its name ``vxu_tile``. Its
+the four-tile block side by side. The tile keeps its name ``vxu_tile``. From
+release 1.7 the derivative carries the register port of that release, as
+the eight-tile block does, and its views come from ``make
+top4-port-handoff`` into ``build/handoff/vxu_top4_port/``. Release 1.5's
 views come from ``make top4-handoff`` into ``build/handoff/vxu_top4/``,
 under the names of the table above with ``NAME`` = ``vxu_top4``, and are
 read back in the same sessions as the other tops', with four
