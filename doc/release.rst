@@ -18,11 +18,13 @@ releases 1.0 to 1.6 rebuild to their recorded final DEFs.
 The routed eight-tile block of release 1.7, from the release 1.7 sign-off
 run on commit ``a1b215a`` (484.272 x 138.24 um).
 
-What is signed off
-------------------
+Sign-off
+--------
 
-``make signoff`` ran on a clean clone of commit ``53dbf96`` with
-``build/`` empty. It rebuilt the final DEFs of releases 1.0 to 1.6 byte for
+Release 1.7 is not signed off: the project's correlation check fails on
+both tops, and ``signoff/pending`` lists the two misses with their figures
+and cause (Known weaknesses). ``make signoff`` ran on a clean clone of
+commit ``53dbf96`` with ``build/`` empty. It rebuilt the final DEFs of releases 1.0 to 1.6 byte for
 byte and signed off the spare tile, and stopped at the eight-tile top,
 whose sign-off failed only its record check: the record had no row for the
 timed endpoints. Commit ``a1b215a`` adds the two rows and changes nothing
@@ -36,11 +38,11 @@ probes and the tile's trial (run record ``Release 1.7 sign-off run``).
    SIGNOFF PASS vxu_top_port: 32 passed; not applicable: antenna, faults
    SIGNOFF PASS vxu_top4_port: 32 passed; not applicable: antenna, faults
 
-All three levels end SIGNOFF PASS, so release 1.7 is signed off. Every
-project check passed but the correlation check of both tops (see Known
-weaknesses), so ``make signoff`` ended with exit 2. The landing check on a
-clean checkout of ``53dbf96`` with an empty HOME took 54.6 minutes beside
-the first run (57 passed, 0 failed).
+All three levels end SIGNOFF PASS. Every project check passed but the
+correlation check of both tops, so ``make signoff`` ended with exit 2, and
+no single ``make signoff`` from an empty ``build/`` on the release commit
+has run. The landing check on a clean checkout of ``53dbf96`` with an empty
+HOME took 54.6 minutes beside the first run (57 passed, 0 failed).
 
 What changed
 ------------
@@ -129,12 +131,17 @@ Each new top beside the one that it replaces, from the release runs of
 Known weaknesses
 ----------------
 
-- The project's correlation check fails on both tops: the flow's hold
-  repair read scan links 8.59 ps (eight tiles) and up to 10.57 ps (four
-  tiles) above sign-off, over the 8 ps margin. Sign-off passes at every
-  end. It comes with the spare clusters in the fence regions' groups, and
-  the clusters outside the regions failed the spare-cell check instead
-  (run record ``Register port of release 1.7``).
+- The project's correlation check fails on both tops, so the release is
+  not signed off (``signoff/pending``). The flow's hold repair on the
+  global routes read a scan link 8.59 ps (eight tiles) and two 9.69 and
+  10.57 ps (four tiles) above sign-off, over the 8 ps bound. Sign-off's
+  hold check passes at every end. Sign-off's parasitics delay the capture
+  clock's branch of these links more than the flow's extraction does
+  (7.41 ps of the eight-tile gap, 6.24 and 4.64 ps of the derivative's),
+  and the global routes' estimate adds the rest. The check fails with the
+  spare clusters in the fence regions' groups; with the clusters outside
+  the regions the spare-cell check failed instead (run record ``Register
+  port of release 1.7``).
 - Hold at FF is +1.5 ps in the eight-tile top and +2.1 ps in the
   derivative.
 - The ready outputs depend on the falling edge of ``s_axi_aclk``, and the

@@ -107,8 +107,55 @@ hold repair on the global routes read a scan link of the eight-tile top
 8.59 ps above sign-off's 1.52 ps, and two scan links of the derivative
 9.69 and 10.57 ps above sign-off's 4.09 and 4.36 ps, over the 8 ps hold
 margin. Sign-off passes at every end. The same happened to the derivative
-in release 1.6 when its clusters joined the groups, and its cause, the
-global routes' reading of the clock nets, is not mended here.
+in release 1.6 when its clusters joined the groups. Release 1.7 keeps run B
+and lists both misses in ``signoff/pending``, so it is not signed off.
+
+Where the gap lies was read afterwards on the release run's layouts
+(commit ``a1b215a``), one timer session each, with the path reports of
+``scripts/timing_correlation.tcl`` (``CORR_PATHS``): the flow's timer on the
+final database and extraction, as the correlation check runs it, and the
+sign-off timer on sign-off's netlist and shift-mode constraints at FF, once
+with sign-off's parasitics and once with the flow's final extraction.
+Hold slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - scan link (end)
+     - repair on the global routes
+     - flow, final extraction
+     - sign-off timer, flow's extraction
+     - sign-off
+   * - eight tiles, ``u_issue.g_slice[3].b[0]``
+     - +10.11
+     - +8.93
+     - +8.95
+     - +1.52
+   * - four tiles, ``u_result.g_slice[3].par[15]``
+     - +13.78
+     - +10.33
+     - +10.30
+     - +4.09
+   * - four tiles, ``u_result.g_slice[2].g_first_pass.hold_par[15]``
+     - +14.93
+     - +9.00
+     - +8.98
+     - +4.36
+
+The two timers agree on the same parasitics, so the gap is the global
+routes' estimate (1.18, 3.45 and 5.93 ps) and the difference between the
+flow's extraction and sign-off's (7.41, 6.24 and 4.64 ps). At each end the
+launch and capture clocks part high in the tree, and sign-off's parasitics
+delay the capture branch more. In the eight-tile top the capture clock
+arrives 7.5 ps later past the clock root than with the flow's extraction
+(the east trunk branch buffer 3.4 ps, its lane buffer 2.4 ps), the launch
+clock 0.5 ps later. In the derivative's ``par[15]`` link the capture clock
+arrives 5.9 ps later past ``clock_top`` (the tree buffer that
+``clock_top``'s net feeds on that branch 3.5 ps, its leaf buffer 1.6 ps),
+the launch clock 0.7 ps later. On the eight-tile top's trunk nets the two
+extractions' total resistance agrees within 1.1% and total capacitance within
+7%, where sign-off's extraction has 8 to 26 resistors a net and the flow's
+45 to 62. What in the extractions makes the difference was not found.
 
 Not run: a metal-only ECO trial on the new tops, and a whole sign-off run
 of runs A and C (sign-off's slack and parasitics checks read them, and the

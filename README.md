@@ -22,18 +22,20 @@ north, results south, registers east. The integration notes map its 140 spare cl
 
 ## What to take
 
-The design is signed off at release 1.7: `make signoff` on a clean clone of `53dbf96` (empty `build/`)
-rebuilt the released DEFs and signed off the spare tile, then stopped at the record check of the
-eight-tile top, which had no row for its timed endpoints. Commit `a1b215a` adds the two rows. On the
-same clone, pulled to it, the rest of `make signoff` gave SIGNOFF PASS on both tops, and every project
-check passed but the correlation check of both tops (below). `signoff/pending` is empty. Later
-commits change documents only.
+Release 1.7 is not signed off. Each of its levels ends SIGNOFF PASS, but the project's correlation
+check fails on both tops (below), so `make signoff` ends with exit 2; `signoff/pending` lists both
+misses with their figures and cause. Nor has one `make signoff` run from an empty `build/` on the
+release commit: the release run, on a clean clone of `53dbf96` with `build/` empty, rebuilt the
+released DEFs and signed off the spare tile, then stopped at the record check of the eight-tile top,
+which had no row for its timed endpoints. Commit `a1b215a` adds the two rows, and the rest of
+`make signoff` ran on the same clone, pulled to it. Later commits change documents and the pending
+list only.
 
-| product | level | release, commit | sign-off configuration | hand-off target |
-|---|---|---|---|---|
-| eight-tile block | `vxu_top_port` (cell `vxu_top`) | 1.7, `a1b215a` | `signoff/vxu_top_port.toml` | `make top-port-handoff` |
-| four-tile derivative | `vxu_top4_port` (cell `vxu_top4`) | 1.7, `a1b215a` | `signoff/vxu_top4_port.toml` | `make top4-port-handoff` |
-| tile, in both | `vxu_tile_spare` (cell `vxu_tile`) | 1.6, `ded8a2c`, signed off again at 1.7 | `signoff/vxu_tile_spare.toml` | `make tile-spare-handoff` |
+| product | level | release, commit | sign-off | sign-off configuration | hand-off target |
+|---|---|---|---|---|---|
+| eight-tile block | `vxu_top_port` (cell `vxu_top`) | 1.7, `a1b215a` | not signed off: SIGNOFF PASS, correlation check fails (8.59 ps over sign-off) | `signoff/vxu_top_port.toml` | `make top-port-handoff` |
+| four-tile derivative | `vxu_top4_port` (cell `vxu_top4`) | 1.7, `a1b215a` | not signed off: SIGNOFF PASS, correlation check fails (10.57 ps over sign-off) | `signoff/vxu_top4_port.toml` | `make top4-port-handoff` |
+| tile, in both | `vxu_tile_spare` (cell `vxu_tile`) | 1.6, `ded8a2c` | SIGNOFF PASS at 1.7 and its checks pass; signed off with release 1.6 | `signoff/vxu_tile_spare.toml` | `make tile-spare-handoff` |
 
 A hand-off target writes the views (GDS, LEF, netlists, Liberty and SPEF per corner, SDC per mode),
 named after the level's cell, to `build/handoff/LEVEL/` and reads each back. The earlier levels stay
@@ -63,6 +65,7 @@ path that it starts ends at the ready outputs with the slack given.
 | static IR drop, own level at the virus power / tile and top at 1.25 x | 0.6% tile, 1.8% top / 3% | 0.28% | 1.35% / 2.01% (VSS, `g_tile[4]`) | 1.19% / 1.82% (VSS, `g_tile[2]`) | sign-off, IR maps |
 | power-virus power at SS (the top's own) | respin 155.4 mW, derivative 79.66 mW | 16.74 mW | 155.23 mW (21.34 mW) | 79.32 mW (12.38 mW) | sign-off |
 | router and deck DRC violations / global-route overflow | 0 / 0 | 0 / 0 | 0 / 0 | 0 / 0 | sign-off, the flow |
+| repair's hold reading above sign-off's, at ends under 8 ps at sign-off | <= 8 ps |  | 8.59 ps, fails | 10.57 ps, fails | correlation check |
 | hold cells in the top | project's bound |  | 1,517 (at most 2,900) | 868 (at most 950) | hold-cell count |
 | equivalence with the RTL | proved | proved | proved (patched RTL, with the latch) | proved (patched RTL, with the latch) | sign-off, equivalence |
 | results per 1,000 cycles, virus length, latency of add-class / long | 1,000 (four tiles 500), < 50,000 cycles, <= 5 / 7 | 1,000, 20,000 | 1,000, 20,000, 4 / 6 | 500, 20,000, 5 / 7 | bench |
@@ -96,13 +99,19 @@ Closed earlier (release note): spare clusters and the metal-only ECO stage (1.6)
 cell name, the GDS read-back, the injection sweep, hold buffers, ready outputs under each reset (1.1).
 
 Open, and weaknesses we know of:
-- The project's correlation check fails on both tops of release 1.7: the flow's hold repair on the
-  global routes read a scan link of the eight-tile top (`u_issue.g_slice[3].b[0]`) 8.59 ps above
-  sign-off's +1.52 ps, and two of the derivative (`u_result`) up to 10.57 ps above sign-off's +4.36 ps,
-  over the 8 ps hold margin. Sign-off passes at every end. It came with the spare clusters joining
-  the fence regions' groups, as in the derivative of release 1.6, and it is not mended; left outside
-  the regions, the clusters failed the spare-cell check instead (21.33 and 21.17 um, run record
-  "Register port of release 1.7"). `make signoff` therefore ends with exit 2.
+- The project's correlation check fails on both tops of release 1.7, so the release is not signed
+  off (`signoff/pending`, rows `vxu_top_port.correlation.hold` and `vxu_top4_port.correlation.hold`).
+  The flow's hold repair on the global routes read a scan link of the eight-tile top
+  (`u_issue.g_slice[3].b[0]`) at +10.11 ps where sign-off reads +1.52 ps, and two of the derivative
+  (`u_result`) at +13.78 and +14.93 ps where sign-off reads +4.09 and +4.36 ps, over the 8 ps bound.
+  Sign-off's hold check passes at every end. At each of these ends the launch and capture clocks part
+  high in the tree, and sign-off's parasitics delay the capture branch more than the flow's
+  extraction does: that accounts for 7.41 ps of the eight-tile gap and 6.24 and 4.64 ps of the
+  derivative's, the global routes' estimate for the rest. What in the two extractions makes the
+  difference was not found. The check fails with the spare clusters in the fence regions' groups;
+  with the clusters outside the regions it passed and the spare-cell check failed instead (21.33 and
+  21.17 um), and with only the issue control region's clusters in its group the eight-tile block went
+  over its power goal (run record "Register port of release 1.7").
 - Thin hold at sign-off: the eight-tile top holds +1.5 ps at FF (that scan link) and the derivative
   +2.1 ps (`u_result.result_width_q[1]` to `u_result.checked_width[1]`). The crossing of the clears into
   the core, now one core cycle long, holds +13.7 ps at FF (release 1.6: +19.1 ps).
