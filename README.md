@@ -167,8 +167,10 @@ size through detailed routing, the spare levels and both tops of release 1.7 inc
 checks, equivalence, `signoff --early` and the spare-cell check, the register port's tests and their
 probe, the simulator scripts, scan shift and the tile's fault sampling. It first checks that 12 GB are
 free under `build/`. From a clean checkout of `53dbf96` with an empty HOME it took 54.6 minutes
-(57 passed, 0 failed) beside the first release run. Later commits change the sign-off record and
-documents only.
+(57 passed, 0 failed) beside the first release run. On `99a4f6b`, which adds the pending rows, it
+took 65 minutes: 56 passed, and the lock check failed only because that checkout stood where there
+were no locked limits to compare; `signoff lock` on a checkout beside them passed. Later commits
+change documents only.
 
 `make signoff` rebuilds the final DEFs of releases 1.0 to 1.6 and compares them with their record
 (`make released-defs`), builds the spare tile and both tops of release 1.7 from the sources to GDS,
